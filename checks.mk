@@ -1,0 +1,93 @@
+CHECK_STAGE ?= 3_place
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+CASES := build/checks/cases
+
+.PHONY: checks check-floorplan check-scan check-slvt check-reset test-checks test-checks-engine
+
+checks: slice-check-floorplan engine-check-floorplan slice-check-scan engine-check-scan check-slvt check-reset
+
+check-floorplan:
+	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=build/counter_slice/$(CHECK_STAGE).odb \
+		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-scan:
+	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=build/counter_slice/$(CHECK_STAGE).odb \
+		$(CHECK_OPENROAD) scripts/check_scan_chains.tcl
+
+check-slvt:
+	SLICE_DB=build/counter_slice/$(CHECK_STAGE).odb ENGINE_DB=build/counter_engine/$(CHECK_STAGE).odb \
+		$(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+check-reset:
+	scripts/reset_xcheck
+
+# bad inputs: each check must fail on its own, and on the item that the input breaks
+
+# $(call caught,CASE,CHECK COMMAND,EXPECTED LINE)
+define caught
+	@mkdir -p $(CASES)
+	@if $(2) > $(CASES)/$(1).log 2>&1; then \
+		tail -n 3 $(CASES)/$(1).log; echo "$(1): not caught, the check passed"; exit 1; \
+	fi
+	@if ! grep -q -e "$(3)" $(CASES)/$(1).log; then \
+		tail -n 8 $(CASES)/$(1).log; echo "$(1): the check failed, but not with '$(3)'"; exit 1; \
+	fi
+	@echo "$(1): caught: $$(grep -m 1 -e "$(3)" $(CASES)/$(1).log)"
+endef
+
+# $(call edited,CASE,DATABASE): the database with the case's edit applied
+define edited
+	@mkdir -p $(CASES)
+	CASE_INPUT=$(2) CASE_OUTPUT=$(CASES)/$(1).odb $(CHECK_OPENROAD) tests/cases/$(1).tcl
+endef
+
+SLICE_CASES := slice_sram_flipped slice_routing_layers slice_chain_broken slice_chain_too_long slice_slvt_share
+ENGINE_CASES := engine_slice_unflipped engine_cell_near_pll
+.PHONY: $(addprefix case-,$(SLICE_CASES) $(ENGINE_CASES) xcheck_write_flags_unreset)
+
+test-checks: $(addprefix case-,$(SLICE_CASES)) case-xcheck_write_flags_unreset
+	@echo "test-checks: every check failed on its bad inputs"
+
+test-checks-engine: $(addprefix case-,$(ENGINE_CASES))
+	@echo "test-checks-engine: every check failed on its bad inputs"
+
+$(addprefix case-,$(SLICE_CASES)): slice-global
+$(addprefix case-,$(ENGINE_CASES)): engine-floorplan
+
+FLOORPLAN_CHECK := $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+SCAN_CHECK := $(CHECK_OPENROAD) scripts/check_scan_chains.tcl
+SLVT_CHECK := $(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+case-slice_sram_flipped:
+	$(call edited,slice_sram_flipped,build/counter_slice/1_floorplan.odb)
+	$(call caught,slice_sram_flipped,BLOCK=counter_slice CHECK_DB=$(CASES)/slice_sram_flipped.odb FLOORPLAN_DB=$(CASES)/slice_sram_flipped.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_slice SRAM placement)
+
+case-slice_routing_layers:
+	$(call caught,slice_routing_layers,BLOCK=counter_slice CHECK_SETUP=tests/cases/slice_routing_layers.tcl CHECK_DB=build/counter_slice/3_1_global.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_slice routing layers)
+
+case-slice_chain_broken:
+	$(call edited,slice_chain_broken,build/counter_slice/3_1_global.odb)
+	$(call caught,slice_chain_broken,BLOCK=counter_slice CHECK_DB=$(CASES)/slice_chain_broken.odb $(SCAN_CHECK),chain   5: broken)
+
+case-slice_chain_too_long:
+	$(call edited,slice_chain_too_long,build/counter_slice/3_1_global.odb)
+	$(call caught,slice_chain_too_long,BLOCK=counter_slice CHECK_DB=$(CASES)/slice_chain_too_long.odb $(SCAN_CHECK),CHECK FAIL counter_slice scan chains: .* 1 too long)
+
+case-slice_slvt_share:
+	$(call edited,slice_slvt_share,build/counter_slice/3_1_global.odb)
+	$(call caught,slice_slvt_share,SLICE_DB=$(CASES)/slice_slvt_share.odb ENGINE_DB=build/counter_engine/$(CHECK_STAGE).odb $(SLVT_CHECK),CHECK FAIL counter_slice SLVT)
+
+case-xcheck_write_flags_unreset:
+	rm -rf $(CASES)/xcheck_rtl
+	mkdir -p $(CASES)/xcheck_rtl
+	cp rtl/*.v $(CASES)/xcheck_rtl/
+	patch -s -p2 -d $(CASES)/xcheck_rtl < tests/cases/xcheck_write_flags_unreset.patch
+	$(call caught,xcheck_write_flags_unreset,XCHECK_OUT=$(CASES)/xcheck scripts/reset_xcheck $(CASES)/xcheck_rtl,CHECK FAIL reset xcheck: .*s_axi_awready)
+
+case-engine_slice_unflipped:
+	$(call edited,engine_slice_unflipped,build/counter_engine/1_floorplan.odb)
+	$(call caught,engine_slice_unflipped,BLOCK=counter_engine CHECK_DB=$(CASES)/engine_slice_unflipped.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine slice rows)
+
+case-engine_cell_near_pll:
+	$(call edited,engine_cell_near_pll,build/counter_engine/1_floorplan.odb)
+	$(call caught,engine_cell_near_pll,BLOCK=counter_engine CHECK_DB=$(CASES)/engine_cell_near_pll.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine PLL keep-out)
