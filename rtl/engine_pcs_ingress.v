@@ -1,0 +1,101 @@
+module engine_pcs_ingress (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire [7:0]   slice_ready,
+    input  wire [1:0]   pcs_req_valid,
+    input  wire [255:0] pcs_req_data,
+    input  wire [1:0]   issue,
+    output reg          pcs_ready,
+    output reg  [1:0]   pcs_req_credit,
+    output wire [1:0]   accepted,
+    output wire [125:0] lane0,
+    output wire [125:0] lane1,
+    output reg          overflow
+);
+
+    // link ready
+    always @(posedge clk) begin
+        if (!reset_n)
+            pcs_ready <= 1'b0;
+        else
+            pcs_ready <= &slice_ready;
+    end
+
+    // input register
+    wire [125:0] parsed0;
+    wire [125:0] parsed1;
+    reg  [1:0]   request_valid;
+    reg  [125:0] request0;
+    reg  [125:0] request1;
+
+    engine_parser u_parser0 (
+        .request (pcs_req_data[125:0]),
+        .parsed  (parsed0)
+    );
+
+    engine_parser u_parser1 (
+        .request (pcs_req_data[253:128]),
+        .parsed  (parsed1)
+    );
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            request_valid <= 2'b00;
+        else
+            request_valid <= pcs_req_valid & {2{pcs_ready}};
+    end
+
+    always @(posedge clk) begin
+        request0 <= parsed0;
+        request1 <= parsed1;
+    end
+
+    assign lane0 = request0;
+    assign lane1 = request1;
+
+    // credit check
+    // A credit pulse counts from the edge after it is driven, which is the
+    // earliest edge at which the pcs can have spent it.
+    reg  [4:0] credits;
+    reg        credit_one;
+    reg        credit_two;
+    wire [4:0] accepted_count;
+    wire [4:0] returned_count;
+    wire [4:0] credits_next;
+
+    assign accepted[0] = request_valid[0] & credit_one;
+    assign accepted[1] = request_valid[1] & (request_valid[0] ? credit_two : credit_one);
+
+    assign accepted_count = {4'd0, accepted[0]} + {4'd0, accepted[1]};
+    assign returned_count = {4'd0, pcs_req_credit[0]} + {4'd0, pcs_req_credit[1]};
+    assign credits_next = credits - accepted_count + returned_count;
+
+    // the thresholds are registered to keep the compare out of the dispatch path
+    always @(posedge clk) begin
+        if (!reset_n || !pcs_ready) begin
+            credits <= 5'd16;
+            credit_one <= 1'b1;
+            credit_two <= 1'b1;
+        end else begin
+            credits <= credits_next;
+            credit_one <= credits_next != 5'd0;
+            credit_two <= credits_next > 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            overflow <= 1'b0;
+        else if (request_valid != accepted)
+            overflow <= 1'b1;
+    end
+
+    // credit return
+    always @(posedge clk) begin
+        if (!reset_n)
+            pcs_req_credit <= 2'b00;
+        else
+            pcs_req_credit <= issue;
+    end
+
+endmodule
