@@ -1,0 +1,46 @@
+include = "signoff/counter_engine.limits.toml"
+design = "designs/counter_engine.json"
+
+[files]
+synth = "build/counter_engine/synth.v"
+odb = "build/counter_engine/6_final.odb"
+gds = "build/counter_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/counter_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/counter_engine_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/counter_engine_capture.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128_model.v"]
+
+[[macro]]
+name = "core_pll"
+lef = "views/core_pll/core_pll.lef"
+lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
+model = ["views/core_pll/core_pll_model.v"]
+
+[[macro]]
+name = "counter_slice"
+lef = "build/counter_slice/counter_slice.lef"
+gds = "build/counter_slice/6_final.gds"
+lib = { slow = "build/counter_slice/counter_slice_SS.lib", typical = "build/counter_slice/counter_slice_TT.lib", fast = "build/counter_slice/counter_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the ports stand in the RTL with the top's own outputs tied low"
