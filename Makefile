@@ -1,0 +1,114 @@
+BLOCK ?= counter_slice
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export BLOCK THREADS FLOW_HOME
+export TMPDIR ?= /tmp
+
+OUT := build/$(BLOCK)
+LIB := flow/lib
+SETUP := flow/$(BLOCK)/setup.tcl
+# views of the macros that a block reads besides the kit's
+counter_engine_views := build/counter_slice/counter_slice.lef build/counter_slice/counter_slice_*.lib views/core_pll/*
+VIEWS := $(wildcard $($(BLOCK)_views))
+COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
+SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
+OPENROAD := openroad -no_init -exit
+
+.PHONY: all synth floorplan pdn global place abstract ci ci-place clean FORCE
+.DELETE_ON_ERROR:
+
+all: slice-place engine-place
+
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/1_floorplan.odb
+pdn: $(OUT)/2_pdn.odb
+global: $(OUT)/3_1_global.odb
+place: $(OUT)/3_place.odb
+abstract: $(OUT)/$(BLOCK).lef
+
+slice-%:
+	$(MAKE) BLOCK=counter_slice $*
+
+# the top reads the slice's views
+engine-%: slice-abstract
+	$(MAKE) BLOCK=counter_engine $*
+
+# A stage is redone when the content of its inputs changes. Each stamp holds the
+# hashes of a stage's inputs and is rewritten only when they differ, so that its
+# date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(wildcard $(1)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,TOOL COMMAND,LOG): the stage's log, its own lines on success and its tail on failure
+define run
+	@echo "$(BLOCK): $(notdir $(basename $(2)))"
+	@start=$$(date +%s); \
+	if $(1) > $(2) 2>&1; then \
+		grep -h "FLW-\|^$(BLOCK):" $(2) || true; \
+		echo "$(BLOCK): $(notdir $(basename $(2))) took $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 30 $(2); exit 1; \
+	fi
+endef
+
+# Every RTL file counts, so a block is synthesized again after a change to
+# another block's RTL; the hash of its unchanged netlist then stops the rest.
+$(OUT)/synth.hash: FORCE
+	$(call stamp,$(LIB)/synth.tcl $(LIB)/kit.tcl $(SETUP) $(VIEWS) $(wildcard rtl/*.v))
+
+$(OUT)/synth.v: $(OUT)/synth.hash
+	$(call run,yosys -c $(LIB)/synth.tcl,$(OUT)/synth.log)
+
+$(OUT)/floorplan.hash: $(OUT)/synth.v FORCE
+	$(call stamp,$(LIB)/floorplan.tcl $(LIB)/scan_replace.tcl $(COMMON) flow/$(BLOCK)/floorplan.tcl $(OUT)/synth.v)
+
+$(OUT)/1_floorplan.odb: $(OUT)/floorplan.hash
+	$(call run,$(OPENROAD) $(LIB)/floorplan.tcl,$(OUT)/floorplan.log)
+
+$(OUT)/pdn.hash: $(OUT)/1_floorplan.odb FORCE
+	$(call stamp,$(LIB)/pdn.tcl $(COMMON) flow/$(BLOCK)/pdn.tcl $(OUT)/1_floorplan.odb)
+
+$(OUT)/2_pdn.odb: $(OUT)/pdn.hash
+	$(call run,$(OPENROAD) $(LIB)/pdn.tcl,$(OUT)/pdn.log)
+
+$(OUT)/global.hash: $(OUT)/2_pdn.odb FORCE
+	$(call stamp,$(LIB)/global_place.tcl $(LIB)/scan_stitch.tcl $(COMMON) $(SDC) $(OUT)/2_pdn.odb)
+
+$(OUT)/3_1_global.odb: $(OUT)/global.hash
+	$(call run,$(OPENROAD) $(LIB)/global_place.tcl,$(OUT)/global_place.log)
+
+$(OUT)/place.hash: $(OUT)/3_1_global.odb FORCE
+	$(call stamp,$(LIB)/place.tcl $(LIB)/picture.py $(COMMON) $(SDC) $(OUT)/3_1_global.odb)
+
+$(OUT)/3_place.odb: $(OUT)/place.hash
+	$(call run,$(OPENROAD) $(LIB)/place.tcl,$(OUT)/place.log)
+
+# views for the level above, from the placed block until it is routed
+$(OUT)/abstract.hash: $(OUT)/3_place.odb FORCE
+	$(call stamp,$(LIB)/abstract.tcl $(COMMON) $(SDC) $(OUT)/3_place.odb)
+
+$(OUT)/$(BLOCK).lef: $(OUT)/abstract.hash
+	$(call run,env CORNER=SS $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_SS.log)
+	$(call run,env CORNER=FF $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_FF.log)
+
+# continuous integration
+ci:
+	signoff run signoff/counter_slice.toml --only lock,design,bench
+	signoff run signoff/counter_engine.toml --only lock,design,bench
+	$(MAKE) ci-place
+	signoff run signoff/counter_slice.toml --early build/counter_slice/3_1_global.odb
+	$(MAKE) BLOCK=counter_engine synth
+	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v
+
+# the slice through global placement, which stops on an unconstrained endpoint,
+# a name in the SDC that matches nothing, an illegal macro or an open supply
+ci-place:
+	$(MAKE) BLOCK=counter_slice THREADS=4 global
+
+clean:
+	rm -rf $(OUT)
+
+include checks.mk

@@ -1,0 +1,210 @@
+source flow/lib/kit.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out build/$::env(BLOCK)
+set reports $out/reports
+file mkdir $reports
+
+set threads 4
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# liberty, one scene a corner; CORNER narrows a session to one of them
+set all_corners $corners
+if {[info exists ::env(CORNER)]} {
+    set corners [list $::env(CORNER)]
+}
+source $platform/liberty_suppressions.tcl
+# the typical-only macro views are read again for every corner
+suppress_message STA 1140
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [cell_libs $corner $vt_order] {
+        read_liberty -corner $corner $lib
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner [macro_lib $macro $corner]
+    }
+}
+
+proc read_physical {} {
+    global tech_lef vt_order macros
+    read_lef $tech_lef
+    foreach lef [cell_lefs $vt_order] {
+        read_lef $lef
+    }
+    foreach macro $macros {
+        read_lef [macro_lef $macro]
+    }
+}
+
+proc load_stage {name} {
+    global out
+    read_db $out/$name.odb
+}
+
+# any warning while the SDC is read, such as a name that matches nothing, stops the run
+proc read_constraints {sdc} {
+    tee -variable ::sdc_log [list read_sdc $sdc]
+    set warnings [regexp -all -inline -line {^(?:\[WARNING|Warning).*$} $::sdc_log]
+    if {[llength $warnings]} {
+        utl::error FLW 101 "$sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
+    }
+}
+
+proc check_constraints {} {
+    global reports
+    tee -variable ::setup_log \
+        {check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+    set stream [open $reports/check_setup.txt w]
+    puts $stream $::setup_log
+    close $stream
+    set warnings [regexp -all -inline -line {^(?:\[WARNING|Warning).*$} $::setup_log]
+    if {[llength $warnings]} {
+        utl::error FLW 102 "check_setup: [join $warnings {; }]"
+    }
+}
+
+# every macro fixed, inside the core, on the manufacturing grid and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set faults {}
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach {other other_box} $placed {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend placed $name $box
+    }
+    if {[llength $faults]} {
+        utl::error FLW 103 "illegal macros: [join $faults {; }]"
+    }
+    utl::info FLW 104 "[expr {[llength $placed] / 2}] macros legal"
+}
+
+# every supply pin on its net, and each net a connected grid
+proc check_supplies {args} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        utl::error FLW 105 "[llength $open] supply pins unconnected, first [lindex $open 0]"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            check_power_grid -net [$net getName] {*}$args
+        }
+    }
+}
+
+# cells, SLVT share, utilization and worst slacks of the stage, into the log and a report
+proc report_figures {stage} {
+    global reports corners
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set flops 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+        if {[$master isSequential]} {
+            incr flops
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set lines [list \
+        [format "cells %d, sequential %d, SLVT %d (%.1f%%)" $cells $flops $slvt [expr {100.0 * $slvt / $cells}]] \
+        [format "utilization %.1f%% (%.1f of %.1f um2, macros and taps included)" [expr {100 * $area / $core_area}] $area $core_area]]
+    foreach corner $corners {
+        lappend lines [format "%s setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    set stream [open $reports/${stage}_figures.txt w]
+    foreach line $lines {
+        utl::info FLW 106 "$stage: $line"
+        puts $stream $line
+    }
+    close $stream
+}
+
+proc box_microns {box dbu} {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+# a picture of the layout: die, macros, cells by kind and signal pins, drawn by klayout
+proc write_picture {png} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set shapes [file rootname $png].shapes
+    set stream [open $shapes w]
+    puts $stream "die [box_microns [$block getDieArea] $dbu]"
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            set kind macro
+        } elseif {[string match TAPCELL* $name]} {
+            set kind tap
+        } elseif {[$master isSequential]} {
+            set kind sequential
+        } elseif {[string match *_ASAP7_75t_SL $name]} {
+            set kind slvt
+        } else {
+            set kind cell
+        }
+        puts $stream "$kind [box_microns [$inst getBBox] $dbu]"
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            # pins are drawn larger than they are, to be seen at all
+            lassign [box_microns [$bpin getBBox] $dbu] x1 y1 x2 y2
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {($y1 + $y2) / 2}]
+            puts $stream "pin [expr {$x - 0.05}] [expr {$y - 0.4}] [expr {$x + 0.05}] [expr {$y + 0.4}]"
+        }
+    }
+    close $stream
+    exec klayout -zz -r flow/lib/picture.py -rd shapes=$shapes -rd png=$png
+}

@@ -1,0 +1,25 @@
+source flow/lib/common.tcl
+load_stage 2_pdn
+
+# timing
+read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+# The scan enable is left free while the flow repairs, so that its net gets a
+# buffer tree and the shift paths get hold repair; a constant is skipped by both.
+unset_case_analysis [get_ports $scan_enable_port]
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set_dont_use $dont_use
+
+# what the placement needs before it starts
+check_macros
+global_connect
+check_supplies -floorplanning
+
+# global placement, then the scan chains by location
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/lib/scan_stitch.tcl
+check_constraints
+
+estimate_parasitics -placement
+report_figures global
+write_db $out/3_1_global.odb
