@@ -94,14 +94,21 @@ $(OUT)/$(BLOCK).lef: $(OUT)/abstract.hash
 	$(call run,env CORNER=SS $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_SS.log)
 	$(call run,env CORNER=FF $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_FF.log)
 
+# protocol models, outside continuous integration
+.PHONY: model
+model:
+	$(MAKE) -C model all
+
 # continuous integration
 ci:
-	signoff run signoff/counter_slice.toml --only lock,design,bench
-	signoff run signoff/counter_engine.toml --only lock,design,bench
+	signoff lock
+	signoff run signoff/counter_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_slice
+	signoff run signoff/counter_engine.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_engine
 	$(MAKE) ci-place
-	signoff run signoff/counter_slice.toml --early build/counter_slice/3_1_global.odb
+	$(MAKE) BLOCK=counter_slice CHECK_STAGE=3_1_global check-floorplan
+	signoff run signoff/counter_slice.toml --early build/counter_slice/3_1_global.odb --out build/signoff/ci_slice_early
 	$(MAKE) BLOCK=counter_engine synth
-	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v
+	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v --out build/signoff/ci_engine_early
 
 # the slice through global placement, which stops on an unconstrained endpoint,
 # a name in the SDC that matches nothing, an illegal macro or an open supply

@@ -466,7 +466,7 @@ Resets
        ``overflow``; every counter pair returns to zero
      - PLL, dividers, AXI domain
    * - axi_reset_n
-     - 8 cycles of axi_clk
+     - 16 cycles of axi_clk
      - AXI channels, PLL_DIVIDER, PLL_APPLY, AXI side of the apply handshake
      - PLL, dividers, holding registers, core domain and PCS traffic
 
@@ -558,4 +558,6 @@ port. Its clock is core_clk in func mode and test_clk in shift and capture.
      - in
      - 1
      - high for one cycle for each response slot freed at the top; the
-       slice counts from zero after reset
+       slice counts from zero after reset, and the top sends the initial
+       credits, one per response FIFO entry, only after every slice's
+       ``ready`` is high

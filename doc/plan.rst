@@ -295,9 +295,13 @@ slice's responses while an older response from another slice is late.
 Order queue. A request is written into the queue from the dispatch
 register one edge after its issue (edge n + 2) and freed when the merge
 takes its response (edge n + 12). With the two requests in the dispatch
-register, 22 requests are covered at two per cycle. The dispatcher holds at
-62 entries, which leaves the last two for the dispatch register and caps the
-requests in flight at 64. The 42 spare places absorb 21 cycles of delay at
+register, 22 requests are covered at two per cycle. The dispatcher issues
+two requests only while the queue holds at most 60 entries and one only
+while it holds at most 61. The queue then never exceeds 64 entries, because
+at 61 entries the dispatch register holds at most two requests and one more
+is issued. The message model found that a hold at 62 entries on the queue
+count alone overflows (61 queued, two in the dispatch register and two
+issued). The 42 spare places absorb 21 cycles of delay at
 the head of the queue before dispatch holds.
 
 PCS response credits. The egress registers a response at edge m, the PCS
