@@ -15,8 +15,8 @@ package bench_hooks_pkg;
   int ram_last_read_address [RAM_LIMIT];
 
   // error injection
-  // The bench fills in the target and then bumps inject_serial, which every
-  // SRAM model waits on; only the instance named by inject_ram acts.
+  // the bench fills in the target and then bumps inject_serial, which every
+  // SRAM model waits on, and only the instance named by inject_ram acts.
   int inject_serial = 0;
   int inject_ram = -1;
   int inject_address = 0;

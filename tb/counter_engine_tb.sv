@@ -2,7 +2,7 @@
 
 module counter_engine_tb;
 
-  // Delays follow the reference period given at run time.
+  // delays follow the reference period given at run time.
   // verilator lint_off ZERODLY
 
   import reference_model_pkg::*;
@@ -150,7 +150,6 @@ module counter_engine_tb;
   // reporting
   int failures = 0;
   int checks = 0;
-  bit finished = 0;
 
   // clocks seen at the ports
   int core_edges = 0;
@@ -175,7 +174,6 @@ module counter_engine_tb;
   bit junk_when_down = 0;
   int requests_sent = 0;
   int responses_seen = 0;
-  int forced_sent = 0;
   int stalled_edges = 0;
   int accepted_sequence = 0;
   int retired_sequence = 0;
@@ -279,7 +277,7 @@ module counter_engine_tb;
   end
 
   // port clock monitor
-  // A gap of several periods means the lock gate stopped the clocks, so the
+  // a gap of several periods means the lock gate stopped the clocks, so the
   // AXI and core domains restart from reset and the AXI agent gives up.
   always @(posedge clk_out) begin
     if (core_edges > 0 && ($realtime - last_core_edge) > 4.0 * core_ns)
@@ -379,8 +377,7 @@ module counter_engine_tb;
   endtask
 
   task automatic send_request(bit [127:0] request, int lanes_in_cycle);
-    bit [127:0] response;
-    response = accept(request);
+    void'(accept(request));
     touched[request[15:3]] = 1'b1;
     requests_sent = requests_sent + 1;
     request_credits = request_credits - 1;
@@ -502,11 +499,8 @@ module counter_engine_tb;
     if (grants_outstanding < 0)
       grants_outstanding = 0;
 
-    // requests for this edge
-    if (forced) begin
-      forced_sent = forced_sent + 1;
-    end
-    else begin
+    // requests for this edge, except one sent without a credit on purpose
+    if (!forced) begin
       if (link_ups > 0 && edge_count == first_ready_edge)
         first_ready_sent = ones(send_valid);
       if (send_valid[0])
@@ -569,7 +563,7 @@ module counter_engine_tb;
     staged_count = staged_count + 1;
   endtask
 
-  // Staged requests go out in order, some in pairs and some on lane 1 alone.
+  // staged requests go out in order, some in pairs and some on lane 1 alone.
   task automatic flush_staged(int pair_percent);
     int i;
     i = 0;
@@ -616,7 +610,7 @@ module counter_engine_tb;
     @(negedge clk_out);
   endtask
 
-  // A reset task sets link_mark first, so the wait covers the link going
+  // a reset task sets link_mark first, so the wait covers the link going
   // down and coming back even while the clocks are stopped.
   task automatic wait_link_up(int limit_ref_cycles = 600);
     int waited;
@@ -694,7 +688,7 @@ module counter_engine_tb;
     return (axi_reset_n !== 1'b1) || (clock_epoch != epoch);
   endfunction
 
-  // Each channel has one server process and the tasks below only post to
+  // each channel has one server process and the tasks below only post to
   // it, because Verilator copies a task body into every call site.
   bit read_go = 1'b0;
   bit [11:0] read_address;
@@ -769,8 +763,6 @@ module counter_engine_tb;
   task automatic serve_write();
     int epoch;
     int waited;
-    int address_waited;
-    int data_waited;
     bit address_done;
     bit data_done;
     write_response = 2'b11;
@@ -782,8 +774,6 @@ module counter_engine_tb;
     // address and data channels, each after its own delay
     address_done = 1'b0;
     data_done = 1'b0;
-    address_waited = 0;
-    data_waited = 0;
     waited = 0;
     while (!(address_done && data_done) && !axi_abort(epoch) && waited < AXI_TIMEOUT) begin
       if (!address_done && waited >= write_address_delay && !s_axi_awvalid) begin
@@ -889,7 +879,7 @@ module counter_engine_tb;
   endtask
 
   // axi rules
-  // Outputs are judged from the fourth edge after axi_reset_n falls, since
+  // outputs are judged from the fourth edge after axi_reset_n falls, since
   // the domain reset passes a synchronizer before the registers clear.
   bit held_bvalid = 1'b0;
   bit [1:0] held_bresp = 2'b00;
@@ -966,15 +956,15 @@ module counter_engine_tb;
       fail($sformatf("axi write to %h did not complete", address));
   endtask
 
-  task automatic expect_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what,
+  task automatic expect_register(bit [11:0] address, bit [31:0] wanted, bit [31:0] mask, string what,
                                  bit [1:0] expected_response = OKAY);
     bit [31:0] data;
     bit [1:0] response;
     read_register(address, data, response);
     checks = checks + 1;
-    if (response !== expected_response || (data & mask) !== (expected & mask))
+    if (response !== expected_response || (data & mask) !== (wanted & mask))
       fail($sformatf("%s: register %h read %h response %b, expected %h (mask %h) response %b",
-                     what, address, data, response, expected, mask, expected_response));
+                     what, address, data, response, wanted, mask, expected_response));
   endtask
 
   task automatic expect_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, string what,
@@ -987,22 +977,41 @@ module counter_engine_tb;
   endtask
 
   task automatic check_events(string what);
-    bit [31:0] expected;
+    bit [11:0] address;
+    bit [31:0] count;
     for (int i = 0; i < 6; i++) begin
       case (i)
-        0: expected = requests;
-        1: expected = responses;
-        2: expected = corrected;
-        3: expected = uncorrectable;
-        4: expected = saturated;
-        default: expected = illegal;
+        0: begin
+          address = REG_REQUESTS;
+          count = requests;
+        end
+        1: begin
+          address = REG_RESPONSES;
+          count = responses;
+        end
+        2: begin
+          address = REG_CORRECTED;
+          count = corrected;
+        end
+        3: begin
+          address = REG_UNCORRECTABLE;
+          count = uncorrectable;
+        end
+        4: begin
+          address = REG_SATURATED;
+          count = saturated;
+        end
+        default: begin
+          address = REG_ILLEGAL;
+          count = illegal;
+        end
       endcase
-      expect_register(REG_REQUESTS + 12'(4 * i), expected, ALL_BITS, {what, ": event counter"});
+      expect_register(address, count, ALL_BITS, {what, ": event counter"});
     end
   endtask
 
-  task automatic expect_status(bit [31:0] expected, string what);
-    expect_register(REG_STATUS, expected, STATUS_FIELDS, what);
+  task automatic expect_status(bit [31:0] wanted, string what);
+    expect_register(REG_STATUS, wanted, STATUS_FIELDS, what);
   endtask
 
   task automatic wait_apply_done(string what);
@@ -1105,7 +1114,7 @@ module counter_engine_tb;
   endtask
 
   // sram map
-  // Each slice and bank gets one read at a row of its own, and the
+  // each slice and bank gets one read at a row of its own, and the
   // instance that saw that row is taken to be that bank.
   task automatic map_rams();
     int found;
@@ -1129,13 +1138,16 @@ module counter_engine_tb;
       end
     end
     checks = checks + 1;
-    if (ram_count != 32 || found != 32)
+    if (ram_count != 32 || found != 32) begin
       fail($sformatf("sram map: %0d instances registered, %0d banks found", ram_count, found));
+      for (int id = 0; id < ram_count; id++)
+        $display("sram %0d %s read row %0d", id, ram_name[id], ram_last_read_address[id]);
+    end
     else
       rams_mapped = 1'b1;
   endtask
 
-  // The word of a pair holds the pair in bits 109:0 and its check bits in
+  // the word of a pair holds the pair in bits 109:0 and its check bits in
   // 117:110, so flips stay below bit 118.
   task automatic inject(int index, int bit_count, int first_bit = -1);
     int slice;
@@ -1201,7 +1213,7 @@ module counter_engine_tb;
     credit_policy = CREDIT_PROMPT;
     generator_mode = GEN_UNIFORM;
 
-    // The window opens once the in-flight count has settled after the
+    // the window opens once the in-flight count has settled after the
     // pipeline fills from empty, which takes a few hundred cycles.
     core_cycles(1000);
     #0.01;
@@ -1515,11 +1527,11 @@ module counter_engine_tb;
   endtask
 
   // saturation, illegal opcodes, latency
-  task automatic expect_model(bit [127:0] request, bit [127:0] expected, string what);
+  task automatic expect_model(bit [127:0] request, bit [127:0] wanted, string what);
     bit [127:0] response;
     response = operate(request);
     checks = checks + 1;
-    if (response !== expected)
+    if (response !== wanted)
       fail($sformatf("reference model, %s: %s", what, describe(response)));
   endtask
 
@@ -1660,9 +1672,9 @@ module counter_engine_tb;
   task automatic run_registers();
     bit [31:0] data;
     bit [1:0] response;
-    bit [1:0] write_response;
+    bit [1:0] second_response;
     bit aborted;
-    bit write_aborted;
+    bit second_aborted;
     int epoch;
     bit [11:0] unmapped [10];
     power_up(1'b0);
@@ -1747,23 +1759,23 @@ module counter_engine_tb;
     // one read and one write outstanding
     fork
       axi_read(REG_ID, data, response, aborted, 5);
-      axi_write(REG_PLL_DIVIDER, 32'h0000_3F0B, 4'hF, write_response, write_aborted, 0, 3, 0);
+      axi_write(REG_PLL_DIVIDER, 32'h0000_3F0B, 4'hF, second_response, second_aborted, 0, 3, 0);
     join
     check(!aborted && response == OKAY && data == ID_VALUE, "ID read beside a write");
-    check(!write_aborted && write_response == OKAY, "PLL_DIVIDER write beside a read");
-    axi_write(REG_PLL_DIVIDER, 32'h0000_2A07, 4'hF, write_response, write_aborted, 4, 0, 6);
-    check(!write_aborted && write_response == OKAY, "write with data first");
+    check(!second_aborted && second_response == OKAY, "PLL_DIVIDER write beside a read");
+    axi_write(REG_PLL_DIVIDER, 32'h0000_2A07, 4'hF, second_response, second_aborted, 4, 0, 6);
+    check(!second_aborted && second_response == OKAY, "write with data first");
     axi_read(REG_PLL_DIVIDER, data, response, aborted, 7);
     check(!aborted && response == OKAY && (data & DIVIDER_FIELDS) == 32'h0000_2A07, "PLL_DIVIDER with a late rready");
     fork
-      axi_write(REG_CONTROL, 32'h0, 4'hF, write_response, write_aborted, 2, 2, 3);
+      axi_write(REG_CONTROL, 32'h0, 4'hF, second_response, second_aborted, 2, 2, 3);
       axi_read(REG_STATUS, data, response, aborted, 0);
     join
-    check(!write_aborted && write_response == OKAY, "CONTROL write beside a STATUS read");
+    check(!second_aborted && second_response == OKAY, "CONTROL write beside a STATUS read");
     expect_write(REG_PLL_DIVIDER, DIVIDER_RESET, 4'hF, "PLL_DIVIDER restore");
 
     // apply of the active pair
-    // The second PLL_APPLY and the PLL_DIVIDER write both land while the
+    // the second PLL_APPLY and the PLL_DIVIDER write both land while the
     // first apply is busy, so 5 and 33 stay and the PLL never relocks.
     epoch = clock_epoch;
     expect_write(REG_PLL_APPLY, 32'h1, 4'hF, "PLL_APPLY");
@@ -1804,7 +1816,7 @@ module counter_engine_tb;
     return ($realtime - last_core_edge) > 4.0 * core_ns;
   endfunction
 
-  // A new pair makes the PLL relock, which also resets the core and AXI
+  // a new pair makes the PLL relock, which also resets the core and AXI
   // domains, so the link drop is allowed here.
   task automatic apply_dividers(bit [31:0] dividers, string what);
     int epoch;
@@ -2200,7 +2212,7 @@ module counter_engine_tb;
     check_events("at the end");
   endtask
 
-  // Steps after a burst wait until it has gone out, or until the engine
+  // steps after a burst wait until it has gone out, or until the engine
   // has stopped taking it because response credits are withheld.
   task automatic wait_script_settled();
     int head;
@@ -2299,7 +2311,6 @@ module counter_engine_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d failures in %0d checks", failures, checks);
-    finished = 1'b1;
     $finish;
   end
 

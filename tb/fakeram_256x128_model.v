@@ -21,7 +21,7 @@ module fakeram_256x128
    input                    clk;
    input                    ce_in;
 
-   // The error injection below writes the array from a second process,
+   // the error injection below writes the array from a second process,
    // away from clock edges, so the clocked write and it never collide.
    // verilator lint_off MULTIDRIVEN
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];

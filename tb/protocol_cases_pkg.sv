@@ -117,7 +117,7 @@ package protocol_cases_pkg;
     add_step(STEP_INJECT_DOUBLE, 2'b00, 3'd0, index, 3'd0, 0, 0);
   endfunction
 
-  // Each case is one counterexample or path from the protocol models, in the
+  // each case is one counterexample or path from the protocol models, in the
   // order of their list of cases for the testbench. Errors may only be
   // placed in pairs that no earlier step has touched since the last core
   // reset. The hazard table size is not visible at the ports, so the

@@ -24,7 +24,7 @@ package reference_model_pkg;
   bit [1:0] word_state [PAIRS];
 
   // expected responses in request order
-  bit [127:0] expected [QUEUE_DEPTH];
+  bit [127:0] expected_queue [QUEUE_DEPTH];
   int queue_head = 0;
   int queue_count = 0;
 
@@ -119,7 +119,7 @@ package reference_model_pkg;
       return response;
     end
 
-    // An uncorrectable word stays so until a write replaces it.
+    // an uncorrectable word stays so until a write replaces it.
     if (word_state[index] == WORD_DOUBLE) begin
       response[4] = 1'b1;
       if (opcode == OP_WRITE) begin
@@ -185,7 +185,7 @@ package reference_model_pkg;
       $display("BENCH FAIL reference model queue overflow");
     end
     else begin
-      expected[(queue_head + queue_count) % QUEUE_DEPTH] = response;
+      expected_queue[(queue_head + queue_count) % QUEUE_DEPTH] = response;
       queue_count = queue_count + 1;
     end
     return response;
@@ -194,7 +194,7 @@ package reference_model_pkg;
   // next expected response
   function automatic bit [127:0] retire();
     bit [127:0] response;
-    response = expected[queue_head];
+    response = expected_queue[queue_head];
     queue_head = (queue_head + 1) % QUEUE_DEPTH;
     queue_count = queue_count - 1;
     responses = responses + 1;

@@ -8,7 +8,7 @@ package stimulus_pkg;
   localparam int PROFILE_MIXED = 1;
   localparam int PROFILE_WIDE = 2;
 
-  // Random requests live in a class so that Verilator builds each method
+  // random requests live in a class so that Verilator builds each method
   // once instead of copying it into every caller.
   class stimulus_source;
 
@@ -55,7 +55,7 @@ package stimulus_pkg;
       return 3'(5 + below(3));
     endfunction
 
-    // Counter updates dominate the workload, as on a statistics link.
+    // counter updates dominate the workload, as on a statistics link.
     function bit [2:0] opcode(int profile);
       int pick;
       pick = below(100);
@@ -85,7 +85,7 @@ package stimulus_pkg;
       return illegal_opcode();
     endfunction
 
-    // Wide operands have their top bits set half of the time, so sums
+    // wide operands have their top bits set half of the time, so sums
     // cross the maximum often.
     function bit [127:0] request(bit [2:0] opcode_value, int index, int profile);
       bit [45:0] packet_operand;

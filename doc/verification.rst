@@ -1,0 +1,323 @@
+Verification
+============
+
+The top-level testbench ``counter_engine_tb`` drives ``counter_engine`` at
+its ports only, the way the adjacent PCS and an AXI4-Lite master do, and
+checks every response against a reference model written from the Interface
+specification. It never refers to a signal inside the design. The same
+bench runs on the RTL and on the synthesized and final netlists.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/counter_engine_tb.sv``
+     - the bench: clocks, PCS agent, AXI4-Lite master, monitors and runs
+   * - ``tb/reference_model.sv``
+     - package ``reference_model_pkg``: 8,192 pairs, the five operations,
+       saturation, the error rules, expected responses in request order and
+       the six event counts
+   * - ``tb/stimulus_pkg.sv``
+     - package ``stimulus_pkg``: random numbers, indices and requests
+   * - ``tb/protocol_cases_pkg.sv``
+     - package ``protocol_cases_pkg``: the cases from the protocol models,
+       as a table of steps
+   * - ``tb/bench_hooks_pkg.sv``
+     - package ``bench_hooks_pkg``: variables shared with the macro models
+       (``pll_force_unlock``, SRAM read and write counts, error injection)
+   * - ``tb/fakeram_256x128_model.v``
+     - model of the kit's ``fakeram_256x128`` with plain writes, read and
+       write counts per instance and error injection
+
+The bench drives ``pll_ref_clk`` with the period given by ``+period_ns``
+(6.4 ns) and ``test_clk`` at 10 ns with ``test_mode`` and ``scan_enable``
+low. The PCS agent is clocked by ``clk_out`` and the AXI master by
+``axi_clk_out``. Both sample the engine's outputs and drive its inputs at
+the falling edge of their clock, so that nothing races the rising edge in a
+netlist without delays.
+
+The PCS agent behaves as a registered PCS. A request credit returned at an
+edge is used from the next edge on, and response credits are granted from
+the count of responses taken before the current edge, so the engine never
+holds more than 32. While ``pcs_ready`` is low the agent drops every
+outstanding request, clears both credit counts and, in the reset runs,
+drives random requests and credits that the engine must ignore. At the
+first edge at which ``pcs_ready`` is high it holds 16 request credits and
+sends a request at that edge if it has one. A fall of ``pcs_ready`` with no
+reset asserted by the bench is a failure.
+
+Each request that the agent sends is applied to the reference model at
+once, which gives its expected response. Every response is compared in all
+128 bits with the next expected one, so opcode, status, pair, zero fields,
+order and count are checked together. A response with nothing outstanding,
+a response without a response credit, lane 1 used without lane 0, more than
+16 request credits and an unknown value on ``pcs_ready``,
+``pcs_req_credit`` or ``pcs_rsp_valid`` are failures. Outputs are judged
+only after ``pll_reset_n`` has acted, so gate-level runs can start from any
+state.
+
+The latency rule is an immediate assertion. A request sent alone while the
+engine holds a response credit and has nothing outstanding is a probe. If no
+other request follows it before its response, the response must be sampled
+no more than 16 edges after the request.
+
+The AXI master runs each channel in a server process and the tests post
+transfers to it. It keeps address and data channels independent, with
+separate delays, and delays ``bready`` and ``rready`` on request. It gives
+up a transfer when ``axi_reset_n`` is low or when the clocks have stopped
+and restarted, since the AXI domain then restarts from reset. A monitor
+checks that ``bvalid``, ``bresp``, ``rvalid``, ``rdata`` and ``rresp`` hold
+until taken, that no response comes without a transfer outstanding, and
+that the five ready and valid outputs are low from the fourth
+``axi_clk_out`` edge after ``axi_reset_n`` falls until it rises.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Every SRAM model registers its own instance path at time zero. The bench
+finds which instance holds which slice and bank by reading one fresh pair
+of each bank, at rows 200 to 231, and noting the row that each instance
+read. An error is placed by flipping one or two bits of the stored word
+between clock edges. Flips stay in bits 117:0, the pair and its check bits
+in the word layout of the plan (section Counter slice), because the
+Interface specification does not give the layout. As the specification
+allows, errors are placed only in pairs that no request has touched since
+the last core reset, and the bench fails if a run breaks that rule.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. Every run starts from
+``pll_reset_n`` low (with ``core_reset_n`` and ``axi_reset_n`` low as well,
+except in ``pll``), checks every response as above, reads the event
+counters at the end against the model, and ends with a summary line and
+``BENCH PASS``. A watchdog ends a run after 200 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Rules (Interface specification, section)
+   * - ``workload``
+     - Two requests per cycle with uniformly random indices, 80% adds, the
+       rest fetch-and-add, read, read-and-clear, write and 1% illegal, with
+       realistic operands. Response credits are granted as fast as allowed.
+       After 1,000 cycles a window of 4,500 cycles gives ``FIGURE
+       updates_per_cycle`` (responses per core cycle) and ``FIGURE
+       window_start_ns`` and ``window_end_ns``. The PCS must never run out
+       of request credits in the window. This run gives the activity for
+       power.
+     - Request and response flow, Operations
+   * - ``hazards``
+     - One counter at distances 1 to 8 with every pair of the five
+       opcodes, chains on one counter, both lanes to one slice and to one
+       counter, writebacks against reads on one bank, 48 distinct counters
+       of one slice with response credits withheld, 40 counters round
+       robin, and revisits of a retained counter.
+     - Operations
+   * - ``errors``
+     - Single-bit errors with dependents at distances 1, 2 and 3, in check
+       bits, and under a write and a read-and-clear. Double-bit errors with
+       dependents, on a retained entry, after 64 other counters of the
+       slice, with a write as the first operation and with a write that
+       clears the pair. One single and one double error in each of the 32
+       banks.
+     - Operations, Errors
+   * - ``hot_set``
+     - 800 requests to one slice over 4 counters, then over 64, counting
+       SRAM reads. The small set must read at least 4 times, fewer than a
+       tenth of the large set's reads, and no set more than once a request.
+     - Operations, and the plan (section Counter slice) for retained entries
+   * - ``backpressure``
+     - Full load with response credits withheld for 600 cycles, released,
+       then granted 15% of the time, then one slice loaded with credits
+       withheld.
+     - Request and response flow
+   * - ``operations``
+     - Each count saturating on its own and both together, an exact
+       maximum that is not saturated, saturation through forwarding at
+       distances 1 to 4, illegal opcodes 5 to 7 among legal ones on one
+       counter, and 128 probes of the latency rule over every opcode and
+       slice. The reference model is checked against fixed cases first.
+     - Operations, Request and response flow (latency)
+   * - ``registers``
+     - Reset values, address bits 1:0, writes to read-only registers, byte
+       strobes, SLVERR and no effect at ten unmapped addresses,
+       ``clear_events``, ``overflow`` from a request without a credit, a
+       read and a write outstanding together with either channel first,
+       late ``bready`` and ``rready``, ``PLL_APPLY`` of the active pair
+       with a second apply and a ``PLL_DIVIDER`` write during it, an apply
+       without byte 0, and applies of 10/66 and 5/33 with the clock period
+       measured.
+     - AXI4-Lite registers, Resets
+   * - ``core_reset``
+     - A core reset of 80 cycles in mid-traffic, with SLVERR on event
+       counters and ``CONTROL`` during it, then one of 16 cycles, core and
+       AXI resets together at their minimum lengths, and a core reset
+       landing in each cycle of an event counter read. After each, a
+       request in the first cycle of ``pcs_ready``, counters that read
+       back as zero, ``overflow`` cleared and the AXI state kept.
+     - Resets, Request and response flow, AXI4-Lite registers
+   * - ``axi_reset``
+     - An AXI reset of 20 cycles and of 8 cycles in mid-traffic with a
+       transfer outstanding, an access in the first cycle after each, an
+       AXI reset landing in each cycle of an event counter read and of the
+       divider apply, and an AXI reset after an apply. PCS traffic must go
+       on with no fall of ``pcs_ready``, and ``PLL_ACTIVE`` must hold the
+       old or the new pair, never a mix.
+     - Resets, AXI4-Lite registers (divider apply)
+   * - ``pll``
+     - Power-up from ``pll_reset_n`` alone with random AXI and PCS inputs,
+       lock at 5 and 33 with the period measured, an apply of 10/66, loss
+       of lock in mid-traffic through ``pll_force_unlock`` (clocks stopped
+       low, both domains restarted, ``lock_lost`` set, dividers kept),
+       ``pll_reset_n`` of 20 and of 10 cycles in mid-traffic, all three
+       resets together at their minimum lengths, and ``pll_reset_n``
+       landing in each of nine reference cycles of an apply, after which
+       the PLL must run at 5 and 33.
+     - Clocks, Resets (loss of lock)
+   * - ``protocol``
+     - The cases of the protocol models (Protocol models, section Cases
+       for the testbench) and a few more of the same kind, each a short
+       sequence of bus cycles, credit grants, core resets and errors.
+     - Operations, Request and response flow
+
+Protocol cases
+~~~~~~~~~~~~~~
+
+``tb/protocol_cases_pkg.sv`` holds each case as a named list of steps,
+built by ``load``. A step is a bus cycle (lane 0, lane 1 or both, each with
+an opcode and an index), idle cycles, a change of the response credit
+policy (withhold, grant N, prompt), a wait, a drain, a core reset or an
+error placed in a pair. Bus cycles and credit changes go out in order, at
+one bus cycle per cycle while request credits last, so consecutive requests
+to one slice reach its lookup in consecutive cycles. Operands follow from
+the step's position. A new counterexample from the models is added as one
+more ``begin_case`` with its steps, and needs no change to the bench. The
+replaced-entry case is swept from 7 to 23 other counters because
+``HAZARD_ENTRIES`` cannot be seen at the ports.
+
+Running
+-------
+
+The sign-off configuration builds the bench with Verilator (``--binary
+--timing``) and runs it once per run, with ``+period_ns=6.4`` added last.
+The bench files are read in this order, after the design and the macro
+models: ``tb/bench_hooks_pkg.sv``, ``tb/reference_model.sv``,
+``tb/stimulus_pkg.sv``, ``tb/protocol_cases_pkg.sv``,
+``tb/counter_engine_tb.sv``. The SRAM and PLL models
+(``tb/fakeram_256x128_model.v``, ``views/core_pll/core_pll_model.v``) need
+``bench_hooks_pkg`` before them. ``+seed=N`` changes the random sequence.
+
+The bench also builds with Icarus Verilog 13 (``iverilog -g2012``) for a
+four-state check of the RTL, with the kit's cell models.
+
+Results
+-------
+
+RTL, Verilator 5.046, seed 1, one run at a time on the shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Wall time
+     - Figures
+   * - ``workload``
+     - pass
+     - 5,868
+     - 1.0 s
+     - 2.0000 updates per cycle, 33 requests in flight
+   * - ``hazards``
+     - pass
+     - 3,062
+     - 0.5 s
+     -
+   * - ``errors``
+     - pass
+     - 1,224
+     - 0.2 s
+     - 43 corrected and 94 uncorrectable responses
+   * - ``hot_set``
+     - pass
+     - 2,120
+     - 0.4 s
+     - 4 SRAM reads for 4 counters, 609 for 64
+   * - ``backpressure``
+     - pass
+     - 2,176
+     - 0.4 s
+     - 80 requests held while credits were withheld
+   * - ``operations``
+     - pass
+     - 2,582
+     - 0.4 s
+     - worst uncontended latency 13 cycles
+   * - ``registers``
+     - pass
+     - 3,374
+     - 0.6 s
+     -
+   * - ``core_reset``
+     - pass
+     - 6,874
+     - 1.0 s
+     - an event counter read cut by a core reset gave the count 8 times
+       and SLVERR twice
+   * - ``axi_reset``
+     - pass
+     - 11,180
+     - 2.1 s
+     - apply busy for 28 AXI cycles, 27 applies took effect and 4 were
+       cancelled
+   * - ``pll``
+     - pass
+     - 7,831
+     - 1.3 s
+     - lock 34 reference cycles after ``pll_reset_n`` rises
+   * - ``protocol``
+     - pass
+     - 3,650
+     - 0.5 s
+     - 14 cases, 3 core resets
+
+The eleven runs take 8.6 s together. Every run also passes from random
+initial values (``+verilator+rand+reset+2``, two seeds) and from all ones
+(``+verilator+rand+reset+1``). Under Icarus Verilog every run passes in
+four-state simulation, in 12 s to 56 s each.
+
+Over seeds 2 to 8 the workload gave 2.0000 five times, 1.9998 (one
+response slot lost) and 1.9996 (two lost). A lost slot leaves one more
+request in flight for the rest of the run, because the input stays at two
+per cycle, so it is never made up. The bench prints the figure and leaves
+its bound to the sign-off goal.
+
+No gate-level run has been made yet. The only top netlist present was
+synthesized from an older revision of the RTL.
+
+Not checked
+-----------
+
+- Event counters wrapping at 2^32, which needs far longer runs.
+- Test mode and scan, which have their own shift simulation.
+- An illegal opcode on a pair with an error not yet reported. The
+  specification says both that an illegal opcode reports no status but
+  ``illegal`` and that a corrected pair is reported once by an operation
+  that writes it back, and does not say whether an illegal opcode may take
+  the pair into the hazard table.
+- The outcome of a core reset that lands during an event counter read is
+  not given by the specification. The bench accepts the count, zero with
+  OKAY, or zero with SLVERR, and requires that the read completes.
+- How soon after ``axi_reset_n`` falls the AXI outputs must be low. The
+  bench allows three edges.
+- Bits outside the named fields of ``CONTROL``, ``STATUS``,
+  ``PLL_DIVIDER``, ``PLL_APPLY`` and ``PLL_ACTIVE`` are masked.
+- The full-table stall of the hazard table, which cannot occur at 8 to 24
+  entries (Protocol models, section Full-table stall).
