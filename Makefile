@@ -14,16 +14,20 @@ COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan pdn global place abstract ci ci-place clean FORCE
+.PHONY: all synth floorplan pdn global place cts route finish eco abstract ci ci-place clean FORCE
 .DELETE_ON_ERROR:
 
-all: slice-place engine-place
+all: slice-abstract engine-place
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/1_floorplan.odb
 pdn: $(OUT)/2_pdn.odb
 global: $(OUT)/3_1_global.odb
 place: $(OUT)/3_place.odb
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+finish: $(OUT)/6_final.gds
+eco: $(OUT)/eco.log
 abstract: $(OUT)/$(BLOCK).lef
 
 slice-%:
@@ -86,12 +90,50 @@ $(OUT)/place.hash: $(OUT)/3_1_global.odb FORCE
 $(OUT)/3_place.odb: $(OUT)/place.hash
 	$(call run,$(OPENROAD) $(LIB)/place.tcl,$(OUT)/place.log)
 
-# views for the level above, from the placed block until it is routed
-$(OUT)/abstract.hash: $(OUT)/3_place.odb FORCE
-	$(call stamp,$(LIB)/abstract.tcl $(COMMON) $(SDC) $(OUT)/3_place.odb)
+$(OUT)/cts.hash: $(OUT)/3_place.odb FORCE
+	$(call stamp,$(LIB)/cts.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
+
+$(OUT)/4_cts.odb: $(OUT)/cts.hash
+	$(call run,$(OPENROAD) $(LIB)/cts.tcl,$(OUT)/cts.log)
+
+$(OUT)/route.hash: $(OUT)/4_cts.odb FORCE
+	$(call stamp,$(LIB)/route.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
+
+$(OUT)/5_route.odb: $(OUT)/route.hash
+	$(call run,$(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+
+# the database, DEF, netlist and GDS of the finished block
+$(OUT)/finish.hash: $(OUT)/5_route.odb FORCE
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/5_route.odb)
+
+$(OUT)/6_final.gds: $(OUT)/finish.hash
+	$(call run,$(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)
+
+# last repairs on the finished block, from its hook, into 7_eco.odb and .gds;
+# a hook with nothing to do leaves only the log
+$(OUT)/eco.hash: $(OUT)/6_final.gds FORCE
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/eco.tcl $(OUT)/6_final.odb)
+
+$(OUT)/eco.log: $(OUT)/eco.hash
+	$(call run,$(OPENROAD) $(LIB)/eco.tcl,$(OUT)/eco.log.new)
+	@mv $(OUT)/eco.log.new $@
+
+# Views for the level above, one session a corner, from the stage that the
+# block's setup names: the placed block until it is routed, then the final one.
+ABSTRACT_STAGE := $(or $(shell sed -n 's/^set abstract_stage //p' $(SETUP)),3_place)
+ABSTRACT_DB := $(OUT)/$(ABSTRACT_STAGE).odb
+ifeq ($(ABSTRACT_STAGE),6_final)
+ABSTRACT_DB := $(OUT)/6_final.gds
+else ifeq ($(ABSTRACT_STAGE),7_eco)
+ABSTRACT_DB := $(OUT)/eco.log
+endif
+
+$(OUT)/abstract.hash: $(ABSTRACT_DB) FORCE
+	$(call stamp,$(LIB)/abstract.tcl $(COMMON) $(SDC) $(OUT)/$(ABSTRACT_STAGE).odb)
 
 $(OUT)/$(BLOCK).lef: $(OUT)/abstract.hash
 	$(call run,env CORNER=SS $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_SS.log)
+	$(call run,env CORNER=TT $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_TT.log)
 	$(call run,env CORNER=FF $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_FF.log)
 
 # protocol models, outside continuous integration
@@ -107,7 +149,8 @@ ci:
 	$(MAKE) ci-place
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=3_1_global check-floorplan
 	signoff run signoff/counter_slice.toml --early build/counter_slice/3_1_global.odb --out build/signoff/ci_slice_early
-	$(MAKE) BLOCK=counter_engine synth
+	$(MAKE) BLOCK=counter_slice THREADS=4 abstract
+	$(MAKE) BLOCK=counter_engine THREADS=4 synth
 	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v --out build/signoff/ci_engine_early
 
 # the slice through global placement, which stops on an unconstrained endpoint,

@@ -18,10 +18,39 @@ sdc = ["constraints/counter_engine_shift.sdc"]
 name = "capture"
 sdc = ["constraints/counter_engine_capture.sdc"]
 
+# scan ports in functional mode: held by the tester, bounded to half a period
+[[timing.port]]
+name = ["scan_*", "test_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.485]
+
+# every port in test mode, against the 10 ns test clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = ["pcs_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# the pll output is still defined in test mode, where it clocks only the
+# lock synchronizer and the divider flop
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift", "capture"]
+period_ns = 0.969697
+uncertainty_ns = [0.008, 0.030]
 
 [[macro]]
 name = "fakeram_256x128"

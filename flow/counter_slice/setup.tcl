@@ -38,5 +38,13 @@ set place_density 0.62
 set setup_margin 0
 set hold_margin 10
 
+# clock tree
+# Hold reads a few ps worse at the top, where the slice is timed flat, so the
+# repair after the tree keeps more margin than placement does.
+set tree_hold_margin 15
+
+# routing
+set layer_adjustment 0.25
+
 # views
-set abstract_stage 3_place
+set abstract_stage 6_final

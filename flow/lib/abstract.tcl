@@ -2,15 +2,33 @@
 # each Liberty view keeps its own corner's delays; the LEF comes with the first
 source flow/lib/common.tcl
 load_stage $abstract_stage
+set stage_number [string index $abstract_stage 0]
 
-# timing without port drivers, which the model would fold into every arc
-set ::block_views 1
-read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+# wires, extracted once the block is routed
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
-estimate_parasitics -placement
-
 set corner [lindex $corners 0]
+set spef $out/abstract_$corner.spef
+if {$stage_number >= 5} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# timing without port drivers, which the model would fold into every arc, and
+# with the tree's own insertion once it is built
+set ::block_views 1
+if {$stage_number >= 4} {
+    set ::clock_tree_built 1
+}
+read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+if {$stage_number >= 5} {
+    read_spef $spef
+}
+
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq [lindex $all_corners 0]} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef

@@ -208,3 +208,72 @@ proc write_picture {png} {
     close $stream
     exec klayout -zz -r flow/lib/picture.py -rd shapes=$shapes -rd png=$png
 }
+
+# the registers that a port path starts or ends at
+proc port_registers {} {
+    global scan_enable_port
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ne $scan_enable_port} {
+            lappend inputs $port
+        }
+    }
+    set registers {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set registers [get_full_name [[$end pin] instance]] 1
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [lindex [[$end path] pins] 0]
+        if {[$start instance] ne "NULL"} {
+            dict set registers [get_full_name [$start instance]] 1
+        }
+    }
+    return $registers
+}
+
+# insertion, spread and clock-pin slew of the tree, and how far the registers
+# on port paths sit from the mean arrival that the port budgets count from
+proc report_clock_tree {stage} {
+    global reports
+    set clock [get_name [lindex [all_clocks] 0]]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set ports [port_registers]
+    set lines {}
+    dict for {corner mean} $means {
+        set low 1.0
+        set high -1.0
+        set off 0.0
+        dict for {pin corners} $pins {
+            set time [dict get $corners $corner]
+            set low [expr {min($low, $time)}]
+            set high [expr {max($high, $time)}]
+            if {[dict exists $ports [get_full_name [$pin instance]]]} {
+                set off [expr {max($off, abs($time - $mean))}]
+            }
+        }
+        lappend lines [format "%s %s insertion mean %.1f ps, %.1f to %.1f ps; port registers (%d) within %.1f ps of the mean" \
+            $corner $name [expr {$mean * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}] [dict size $ports] [expr {$off * 1e12}]]
+    }
+    set slew 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    lappend lines [format "clock pin slew at most %.1f ps at the slowest corner" $slew]
+    set stream [open $reports/${stage}_clock.txt w]
+    foreach line $lines {
+        utl::info FLW 107 "$stage: $line"
+        puts $stream $line
+    }
+    close $stream
+    report_clock_skew -digits 1 >> $reports/${stage}_clock.txt
+}
+
+# worst paths of each corner and the electrical checks
+proc report_paths {stage} {
+    global reports corners
+    foreach corner $corners {
+        report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup_$corner.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_hold_$corner.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+}

@@ -16,7 +16,13 @@ global_connect
 check_supplies -floorplanning
 
 # global placement, then the scan chains by location
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The top places without timing: its virtual repair loses the scan enable's
+# input delay, and every path there starts and ends at a register anyway.
+set timing_options {}
+if {![info exists global_timing_driven] || $global_timing_driven} {
+    set timing_options -timing_driven
+}
+global_placement {*}$timing_options -density $place_density -pad_left 1 -pad_right 1
 source flow/lib/scan_stitch.tcl
 check_constraints
 

@@ -58,3 +58,18 @@ proc macro_lib {name corner} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_
+
+# fill, from the narrowest up, and the decaps among them
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+set rcx_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/KLayout/asap7.lyt
+
+proc cell_gds {vts} {
+    global platform
+    set files {}
+    foreach vt $vts {
+        lappend files $platform/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds
+    }
+    return $files
+}

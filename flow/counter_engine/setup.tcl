@@ -1,0 +1,73 @@
+set design counter_engine
+set rtl_files [list rtl/counter_engine.v {*}[lsort [glob -nocomplain rtl/engine_*.v]] rtl/synchronizer.v rtl/clock_mux.v rtl/clock_gate.v]
+set slice_master counter_slice
+set pll_master core_pll
+set macros [list $slice_master $pll_master]
+
+# The slice views are the abstract of the placed slice, an estimate until the
+# routed slice replaces it. The typical view is only read in a flat run.
+set slice_views build/counter_slice
+set macro_views [dict create \
+    $pll_master [dict create lef views/core_pll/core_pll.lef verilog views/core_pll/core_pll_stub.v \
+        lib {SS views/core_pll/core_pll_ss.lib TT views/core_pll/core_pll_tt.lib FF views/core_pll/core_pll_ff.lib}] \
+    $slice_master [dict create lef $slice_views/$slice_master.lef verilog rtl/counter_slice.v \
+        lib [list SS $slice_views/${slice_master}_SS.lib FF $slice_views/${slice_master}_FF.lib]]]
+
+# synthesis
+set flatten 1
+set vt_order {LVT RVT SLVT}
+set map_vts {LVT RVT}
+set synth_period 969.697
+
+# scan
+set scan_enable_port scan_enable
+set scan_in_port scan_in
+set scan_out_port scan_out
+set max_chain_length 300
+
+# floorplan
+set core_sizing macros
+set core_margin 1.08
+set west_channel 10.0
+set pair_channel 10.0
+set edge_channel 4.0
+set track_slack 0.1
+set spine_height 48.0
+set pll_keepout 8.0
+set bay_slack 1.0
+set north_pin_layers {M5 M7}
+set west_pin_layers {M4 M6}
+set pin_pitch_tracks 1
+set pin_margin 0.25
+
+# taps
+# Rows narrower than 14 um are removed, which leaves rows only in the spine
+# and the two bays, the regions of the top's logic.
+set macro_halo {1.08 1.08}
+set min_row_width 14.0
+set tap_distance 25
+
+# power grid
+set strap_pitch 10.8
+set upper_pitch 10.8
+set bump_pitch 54.0
+set bump_pad 16.0
+
+# placement
+set global_timing_driven 0
+
+# timing
+set corners {SS FF}
+set main_mode func
+set routing_layers M2-M7
+
+# placement
+set place_density 0.60
+set setup_margin 0
+set hold_margin 10
+
+# clock tree
+set tree_hold_margin 15
+
+# routing
+set layer_adjustment 0.25

@@ -1,0 +1,65 @@
+source flow/lib/common.tcl
+load_stage 3_place
+
+# timing, with the scan enable free as in placement
+read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+unset_case_analysis [get_ports $scan_enable_port]
+source $platform/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+source flow/$::env(BLOCK)/clock.tcl
+set_dont_use $dont_use
+
+# clock tree
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_macro_cluster_size \
+    -macro_clustering_max_diameter $clock_macro_cluster_diameter -balance_levels -repair_clock_nets
+
+# Each macro clock pin gets a buffer of its own beside it. The tree hangs
+# SRAMs on one leaf across the core, and their heavy clock pins then saw
+# 140 ps of slew at SS.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set macro_buffers 0
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    # the buffer is named here, since insert_buffer crashes naming it itself
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_macro_$macro_buffers -net_name clknet_macro_$macro_buffers
+    incr macro_buffers
+}
+detailed_placement
+
+# The port budgets count from the mean arrival at the registers, which moves
+# with the tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+report_figures tree
+report_clock_tree tree
+
+# Setup is repaired in functional mode, since a free scan enable reaches the
+# clock gates as if it switched every cycle. Hold is repaired with the enable
+# free, so that the shift paths are mended too, and every scan input needs a
+# buffer or two, hence the larger share of buffers.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports, in functional mode
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+report_figures cts
+report_clock_tree cts
+report_paths cts
+write_db $out/4_cts.odb

@@ -1,0 +1,44 @@
+source flow/lib/common.tcl
+load_stage 5_route
+
+# final checks
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+check_antennas -report_file $reports/antenna_final.txt
+
+# The database and DEF are written ahead of the extraction, which would drop
+# the router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [get_lib_cells [lmap cell $fill_cells {string cat $cell _ASAP7_75t_*}]] $out/6_final.v
+
+# timing on extracted wires, read once for each corner
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/6_final.spef
+proc read_wires {} {
+    global corners out
+    foreach corner $corners {
+        read_spef -corner $corner $out/6_final.spef
+    }
+}
+read_wires
+
+# The constraints measure the mean clock arrival on the wires. Their port loads
+# count only once the wires are read again.
+set ::clock_tree_built 1
+read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+read_wires
+report_figures final
+report_clock_tree final
+report_paths final
+report_cell_usage -file $reports/final_cells.txt
+
+# GDS from the kit's cell layouts, the SRAMs left as black boxes
+set lefs [concat [list $tech_lef] [cell_lefs $vt_order] [lmap macro $macros {macro_lef $macro}]]
+exec klayout -zz -r flow/lib/stream.py -rd tech=$klayout_tech -rd def_file=$out/6_final.def -rd design=$design \
+    -rd lefs=[join [lmap file $lefs {file normalize $file}]] -rd gds=[join [cell_gds $vt_order]] \
+    -rd empty=[join $macros] -rd out=$out/6_final.gds >@ stdout 2>@ stderr

@@ -1,0 +1,82 @@
+Runs
+====
+
+Figures are worst setup slack (WNS), total negative slack (TNS) and worst
+hold slack at SS with 5% OCV, 30 ps setup and 8 ps hold uncertainty, ideal
+clocks and placement parasitics unless stated otherwise. Hold is given at SS
+and FF. Cells exclude taps. SRAM timing rests on the typical-only SRAM
+Liberty with a 10% derate and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - first synthesis
+     - counter_slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,858
+     -
+   * - first synthesis
+     - counter_engine
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,958
+     -
+   * - slice placement 1
+     - counter_slice
+     - placement
+     - +2.3
+     - 0
+     - +34.3 / +9.8
+     - not run
+     - not run
+     - 20,645
+     - 52.9%
+   * - slice placement 2
+     - counter_slice
+     - placement
+     - -68.1
+     - -27,212
+     - +34.1 / +9.7
+     - not run
+     - not run
+     - 20,541
+     - 52.8%
+   * - slice placement 3
+     - counter_slice
+     - placement
+     - +0.9
+     - 0
+     - +31.3 / +9.8
+     - not run
+     - not run
+     - 19,932
+     - 52.6%
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   first_synthesis
+   slice_placement
+   bench_build

@@ -1,0 +1,82 @@
+# Counter-update engine
+
+`counter_engine` is the Interlaken Look-Aside counter-update engine of a
+statistics coprocessor. It takes up to two 128-bit requests per cycle from
+the adjacent Look-Aside PCS and applies add, fetch-and-add, read,
+read-and-clear and write to 8,192 counter pairs (46-bit packets, 64-bit
+bytes), returning responses in request order. Eight copies of the hardened
+partition `counter_slice` hold 1,024 pairs each in four 256 x 128 SRAMs
+with SEC-DED, behind a read-modify-write pipeline with an address-hazard
+table. The top integrates the core PLL black box `core_pll`. The target is
+ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
+
+![Placed counter_slice](doc/images/slice_placed.png)
+
+The picture is the placed slice (run "slice placement 3"): SRAMs in blue,
+flops in orange, other cells in green, SLVT cells in red, pins on the south
+edge.
+
+**The design is not signed off.** Both levels are synthesized at full size.
+The slice is placed and meets timing at placement. The top is being placed
+on the placed slice's abstract. Routing and the whole sign-off run are open;
+the open items stand in `signoff/pending`.
+
+## Targets and results
+
+Figures come from commit `HEAD` of this README's own commit unless a run
+names another. Timing at placement uses ideal clocks and placement
+parasitics, and SRAM timing rests on a typical-only Liberty with a 10%
+derate, so those figures are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 2 updates per cycle | 2.0 (`bench_updates_per_cycle`) | `signoff run --only bench`, workload run |
+| Testbench | every run passes | 11 of 11 runs pass | `signoff run --only lock,design,bench` |
+| Coverage | 90% lines and branches | passed at the top | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | passed at the slice, 7 survivors listed | `signoff run --only mutants` |
+| Uncontended latency | 16 cycles | 13 cycles | operations run |
+| Slice setup at SS | 0 ps | +0.9 ps at placement | slice placement 3 |
+| Slice hold at SS / FF | 0 ps | +31.3 / +9.8 ps at placement | slice placement 3 |
+| Slice cells | about 22,000 | 19,932 placed | slice placement 3 |
+| Total cells | about 194,000 | about 193,500 (top from synthesis) | first synthesis |
+| Slice starting utilization | 52% | 51.9% | slice floorplan |
+| SLVT share | at most 25% | slice 0.1% | slice placement 3 |
+| Scan chains | at most 300 flops | slice: 18 chains, longest 297 | slice global placement |
+| Top channels | at most 12 um | 10 um planned | top floorplan |
+| Insertion and skew | 595 ps, 120 ps at clk_out, skew 100 ps | not measured | open |
+| Static IR | 3% per supply (1% slice, 2% top) | not measured | open |
+| Flat timing, both levels | signed off | not run | open |
+| PLL keep-out | nothing within 8 um | hard blockage placed | top floorplan |
+
+## Building
+
+The project needs the installed Yosys, OpenROAD, KLayout, Verilator,
+Icarus Verilog and the ASAP7 platform of the OpenROAD flow scripts in
+`$FLOW_HOME/platforms/asap7`, and the sign-off tool `signoff`. The protocol
+models need Rumur (`apt-get install rumur`).
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: continuous integration (`make ci`) |
+| `make slice-place`, `make engine-place` | each level through placement, databases in `build/BLOCK/` |
+| `make model` | the Murphi models of the messages and the slice pipeline |
+| `make test-checks` | the project's own checks, each on a bad input |
+| `make checks` | the project's own checks on the built layouts |
+
+`build/` holds every generated file. A stage runs again when the content of
+its inputs changes.
+
+## Contents
+
+| Path | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/` | testbench, reference model and SRAM simulation model |
+| `views/core_pll/` | PLL LEF, Liberty, simulation model and stub |
+| `model/` | Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Tcl flow library and each level's setup, floorplan, power grid, clock and ECO files |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, review table, models, verification and checks |
+| `runs/` | the table of runs and a record of each run that decided something |
