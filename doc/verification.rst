@@ -118,7 +118,12 @@ counters at the end against the model, and ends with a summary line and
        opcodes, chains on one counter, both lanes to one slice and to one
        counter, writebacks against reads on one bank, 48 distinct counters
        of one slice with response credits withheld, 40 counters round
-       robin, and revisits of a retained counter.
+       robin, and revisits of a retained counter. Then, in every slice,
+       back-to-back streams that revisit their own counters at distances 1
+       to 8 (so a hazard entry is hit at lookup in the cycle when its
+       previous operation completes), followed by 40 new counters of that
+       slice and a read of each, with response credits granted 40% of the
+       time.
      - Operations
    * - ``errors``
      - Single-bit errors with dependents at distances 1, 2 and 3, in check
@@ -126,7 +131,9 @@ counters at the end against the model, and ends with a summary line and
        dependents, on a retained entry, after 64 other counters of the
        slice, with a write as the first operation and with a write that
        clears the pair. One single and one double error in each of the 32
-       banks.
+       banks. A single-bit error at each of the 118 stored bit positions in
+       every slice, on distinct untouched pairs, each read back with the
+       corrected status and value.
      - Operations, Errors
    * - ``hot_set``
      - 800 requests to one slice over 4 counters, then over 64, counting
@@ -141,7 +148,9 @@ counters at the end against the model, and ends with a summary line and
    * - ``operations``
      - Each count saturating on its own and both together, an exact
        maximum that is not saturated, saturation through forwarding at
-       distances 1 to 4, illegal opcodes 5 to 7 among legal ones on one
+       distances 1 to 4, carry chains in every slice (both counts written
+       to 2^k - 1 for every k and incremented, and random values near the
+       maximum with random addends), illegal opcodes 5 to 7 among legal ones on one
        counter, and 128 probes of the latency rule over every opcode and
        slice. The reference model is checked against fixed cases first.
      - Operations, Request and response flow (latency)
@@ -179,8 +188,16 @@ counters at the end against the model, and ends with a summary line and
        ``pll_reset_n`` of 20 and of 10 cycles in mid-traffic, all three
        resets together at their minimum lengths, and ``pll_reset_n``
        landing in each of nine reference cycles of an apply, after which
-       the PLL must run at 5 and 33.
-     - Clocks, Resets (loss of lock)
+       the PLL must run at 5 and 33. Whenever ``pll_reset_n`` is low,
+       ``clk_out`` must not toggle, and it must stay low for at least 30
+       reference cycles after ``pll_reset_n`` rises, because the PLL lock
+       time is 32 reference cycles (PLL views, section Simulation model).
+       The run ends in test mode: with both domains in reset,
+       ``test_mode`` high and ``scan_enable`` low, ``clk_out`` and
+       ``axi_clk_out`` must be high 1 ns after each of eight rising
+       ``test_clk`` edges and low 1 ns after each falling edge. The
+       engine then powers up again from all three resets.
+     - Clocks, Resets (loss of lock), Test mode
    * - ``protocol``
      - The cases of the protocol models (Protocol models, section Cases
        for the testbench) and a few more of the same kind, each a short

@@ -663,12 +663,26 @@ module counter_engine_tb;
   endtask
 
   task automatic pll_reset_pulse(int cycles);
+    int edges_in_reset;
     expect_link_drop();
     @(negedge pll_ref_clk);
     pll_reset_n = 1'b0;
-    repeat (cycles) @(posedge pll_ref_clk);
+    repeat (2) @(posedge pll_ref_clk);
+    edges_in_reset = core_edges;
+    repeat (cycles - 2) @(posedge pll_ref_clk);
+    check(core_edges == edges_in_reset, "clk_out toggled while pll_reset_n was low");
     @(negedge pll_ref_clk);
     pll_reset_n = 1'b1;
+    expect_relock_time();
+  endtask
+
+  // lock rises no earlier than the 32nd reference edge after the PLL leaves
+  // reset, so a clock within 30 cycles means the PLL was never reset.
+  task automatic expect_relock_time();
+    int edges_at_release;
+    edges_at_release = core_edges;
+    repeat (30) @(posedge pll_ref_clk);
+    check(core_edges == edges_at_release, "clk_out restarted before the PLL lock time after pll_reset_n rose");
   endtask
 
   // axi agent
@@ -1073,7 +1087,10 @@ module counter_engine_tb;
       s_axi_bready = 1'(source.below(2));
       s_axi_rready = 1'(source.below(2));
     end
-    ref_cycles(12);
+    ref_cycles(2);
+    edges_at_release = core_edges;
+    ref_cycles(10);
+    check(core_edges == edges_at_release, "clk_out toggled while pll_reset_n was low");
     @(negedge pll_ref_clk);
     pll_reset_n = 1'b1;
     s_axi_awvalid = 1'b0;
@@ -1091,6 +1108,7 @@ module counter_engine_tb;
       fail("clk_out did not start after pll_reset_n rose");
     else
       $display("lock after %0d reference cycles", waited);
+    check(waited >= 30, $sformatf("clk_out started %0d reference cycles after pll_reset_n rose, before the PLL lock time", waited));
     repeat (8) @(posedge clk_out);
     judge_outputs = 1'b1;
     if (!pll_only) begin
@@ -1341,11 +1359,36 @@ module counter_engine_tb;
     enqueue_one(source.request(OP_READ, target, PROFILE_MIXED));
     drain();
 
+    // back-to-back dependents and replacement in every slice
+    // each round cycles through its own counters, so an entry is hit at
+    // lookup in the cycle when its previous operation completes.
+    for (slice = 0; slice < 8; slice++) begin
+      for (int distance = 1; distance <= 8; distance++) begin
+        for (int round = 0; round < 3; round++) begin
+          base = source.below(256 - distance);
+          for (int i = 0; i < 4 * distance; i++)
+            stage(source.any_request(pair_index(slice, (round + i % distance) % 4, base + i % distance), PROFILE_MIXED));
+        end
+        flush_staged(100);
+      end
+      drain();
+      credit_policy = CREDIT_RANDOM;
+      credit_percent = 40;
+      base = source.below(200);
+      for (int i = 0; i < 40; i++)
+        stage(source.any_request(pair_index(slice, i % 4, base + i / 4), PROFILE_MIXED));
+      for (int i = 0; i < 40; i++)
+        stage(source.request(OP_READ, pair_index(slice, i % 4, base + i / 4), PROFILE_MIXED));
+      flush_staged(100);
+      drain();
+    end
+
     check_events("after the dependent operations");
   endtask
 
   // error injection
   task automatic run_errors();
+    bit picked [PAIRS];
     int slice;
     int bank;
     int target;
@@ -1453,6 +1496,26 @@ module counter_engine_tb;
     end
     flush_staged(50);
     drain();
+
+    // every stored bit of every slice
+    // a pair is marked touched only when its request goes out, so the pairs
+    // picked for one batch are tracked here to keep them distinct.
+    for (slice = 0; slice < 8; slice++) begin
+      for (int i = 0; i < PAIRS; i++)
+        picked[i] = 1'b0;
+      for (int position = 0; position < 118; position++) begin
+        target = fresh_index(slice, position % 4);
+        while (picked[target])
+          target = fresh_index(slice, position % 4);
+        picked[target] = 1'b1;
+        inject(target, 1, position);
+        stage(source.request(position % 3 == 0 ? source.legal_opcode() : OP_READ, target, PROFILE_MIXED));
+        if (position % 3 == 0)
+          stage(source.request(OP_READ, target, PROFILE_MIXED));
+      end
+      flush_staged(50);
+      drain();
+    end
 
     $display("error injection: %0d corrected and %0d uncorrectable responses expected", corrected, uncorrectable);
     check(corrected > 0 && uncorrectable > 0, "no error was reported");
@@ -1603,6 +1666,25 @@ module counter_engine_tb;
           enqueue_one(make_request(OP_ADD, pair_index(6, k % 4, 40 + k), 46'd1, 64'd1));
       end
       enqueue_bus(2'b11, make_request(OP_ADD, x, 46'd0, 64'd0), make_request(OP_FETCH_ADD, x, 46'd0, 64'd0));
+      drain();
+    end
+
+    // long carry chains in both counts of every slice
+    for (slice = 0; slice < 8; slice++) begin
+      for (int width = 1; width <= 64; width++) begin
+        x = pair_index(slice, width % 4, 100 + width);
+        enqueue_one(make_request(OP_WRITE, x, (46'd1 << (width % 47)) - 46'd1, (64'd1 << width) - 64'd1));
+        enqueue_one(make_request(width % 2 == 0 ? OP_ADD : OP_FETCH_ADD, x, 46'd1, 64'd1));
+        enqueue_one(make_request(OP_READ, x, 46'd0, 64'd0));
+      end
+      for (int i = 0; i < 32; i++) begin
+        x = pair_index(slice, i % 4, 170 + i);
+        stage(make_request(OP_WRITE, x, 46'(source.next64()) | (46'h3 << 44), source.next64() | (64'h3 << 62)));
+        stage(make_request(OP_ADD, x, 46'(source.next64()) >> (1 + source.below(45)), source.next64() >> (1 + source.below(63))));
+        stage(make_request(OP_FETCH_ADD, x, 46'(source.below(2)), 64'(source.below(2))));
+        stage(make_request(OP_READ, x, 46'd0, 64'd0));
+      end
+      flush_staged(50);
       drain();
     end
 
@@ -2119,6 +2201,7 @@ module counter_engine_tb;
         repeat (10) @(posedge pll_ref_clk);
         @(negedge pll_ref_clk);
         pll_reset_n = 1'b1;
+        expect_relock_time();
       end
     join
   endtask
@@ -2210,6 +2293,44 @@ module counter_engine_tb;
     core_cycles(200);
     drain();
     check_events("at the end");
+
+    run_test_clock();
+  endtask
+
+  // test clock at the root
+  // both domains are held in reset before the root is switched, because the
+  // switch is static and may cut a clock pulse short.
+  task automatic run_test_clock();
+    int high_seen;
+    int low_seen;
+    expect_link_drop();
+    @(negedge clk_out);
+    core_reset_n = 1'b0;
+    axi_reset_n = 1'b0;
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    scan_enable = 1'b0;
+    high_seen = 0;
+    low_seen = 0;
+    repeat (8) begin
+      @(posedge test_clk);
+      #1.0;
+      if (clk_out === 1'b1 && axi_clk_out === 1'b1)
+        high_seen = high_seen + 1;
+      @(negedge test_clk);
+      #1.0;
+      if (clk_out === 1'b0 && axi_clk_out === 1'b0)
+        low_seen = low_seen + 1;
+    end
+    check(high_seen == 8 && low_seen == 8,
+          $sformatf("test mode: clk_out and axi_clk_out followed test_clk high %0d and low %0d of 8 times",
+                    high_seen, low_seen));
+
+    // back to functional mode from a full reset
+    power_up(1'b0);
+    core_cycles(100);
+    expect_status(STATUS_LOCKED | STATUS_READY, "after test mode");
+    check_clocks(DIVIDER_RESET, "after test mode");
   endtask
 
   // steps after a burst wait until it has gone out, or until the engine
