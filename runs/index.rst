@@ -71,6 +71,21 @@ Liberty with a 10% derate and is an estimate.
      - 19,932
      - 52.6%
 
+   * - top placement 1
+     - counter_engine
+     - placement
+     - -311.4
+     - -76,255
+     - +25.6 / +10.0
+     - not run
+     - not run
+     - 36,209
+     - 74.2%
+
+Utilization of the top counts cells, taps and macros over the core. The top
+is placed on the abstract of the placed slice, so its slice arcs are an
+estimate.
+
 Records
 -------
 
@@ -80,3 +95,4 @@ Records
    first_synthesis
    slice_placement
    bench_build
+   top_placement

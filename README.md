@@ -10,21 +10,24 @@ with SEC-DED, behind a read-modify-write pipeline with an address-hazard
 table. The top integrates the core PLL black box `core_pll`. The target is
 ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
-![Placed counter_slice](doc/images/slice_placed.png)
+![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed slice (run "slice placement 3"): SRAMs in blue,
-flops in orange, other cells in green, SLVT cells in red, pins on the south
-edge.
+The picture is the placed top (run "top placement 1"): the eight slices and
+the PLL in blue at the north edge, flops in orange, other cells in green,
+SLVT cells in red, in the bay below the PLL and along the spine.
 
-**The design is not signed off.** Both levels are synthesized at full size.
-The slice is placed and meets timing at placement. The top is being placed
-on the placed slice's abstract. Routing and the whole sign-off run are open;
+**The design is not signed off.** Both levels are synthesized and placed at
+full size. The slice meets setup and hold at placement. The top misses setup
+by 311 ps at placement, on the response merge path from the spine center to
+the PCS egress. Clock trees, routing and the whole sign-off run are open;
 the open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this README's own commit unless a run
-names another. Timing at placement uses ideal clocks and placement
+Figures come from the runs of `runs/index.rst`. The slice figures were
+made on the slice RTL of commit 0cdf921 and the top figures on the top RTL
+of commit e35fd78; later commits changed the testbench and the flow stages
+after placement. Timing at placement uses ideal clocks and placement
 parasitics, and SRAM timing rests on a typical-only Liberty with a 10%
 derate, so those figures are estimates.
 
@@ -37,12 +40,15 @@ derate, so those figures are estimates.
 | Uncontended latency | 16 cycles | 13 cycles | operations run |
 | Slice setup at SS | 0 ps | +0.9 ps at placement | slice placement 3 |
 | Slice hold at SS / FF | 0 ps | +31.3 / +9.8 ps at placement | slice placement 3 |
+| Top setup at SS | 0 ps | -311.4 ps at placement | top placement 1 |
+| Top hold at SS / FF | 0 ps | +25.6 / +10.0 ps at placement | top placement 1 |
 | Slice cells | about 22,000 | 19,932 placed | slice placement 3 |
-| Total cells | about 194,000 | about 193,500 (top from synthesis) | first synthesis |
+| Top cells | about 18,000 | 36,209 placed | top placement 1 |
+| Total cells | about 194,000 | 195,665 placed (8 x 19,932 + 36,209) | slice placement 3, top placement 1 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| SLVT share | at most 25% | slice 0.1% | slice placement 3 |
+| SLVT share | at most 25% | slice 0.1%, top 2.6% | slice placement 3, top placement 1 |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297 | slice global placement |
-| Top channels | at most 12 um | 10 um planned | top floorplan |
+| Top channels | at most 12 um | 10 um between pairs and at the west edge, 4 um elsewhere | top floorplan |
 | Insertion and skew | 595 ps, 120 ps at clk_out, skew 100 ps | not measured | open |
 | Static IR | 3% per supply (1% slice, 2% top) | not measured | open |
 | Flat timing, both levels | signed off | not run | open |
