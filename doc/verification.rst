@@ -338,3 +338,39 @@ Not checked
   ``PLL_DIVIDER``, ``PLL_APPLY`` and ``PLL_ACTIVE`` are masked.
 - The full-table stall of the hazard table, which cannot occur at 8 to 24
   entries (Protocol models, section Full-table stall).
+
+Surviving mutants
+-----------------
+
+The mutant check passes at both levels (``signoff run --only mutants``,
+after the testbench changes for the PLL reset, the test clock root, error
+positions and carry chains). These mutants survive and are open for a
+better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Place
+     - Change
+   * - counter_slice
+     - slice_hazard_table.v, lines 63 and 131
+     - an entry's idle flag stuck, in the least recently used choice
+   * - counter_slice
+     - slice_hazard_table.v, lines 79 to 85
+     - an entry's in-flight count decremented, held or cleared wrongly
+   * - counter_engine
+     - slice_hazard_table.v, line 82
+     - the same count logic in slices 1, 3 and 4
+   * - counter_engine
+     - engine_clock_reset.v, line 90
+     - the lock term of the reset held in test mode
+
+A wrong in-flight count changes which entry a miss replaces. With 8 to 24
+entries and at most four of them in flight, a free or idle entry is nearly
+always older than a busy one, so the choice seldom reaches a busy entry and
+the results stay right. A test must fill the table with recently used
+entries so that the only idle candidate is the one whose count is wrong,
+and count SRAM reads to see a replacement that should not happen. The reset
+mutant only moves the release of a reset that test mode bypasses, which the
+ports do not show.
