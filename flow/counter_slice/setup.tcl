@@ -47,4 +47,6 @@ set tree_hold_margin 15
 set layer_adjustment 0.25
 
 # views
-set abstract_stage 6_final
+# The top is placed on the abstract of the placed slice, an estimate, until
+# the routed slice has passed its own sign-off.
+set abstract_stage 3_place
