@@ -71,6 +71,16 @@ Liberty with a 10% derate and is an estimate.
      - 19,932
      - 52.6%
 
+   * - slice clock tree 1
+     - counter_slice
+     - global route
+     - -11.8
+     - -634
+     - +26.6 / +5.4
+     - 0
+     - not run
+     - 29,046
+     - 57.2%
    * - top placement 1
      - counter_engine
      - placement
@@ -96,3 +106,4 @@ Records
    slice_placement
    bench_build
    top_placement
+   slice_clock_tree
