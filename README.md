@@ -19,7 +19,9 @@ SLVT cells in red, in the bay below the PLL and along the spine.
 **The design is not signed off.** Both levels are synthesized and placed at
 full size. The slice meets setup and hold at placement. The top misses setup
 by 311 ps at placement, on the response merge path from the spine center to
-the PCS egress. Clock trees, routing and the whole sign-off run are open;
+the PCS egress. The slice's clock tree is built and globally routed; its
+hold repair added about 8,000 buffers, which is open. Detailed routing, the
+top's clock tree and the whole sign-off run are open;
 the open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -49,7 +51,7 @@ derate, so those figures are estimates.
 | SLVT share | at most 25% | slice 0.1%, top 2.6% | slice placement 3, top placement 1 |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297 | slice global placement |
 | Top channels | at most 12 um | 10 um between pairs and at the west edge, 4 um elsewhere | top floorplan |
-| Insertion and skew | 595 ps, 120 ps at clk_out, skew 100 ps | not measured | open |
+| Insertion and skew | 595 ps, 120 ps at clk_out, skew 100 ps | slice alone 327 ps at SS, 308 to 344 ps; top not built | slice clock tree 1 |
 | Static IR | 3% per supply (1% slice, 2% top) | not measured | open |
 | Flat timing, both levels | signed off | not run | open |
 | PLL keep-out | nothing within 8 um | hard blockage placed | top floorplan |
