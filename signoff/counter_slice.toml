@@ -18,17 +18,11 @@ sdc = ["constraints/counter_slice_shift.sdc"]
 name = "capture"
 sdc = ["constraints/counter_slice_capture.sdc"]
 
-# port budgets of the partition, one for all eight placements
+# port budgets of the partition, one for all eight placements, in every mode
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8
-
-[[timing.port]]
-name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
