@@ -59,17 +59,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=hazards",
-      "+test=errors",
-      "+test=hot_set",
-      "+test=backpressure",
-      "+test=operations",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=pll",
-      "+test=protocol"
+      "+test=workload +period_is_core",
+      "+test=hazards +period_is_core",
+      "+test=errors +period_is_core",
+      "+test=hot_set +period_is_core",
+      "+test=backpressure +period_is_core",
+      "+test=operations +period_is_core",
+      "+test=registers +period_is_core",
+      "+test=core_reset +period_is_core",
+      "+test=axi_reset +period_is_core",
+      "+test=pll +period_is_core",
+      "+test=protocol +period_is_core"
     ],
     "timescale": "1ns/1ps"
   },

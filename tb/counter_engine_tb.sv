@@ -251,6 +251,10 @@ module counter_engine_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.4;
+    // the slice's sign-off runs this bench through the top and passes the core clock's period:
+    // the reference period is then the one that the reset dividers (5 and 33) turn into it
+    if ($test$plusargs("period_is_core"))
+      period_ns = period_ns * 33.0 / 5.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     source = new(seed);
