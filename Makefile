@@ -8,7 +8,7 @@ OUT := build/$(BLOCK)
 LIB := flow/lib
 SETUP := flow/$(BLOCK)/setup.tcl
 # views of the macros that a block reads besides the kit's
-counter_engine_views := build/counter_slice/counter_slice.lef build/counter_slice/counter_slice_*.lib views/core_pll/*
+counter_engine_views := build/counter_slice/counter_slice.lef build/counter_slice/counter_slice_*.lib build/counter_slice/counter_slice_*.insertion views/core_pll/*
 VIEWS := $(wildcard $($(BLOCK)_views))
 COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
@@ -91,7 +91,7 @@ $(OUT)/3_place.odb: $(OUT)/place.hash
 	$(call run,$(OPENROAD) $(LIB)/place.tcl,$(OUT)/place.log)
 
 $(OUT)/cts.hash: $(OUT)/3_place.odb FORCE
-	$(call stamp,$(LIB)/cts.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
+	$(call stamp,$(LIB)/cts.tcl $(LIB)/scan_reorder.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
 
 $(OUT)/4_cts.odb: $(OUT)/cts.hash
 	$(call run,$(OPENROAD) $(LIB)/cts.tcl,$(OUT)/cts.log)

@@ -2,7 +2,7 @@ CHECK_STAGE ?= 3_place
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CASES := build/checks/cases
 
-.PHONY: checks check-floorplan check-scan check-slvt check-reset test-checks test-checks-engine
+.PHONY: checks check-floorplan check-scan check-slvt check-reset check-bumps test-checks test-checks-engine
 
 checks: slice-check-floorplan engine-check-floorplan slice-check-scan engine-check-scan check-slvt check-reset
 
@@ -20,6 +20,18 @@ check-slvt:
 
 check-reset:
 	scripts/reset_xcheck
+
+# the feed points in the sign-off configuration are the power grid stage's
+BUMPS_COPY ?= signoff/counter_engine.bumps.toml
+check-bumps:
+	@mkdir -p $(CASES)
+	@test -f build/counter_engine/reports/bumps.toml || { echo "CHECK FAIL bumps: build/counter_engine/reports/bumps.toml missing"; exit 1; }
+	@sed -n '/^\[power\]$$/,$$p' $(BUMPS_COPY) | tail -n +2 > $(CASES)/bumps_committed.toml
+	@if cmp -s $(CASES)/bumps_committed.toml build/counter_engine/reports/bumps.toml; then \
+		echo "CHECK PASS bumps: $(BUMPS_COPY) matches the power grid stage"; \
+	else \
+		echo "CHECK FAIL bumps: $(BUMPS_COPY) differs from build/counter_engine/reports/bumps.toml"; exit 1; \
+	fi
 
 # bad inputs: each check must fail on its own, and on the item that the input breaks
 
@@ -42,7 +54,7 @@ define edited
 endef
 
 SLICE_CASES := slice_sram_flipped slice_routing_layers slice_chain_broken slice_chain_too_long slice_slvt_share
-ENGINE_CASES := engine_slice_unflipped engine_cell_near_pll
+ENGINE_CASES := engine_slice_unflipped engine_cell_near_pll engine_bumps_moved
 .PHONY: $(addprefix case-,$(SLICE_CASES) $(ENGINE_CASES) xcheck_write_flags_unreset)
 
 test-checks: $(addprefix case-,$(SLICE_CASES)) case-xcheck_write_flags_unreset
@@ -83,6 +95,11 @@ case-xcheck_write_flags_unreset:
 	cp rtl/*.v $(CASES)/xcheck_rtl/
 	patch -s -p2 -d $(CASES)/xcheck_rtl < tests/cases/xcheck_write_flags_unreset.patch
 	$(call caught,xcheck_write_flags_unreset,XCHECK_OUT=$(CASES)/xcheck scripts/reset_xcheck $(CASES)/xcheck_rtl,CHECK FAIL reset xcheck: .*s_axi_awready)
+
+case-engine_bumps_moved:
+	@mkdir -p $(CASES)
+	sed 's/13\.880, 7\.500/13.880, 8.500/' signoff/counter_engine.bumps.toml > $(CASES)/engine_bumps_moved.toml
+	$(call caught,engine_bumps_moved,$(MAKE) --no-print-directory check-bumps BUMPS_COPY=$(CASES)/engine_bumps_moved.toml,CHECK FAIL bumps)
 
 case-engine_slice_unflipped:
 	$(call edited,engine_slice_unflipped,build/counter_engine/1_floorplan.odb)

@@ -1,4 +1,4 @@
-include = "signoff/counter_engine.limits.toml"
+include = ["signoff/counter_engine.limits.toml", "signoff/counter_engine.bumps.toml"]
 design = "designs/counter_engine.json"
 
 [files]

@@ -39,14 +39,13 @@ set setup_margin 0
 set hold_margin 10
 
 # clock tree
-# Hold reads a few ps worse at the top, where the slice is timed flat, so the
-# repair after the tree keeps more margin than placement does.
-set tree_hold_margin 15
+# Hold inside the slice reads 4 to 6 ps worse when the design is timed flat,
+# so repair after the tree keeps 8 ps. At 15 ps nearly every shift link took
+# one or two buffers (7,996 in all).
+set tree_hold_margin 8
 
 # routing
 set layer_adjustment 0.25
 
 # views
-# The top is placed on the abstract of the placed slice, an estimate, until
-# the routed slice has passed its own sign-off.
-set abstract_stage 3_place
+set abstract_stage 6_final

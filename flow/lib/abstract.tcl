@@ -29,6 +29,15 @@ if {$stage_number >= 5} {
     read_spef $spef
 }
 
+# mean insertion at the registers, which the level above balances against
+set stream [open $out/${design}_$corner.insertion w]
+if {$stage_number >= 4} {
+    puts $stream [format %.1f [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $corner]]
+} else {
+    puts $stream 0.0
+}
+close $stream
+
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq [lindex $all_corners 0]} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef

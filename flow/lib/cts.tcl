@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 load_stage 3_place
 
 # timing, with the scan enable free as in placement
+set ::building_tree 1
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 source $platform/setRC.tcl
@@ -11,7 +12,14 @@ set_dont_use $dont_use
 
 # clock tree
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+set tree_net_option {}
+if {[llength [info procs before_tree]]} {
+    before_tree
+}
+if {[info exists ::tree_nets]} {
+    set tree_net_option [list -clk_nets [join $::tree_nets]]
+}
+clock_tree_synthesis {*}$tree_net_option -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_macro_cluster_size \
     -macro_clustering_max_diameter $clock_macro_cluster_diameter -balance_levels -repair_clock_nets
@@ -23,7 +31,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set macro_buffers 0
 foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
+    if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
         continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -34,12 +42,18 @@ foreach pin [sta::all_registers -clock_pins] {
     incr macro_buffers
 }
 detailed_placement
+source flow/lib/scan_reorder.tcl
 
 # The port budgets count from the mean arrival at the registers, which moves
 # with the tree, so the constraints are read again once it stands.
+unset ::building_tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+if {[llength [info procs after_tree]]} {
+    after_tree
+    read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+}
 report_figures tree
 report_clock_tree tree
 
