@@ -120,7 +120,9 @@ $(OUT)/eco.log: $(OUT)/eco.hash
 
 # Views for the level above, one session a corner, from the stage that the
 # block's setup names: the placed block until it is routed, then the final one.
-ABSTRACT_STAGE := $(or $(shell sed -n 's/^set abstract_stage //p' $(SETUP)),3_place)
+# Continuous integration gives ABSTRACT_STAGE=3_place, so that the top's early
+# sign-off has views without a routed slice.
+ABSTRACT_STAGE ?= $(or $(shell sed -n 's/^set abstract_stage //p' $(SETUP)),3_place)
 ABSTRACT_DB := $(OUT)/$(ABSTRACT_STAGE).odb
 ifeq ($(ABSTRACT_STAGE),6_final)
 ABSTRACT_DB := $(OUT)/6_final.gds
@@ -132,24 +134,45 @@ $(OUT)/abstract.hash: $(ABSTRACT_DB) FORCE
 	$(call stamp,$(LIB)/abstract.tcl $(COMMON) $(SDC) $(OUT)/$(ABSTRACT_STAGE).odb)
 
 $(OUT)/$(BLOCK).lef: $(OUT)/abstract.hash
-	$(call run,env CORNER=SS $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_SS.log)
-	$(call run,env CORNER=TT $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_TT.log)
-	$(call run,env CORNER=FF $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_FF.log)
+	$(call run,env CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_SS.log)
+	$(call run,env CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_TT.log)
+	$(call run,env CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_FF.log)
 
 # protocol models, outside continuous integration
 .PHONY: model
 model:
 	$(MAKE) -C model all
 
+# the whole sign-off, outside continuous integration: both levels to GDS, then
+# signoff at each level and the project's own checks on the final layouts,
+# going on past a failure and failing at the end
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-build signoff-checks signoff-slice signoff-engine
+signoff:
+	$(MAKE) signoff-build
+	$(MAKE) -k signoff-checks
+
+signoff-build:
+	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) abstract
+	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) finish
+
+signoff-checks: signoff-slice signoff-engine final-checks
+
+signoff-slice:
+	signoff run signoff/counter_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/counter_slice
+
+signoff-engine:
+	signoff run signoff/counter_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/counter_engine
+
 # continuous integration
 ci:
 	signoff lock
-	signoff run signoff/counter_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_slice
-	signoff run signoff/counter_engine.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_engine
+	signoff run signoff/counter_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_slice
+	signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_engine
 	$(MAKE) ci-place
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=3_1_global check-floorplan
 	signoff run signoff/counter_slice.toml --early build/counter_slice/3_1_global.odb --out build/signoff/ci_slice_early
-	$(MAKE) BLOCK=counter_slice THREADS=4 abstract
+	$(MAKE) BLOCK=counter_slice THREADS=4 ABSTRACT_STAGE=3_place abstract
 	$(MAKE) BLOCK=counter_engine THREADS=4 synth
 	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v --out build/signoff/ci_engine_early
 

@@ -2,7 +2,7 @@ CHECK_STAGE ?= 3_place
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CASES := build/checks/cases
 
-.PHONY: checks check-floorplan check-scan check-slvt check-reset check-bumps test-checks test-checks-engine
+.PHONY: checks check-floorplan check-scan check-slvt check-reset check-bumps check-scan-shift test-checks test-checks-engine test-checks-scan-shift
 
 checks: slice-check-floorplan engine-check-floorplan slice-check-scan engine-check-scan check-slvt check-reset
 
@@ -108,3 +108,33 @@ case-engine_slice_unflipped:
 case-engine_cell_near_pll:
 	$(call edited,engine_cell_near_pll,build/counter_engine/1_floorplan.odb)
 	$(call caught,engine_cell_near_pll,BLOCK=counter_engine CHECK_DB=$(CASES)/engine_cell_near_pll.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine PLL keep-out)
+
+# scan shift simulation on the final netlists
+SLICE_NETLIST ?= build/counter_slice/6_final.v
+ENGINE_NETLIST ?= build/counter_engine/6_final.v
+SCAN_SHIFT := scripts/scan_shift.py --threads $(THREADS)
+counter_slice_shift_netlists = $(SLICE_NETLIST)
+counter_engine_shift_netlists = $(ENGINE_NETLIST) $(SLICE_NETLIST)
+
+check-scan-shift:
+	$(SCAN_SHIFT) --top $(BLOCK) --out build/scan_shift/$(BLOCK) $($(BLOCK)_shift_netlists)
+
+SCAN_SHIFT_CASES := scan_shift_se_tied scan_shift_si_tied
+.PHONY: $(addprefix case-,$(SCAN_SHIFT_CASES))
+
+test-checks-scan-shift: $(addprefix case-,$(SCAN_SHIFT_CASES))
+	@echo "test-checks-scan-shift: the scan shift simulation failed on its bad inputs"
+
+# $(call shift_edited,CASE): the slice netlist with the case's edit applied
+define shift_edited
+	@mkdir -p $(CASES)
+	python3 tests/cases/$(1).py $(SLICE_NETLIST) $(CASES)/$(1).v
+endef
+
+case-scan_shift_se_tied:
+	$(call shift_edited,scan_shift_se_tied)
+	$(call caught,scan_shift_se_tied,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_se_tied $(CASES)/scan_shift_se_tied.v,CHECK FAIL counter_slice scan shift chain   5: .* differs from the pattern)
+
+case-scan_shift_si_tied:
+	$(call shift_edited,scan_shift_si_tied)
+	$(call caught,scan_shift_si_tied,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_si_tied $(CASES)/scan_shift_si_tied.v,CHECK FAIL counter_slice scan shift chain   5: cannot be traced)

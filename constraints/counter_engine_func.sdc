@@ -14,9 +14,13 @@ create_generated_clock -name axi_clk -source [get_pins u_pll/clk_out] -master_cl
     [get_pins $divider_gate/GCLK]
 
 # forwarded clocks
-create_generated_clock -name clk_out -source [get_pins u_pll/clk_out] -master_clock core_clk -divide_by 1 [get_ports clk_out]
-create_generated_clock -name axi_clk_out -source [get_pins $divider_gate/GCLK] -master_clock axi_clk -divide_by 1 \
-    [get_ports axi_clk_out]
+# The tree builder stops on a generated clock at a port (CTS-0114), so the
+# flow reads these only once the tree stands.
+if {![info exists ::building_tree]} {
+    create_generated_clock -name clk_out -source [get_pins u_pll/clk_out] -master_clock core_clk -divide_by 1 [get_ports clk_out]
+    create_generated_clock -name axi_clk_out -source [get_pins $divider_gate/GCLK] -master_clock axi_clk -divide_by 1 \
+        [get_ports axi_clk_out]
+}
 
 # functional mode: the pll clocks the root and scan is off
 set_case_analysis 0 [get_ports test_mode]

@@ -2397,13 +2397,19 @@ module counter_engine_tb;
     check_events("after the protocol cases");
   endtask
 
+  // The resets fall just after time zero, since a two-state simulator that
+  // starts them low gives the asynchronous resets no edge to act on.
   initial begin
-    pll_reset_n = 1'b0;
-    core_reset_n = 1'b0;
-    axi_reset_n = 1'b0;
+    pll_reset_n = 1'b1;
+    core_reset_n = 1'b1;
+    axi_reset_n = 1'b1;
     test_mode = 1'b0;
     scan_enable = 1'b0;
     scan_in = '0;
+    #0.01;
+    pll_reset_n = 1'b0;
+    core_reset_n = 1'b0;
+    axi_reset_n = 1'b0;
     wait (settings_ready);
     $display("run %s seed %0d reference period %0.3f ns", test_name, seed, period_ns);
     // plain plusarg tests, since Icarus cannot switch on a string

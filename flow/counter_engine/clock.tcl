@@ -9,6 +9,375 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
-# The macro sinks are the eight slice clock pins, a column pitch apart.
-set clock_macro_cluster_size 1
-set clock_macro_cluster_diameter 20
+# The tree builder counts clock gates as macros and gives them a tree of their
+# own. Clusters of one there crash it.
+set clock_macro_cluster_size 4
+set clock_macro_cluster_diameter 40
+
+# arrival targets at the slow corner, from u_pll/clk_out
+set sink_target 595.0
+set clk_out_target 120.0
+set axi_clk_out_target 400.0
+
+set clock_root u_clock_reset.u_test_clock_mux.u_mux
+set divider_gate u_clock_reset.u_axi_divider_gate.u_icg
+set lock_gate u_clock_reset.u_lock_gate.u_icg
+set lock_gate_cell ICGx4_ASAP7_75t_R
+set root_buffer_cell BUFx16f_ASAP7_75t_L
+set pad_buffer BUFx4_ASAP7_75t_L
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_step 60.0
+
+# The tree is built in parts. The tree builder takes the top's registers and
+# clock gates. The slice clock pins leave the root net before it runs, since
+# it would put the slices on its macro tree with the clock gates and knows
+# nothing of their own insertion. They and the forwarded clock ports are hung
+# on trunks of their own afterwards.
+proc before_tree {} {
+    set block [ord::get_db_block]
+    set ::slice_clock_pins {}
+    foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::slice_master} continue
+        $inst getName
+    }]] {
+        set iterm [[$block findInst $inst] findITerm clk]
+        lappend ::slice_clock_pins $inst
+        $iterm disconnect
+    }
+
+    # The lock gate, the test clock multiplexer and its select inverter sit
+    # together below the PLL's clock pin, and the gate is sized up. Placed by
+    # their logic, they went to the west edge beside the test clock port, and
+    # the gate's output slewed at 756 ps.
+    set dbu [$block getDbUnitsPerMicron]
+    set pll [$block findInst u_pll]
+    lassign [microns_of [$pll findITerm clk_out]] pin_x pin_y
+    set root_y [expr {double([[$pll getBBox] yMin]) / $dbu - $::pll_keepout - 4.0}]
+    [$block findInst $::lock_gate] swapMaster [[ord::get_db] findMaster $::lock_gate_cell]
+    foreach name [list $::lock_gate $::clock_root u_clock_reset.u_test_clock_mux.u_select_inverter] offset {-2.0 0.0 2.0} {
+        set inst [$block findInst $name]
+        $inst setLocation [expr {round(($pin_x + $offset) * $dbu)}] [expr {round($root_y * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+
+    # Flops that test_clk does not reach in test mode, those of the reference
+    # domain and the divider on the PLL output, leave the chains. Each is
+    # bypassed in its chain, and its scan input and enable are tied low.
+    take_out_of_chains [test_clock_sinks $block]
+
+    # A macro cluster of one crashes the tree builder, and the reference
+    # tree would hold the PLL's reference pin alone, so the pin leaves the
+    # net until the tree stands.
+    set ::reference_pin [[$block findInst u_pll] findITerm ref_clk]
+    set ::reference_net [$::reference_pin getNet]
+    $::reference_pin disconnect
+}
+
+# clock pins that the root reaches through buffers, inverters and clock gates
+proc test_clock_sinks {block} {
+    set reached {}
+    set nets [list [[[$block findInst $::clock_root] findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name [$master getName]
+            if {[string match BUF* $name] || [string match INV* $name]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+            } else {
+                dict set reached [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    return $reached
+}
+
+proc take_out_of_chains {reached} {
+    set block [ord::get_db_block]
+    set removed {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $reached [$inst getName]]} continue
+        set scan_in [$inst findITerm SI]
+        set previous [$scan_in getNet]
+        set output [[$inst findITerm QN] getNet]
+
+        # successors in the chain: a scan input, the scan output port, or a
+        # buffer in front of either
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set chain_link 0
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set chain_link 1
+            } elseif {[string match BUF* [[$load getMaster] getName]]} {
+                set buffered [[$load findITerm Y] getNet]
+                if {[llength [$buffered getBTerms]]} {
+                    set chain_link 1
+                }
+                foreach next [$buffered getITerms] {
+                    if {[$next isInputSignal] && [[$next getMTerm] getName] eq "SI"} {
+                        set chain_link 1
+                    }
+                }
+            }
+            if {$chain_link} {
+                $iterm disconnect
+                $iterm connect $previous
+            }
+        }
+        foreach bterm [$output getBTerms] {
+            $bterm disconnect
+            $bterm connect $previous
+        }
+
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_tie_[llength $removed]]
+        lassign [$inst getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set low [odb::dbNet_create $block scan_tie_[llength $removed]]
+        [$tie findITerm L] connect $low
+        $scan_in disconnect
+        $scan_in connect $low
+        set enable [$inst findITerm SE]
+        $enable disconnect
+        $enable connect $low
+        lappend removed [$inst getName]
+    }
+    utl::info FLW 216 "[llength $removed] flops off the test clock taken out of the chains: [join $removed {, }]"
+}
+
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc microns_of {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# the arrival of a rise at a pin or port, in ps from u_pll/clk_out at the first corner
+proc arrival_at {name clock} {
+    set corner [lindex $::corners 0]
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        set pins [sta::get_port_pin [get_ports $name]]
+    }
+    set times [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise]
+    set source [::clock_arrival::at_vertex [lindex [[get_pins u_pll/clk_out] vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} {
+        utl::error FLW 210 "no arrival of $clock at $name"
+    }
+    return [expr {([dict get $times $clock $corner] - [dict get $source core_clk $corner]) * 1e12}]
+}
+
+proc register_mean {clock} {
+    set corner [lindex $::corners 0]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set source [::clock_arrival::at_vertex [lindex [[get_pins u_pll/clk_out] vertices] 0] rise]
+    return [expr {([dict get $means $corner] - [dict get $source core_clk $corner]) * 1e12}]
+}
+
+proc update_clock_timing {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+# a buffer in front of the load pins, named and placed by the caller; the
+# resizer's insert_buffer stops with EST-0104 once pins have been moved, so the
+# buffer is made and connected here
+set ::clock_buffer_count 0
+proc clock_buffer {cell loads location} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set name clkbuf_top_$::clock_buffer_count
+    set iterms [lmap load $loads {sta::sta_to_db_pin [get_pins $load]}]
+    set source [[lindex $iterms 0] getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_top_$::clock_buffer_count]
+    $net setSigType CLOCK
+    incr ::clock_buffer_count
+    [$inst findITerm A] connect $source
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm Y] connect $net
+    return $name
+}
+
+# Buffers go in front of the loads until the measured arrival is within half
+# a buffer of the target. The step is measured on the first.
+proc pad_to {loads measure target} {
+    set location [microns_of [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]]
+    set now [{*}$measure]
+    set added 0
+    if {$now > $target - 5.0} {
+        return [list $now 0]
+    }
+    clock_buffer $::pad_buffer $loads $location
+    incr added
+    update_clock_timing
+    set next [{*}$measure]
+    set step [expr {max($next - $now, 5.0)}]
+    set now $next
+    while {$now < $target - $step / 2 && $added < 60} {
+        set count [expr {max(1, int(floor(($target - $now) / $step + 0.5)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            clock_buffer $::pad_buffer $loads $location
+            incr added
+        }
+        update_clock_timing
+        set now [{*}$measure]
+    }
+    return [list $now $added]
+}
+
+proc after_tree {} {
+    global clock_root divider_gate slice_clock_pins
+    set block [ord::get_db_block]
+    $::reference_pin connect $::reference_net
+
+    # one strong buffer beside the multiplexer drives every branch
+    set mux_net [[[$block findInst $clock_root] findITerm Y] getNet]
+    lassign [microns_of [[$block findInst $clock_root] findITerm Y]] root_x root_y
+    set mux_loads [lmap iterm [$mux_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        pin_of $iterm
+    }]
+    set root_buffer [clock_buffer $::root_buffer_cell $mux_loads [list $root_x $root_y]]
+    set root_net [[[$block findInst $root_buffer] findITerm Y] getNet]
+
+    # slice insertion, from the slice views
+    set slice_insertion 0.0
+    set insertion_file $::slice_views/${::slice_master}_[lindex $::corners 0].insertion
+    if {[file exists $insertion_file]} {
+        set stream [open $insertion_file]
+        set slice_insertion [string trim [read $stream]]
+        close $stream
+    } else {
+        utl::warn FLW 211 "$insertion_file missing: the slices are taken as unbuffered"
+    }
+    set slice_target [expr {$::sink_target - $slice_insertion}]
+
+    # loads of the built tree on the root, padded to the registers' target
+    set tree_loads [lmap iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        pin_of $iterm
+    }]
+    update_clock_timing
+    lassign [pad_to $tree_loads {register_mean core_clk} $::sink_target] core_mean core_pads
+    utl::info FLW 212 [format "core registers: mean %.1f ps after %d pad buffers" $core_mean $core_pads]
+
+    # divider gate, off the root, and its registers padded below it
+    set gate [$block findInst $divider_gate]
+    set gate_clock [$gate findITerm CLK]
+    set gate_location [microns_of $gate_clock]
+    $gate_clock disconnect
+    $gate_clock connect $root_net
+    clock_buffer $::trunk_buffer [list $divider_gate/CLK] $gate_location
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set axi_loads [lmap iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        pin_of $iterm
+    }]
+    update_clock_timing
+    lassign [pad_to $axi_loads {register_mean axi_clk} $::sink_target] axi_mean axi_pads
+    utl::info FLW 213 [format "axi registers: mean %.1f ps after %d pad buffers" $axi_mean $axi_pads]
+
+    # forwarded clocks, each from a buffer of its own beside the port
+    foreach {port source_net clock target} [list clk_out $root_net core_clk $::clk_out_target \
+            axi_clk_out $gate_net axi_clk $::axi_clk_out_target] {
+        set bterm [$block findBTerm $port]
+        $bterm disconnect
+        set port_net [odb::dbNet_create $block ${port}_port]
+        $port_net setSigType CLOCK
+        $bterm connect $port_net
+        set dbu [$block getDbUnitsPerMicron]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clkbuf_${port}]
+        $driver setLocation [expr {round($port_x * $dbu)}] [expr {round($port_y * $dbu)}]
+        $driver setPlacementStatus PLACED
+        [$driver findITerm A] connect $source_net
+        [$driver findITerm Y] connect $port_net
+        update_clock_timing
+        # measured at the buffer beside the port, whose own clock hides the arrival
+        lassign [pad_to [list clkbuf_${port}/A] [list arrival_at clkbuf_${port}/Y $clock] $target] arrival pads
+        utl::info FLW 214 [format "%s: %.1f ps after %d pad buffers" $port $arrival $pads]
+    }
+
+    # slice trunk: root, down the bay to the spine, then a balanced split
+    # west and east, one buffer a column and a pad for each slice
+    set pins {}
+    set pin_xy {}
+    foreach inst $slice_clock_pins {
+        set iterm [[$block findInst $inst] findITerm clk]
+        $iterm connect $root_net
+        lappend pins $inst/clk
+        dict set pin_xy $inst [microns_of $iterm]
+    }
+    set ys [lmap inst $slice_clock_pins {lindex [dict get $pin_xy $inst] 1}]
+    set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    clock_buffer $::trunk_buffer $pins [list $root_x $root_y]
+    set stops [expr {int(ceil(abs($root_y - $spine_y) / $::trunk_step))}]
+    for {set stop 1} {$stop <= $stops} {incr stop} {
+        set y [expr {$root_y + ($spine_y - $root_y) * $stop / $stops}]
+        clock_buffer $::trunk_buffer $pins [list $root_x $y]
+    }
+    foreach half {{0 1} {2 3}} {
+        set half_pins {}
+        set xs {}
+        foreach column $half {
+            foreach index [list $column [expr {$column + 4}]] {
+                lappend half_pins u_slice$index/clk
+                lappend xs [lindex [dict get $pin_xy u_slice$index] 0]
+            }
+        }
+        set half_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set stops [expr {int(ceil(abs($half_x - $root_x) / $::trunk_step))}]
+        for {set stop 1} {$stop <= $stops} {incr stop} {
+            set x [expr {$root_x + ($half_x - $root_x) * $stop / $stops}]
+            clock_buffer $::trunk_buffer $half_pins [list $x $spine_y]
+        }
+        foreach column $half {
+            set column_pins [list u_slice$column/clk u_slice[expr {$column + 4}]/clk]
+            set column_x [lindex [dict get $pin_xy u_slice$column] 0]
+            set stops [expr {int(ceil(abs($column_x - $half_x) / $::trunk_step))}]
+            for {set stop 1} {$stop <= $stops} {incr stop} {
+                set x [expr {$half_x + ($column_x - $half_x) * $stop / $stops}]
+                clock_buffer $::trunk_buffer $column_pins [list $x $spine_y]
+            }
+        }
+    }
+    update_clock_timing
+    foreach pin $pins {
+        lassign [pad_to [list $pin] [list arrival_at $pin core_clk] $slice_target] arrival pads
+        utl::info FLW 215 [format "%s: %.1f ps after %d pad buffers, target %.1f ps" $pin $arrival $pads $slice_target]
+    }
+
+    foreach net [$block getNets] {
+        if {[string match clknet_top_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+
+    # The root keeps its place while the new buffers are legalized.
+    set root_cells [list $::lock_gate $clock_root u_clock_reset.u_test_clock_mux.u_select_inverter]
+    foreach name $root_cells {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+    detailed_placement
+    foreach name $root_cells {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+    update_clock_timing
+}

@@ -4,8 +4,7 @@ set slice_master counter_slice
 set pll_master core_pll
 set macros [list $slice_master $pll_master]
 
-# The slice views are the abstract of the placed slice, an estimate until the
-# routed slice replaces it. The typical view is only read in a flat run.
+# slice views, from the routed slice; the typical view is only read in a flat run
 set slice_views build/counter_slice
 set macro_views [dict create \
     $pll_master [dict create lef views/core_pll/core_pll.lef verilog views/core_pll/core_pll_stub.v \
@@ -67,7 +66,9 @@ set setup_margin 0
 set hold_margin 10
 
 # clock tree
-set tree_hold_margin 15
+# Hold at the top is timed flat later with the slices' own paths, which read
+# a few ps worse than their views, so repair after the tree keeps 8 ps.
+set tree_hold_margin 8
 
 # routing
 set layer_adjustment 0.25

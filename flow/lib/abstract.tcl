@@ -1,6 +1,9 @@
 # views of the block for the level above, one corner a session (CORNER), so that
 # each Liberty view keeps its own corner's delays; the LEF comes with the first
 source flow/lib/common.tcl
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+    set abstract_stage $::env(ABSTRACT_STAGE)
+}
 load_stage $abstract_stage
 set stage_number [string index $abstract_stage 0]
 
