@@ -81,6 +81,16 @@ Liberty with a 10% derate and is an estimate.
      - not run
      - 29,046
      - 57.2%
+   * - slice clock tree 2
+     - counter_slice
+     - final (extracted)
+     - -1.9
+     - -3.8
+     - +13.7 / -1.4
+     - 0
+     - 0 markers
+     - 23,381
+     - 54.8%
    * - top placement 1
      - counter_engine
      - placement
@@ -107,3 +117,4 @@ Records
    bench_build
    top_placement
    slice_clock_tree
+   slice_route

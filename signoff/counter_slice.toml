@@ -3,8 +3,8 @@ design = "designs/counter_slice.json"
 
 [files]
 synth = "build/counter_slice/synth.v"
-odb = "build/counter_slice/6_final.odb"
-gds = "build/counter_slice/6_final.gds"
+odb = "build/counter_slice/7_eco.odb"
+gds = "build/counter_slice/7_eco.gds"
 
 [[mode]]
 name = "func"
