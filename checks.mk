@@ -138,3 +138,70 @@ case-scan_shift_se_tied:
 case-scan_shift_si_tied:
 	$(call shift_edited,scan_shift_si_tied)
 	$(call caught,scan_shift_si_tied,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_si_tied $(CASES)/scan_shift_si_tied.v,CHECK FAIL counter_slice scan shift chain   5: cannot be traced)
+
+# the project's checks on the final layouts, for make signoff; the top is
+# judged with the slice as finished, ahead of its ECO round, whose views it reads
+FINAL_SLICE := 7_eco
+.PHONY: final-checks
+final-checks:
+	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-floorplan
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=6_final check-floorplan
+	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-scan
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=6_final check-scan
+	$(MAKE) CHECK_STAGE=6_final check-slvt
+	$(MAKE) check-reset
+	$(MAKE) check-bumps
+	$(MAKE) BLOCK=counter_slice SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-shift
+	$(MAKE) BLOCK=counter_engine SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-shift
+	$(MAKE) flat-timing
+	$(MAKE) clock-arrival
+
+# flat timing and clock arrival across both levels, on the final netlists and SPEFs
+FLAT_ENGINE_NETLIST ?= build/counter_engine/6_final.v
+FLAT_SLICE_NETLIST ?= build/counter_slice/6_final.v
+FLAT_ENGINE_SPEF ?= build/counter_engine/6_final.spef
+FLAT_SLICE_SPEF ?= build/counter_slice/6_final.spef
+export FLAT_ENGINE_NETLIST FLAT_SLICE_NETLIST FLAT_ENGINE_SPEF FLAT_SLICE_SPEF
+
+.PHONY: flat-timing clock-arrival
+
+flat-timing:
+	scripts/flat_timing timing
+
+clock-arrival:
+	scripts/flat_timing arrival
+
+# bad inputs of the flat scripts, at SS in func mode only
+FLAT_CASES := flat_slice_spef_missing flat_slice_missing flat_spef_truncated flat_slice_clock_open flat_placed_top
+# $(call flat_case,CASE): the sessions of a case, in a folder of its own
+flat_case = FLAT_CORNERS=SS FLAT_MODES=func FLAT_OUT=$(CASES)/$(1)
+.PHONY: test-checks-flat $(addprefix case-,$(FLAT_CASES))
+
+test-checks-flat: $(addprefix case-,$(FLAT_CASES))
+	@echo "test-checks-flat: every check failed on its bad inputs"
+
+# $(call copy_spef,COPY,FILE): the slice SPEF for every copy but one, which gets FILE
+copy_spef = $(foreach copy,0 1 2 3 4 5 6 7,$(if $(filter $(1),$(copy)),$(2),$(FLAT_SLICE_SPEF)))
+
+case-flat_slice_spef_missing:
+	$(call caught,flat_slice_spef_missing,FLAT_SLICE_SPEF="$(call copy_spef,5,$(CASES)/flat_slice_spef_missing.spef)" $(call flat_case,flat_slice_spef_missing) scripts/flat_timing timing,CHECK FAIL flat SS func parasitics: no SPEF for u_slice5)
+
+case-flat_slice_missing:
+	@mkdir -p $(CASES)
+	CASE_INPUT=$(FLAT_ENGINE_NETLIST) CASE_OUTPUT=$(CASES)/flat_slice_missing.v $(CHECK_OPENROAD) tests/cases/flat_slice_missing.tcl
+	$(call caught,flat_slice_missing,FLAT_ENGINE_NETLIST=$(CASES)/flat_slice_missing.v $(call flat_case,flat_slice_missing) scripts/flat_timing timing,CHECK FAIL flat SS func link: .*u_slice3 missing)
+
+case-flat_spef_truncated:
+	@mkdir -p $(CASES)
+	CASE_INPUT=$(FLAT_SLICE_SPEF) CASE_OUTPUT=$(CASES)/flat_spef_truncated.spef $(CHECK_OPENROAD) tests/cases/flat_spef_truncated.tcl
+	$(call caught,flat_spef_truncated,FLAT_SLICE_SPEF="$(call copy_spef,2,$(CASES)/flat_spef_truncated.spef)" $(call flat_case,flat_spef_truncated) scripts/flat_timing timing,CHECK FAIL flat SS func parasitics: .* loaded nets unannotated)
+
+case-flat_slice_clock_open:
+	@mkdir -p $(CASES)
+	CASE_INPUT=$(FLAT_ENGINE_NETLIST) CASE_OUTPUT=$(CASES)/flat_slice_clock_open.v $(CHECK_OPENROAD) tests/cases/flat_slice_clock_open.tcl
+	$(call caught,flat_slice_clock_open,FLAT_ENGINE_NETLIST=$(CASES)/flat_slice_clock_open.v $(call flat_case,flat_slice_clock_open) scripts/flat_timing timing,CHECK FAIL flat SS func parasitics: .*u_slice6 not connected to net)
+
+case-flat_placed_top:
+	@mkdir -p $(CASES)
+	CASE_INPUT=build/counter_engine/3_place.odb CASE_OUTPUT=$(CASES)/flat_placed_top.v $(CHECK_OPENROAD) tests/cases/flat_placed_top.tcl
+	$(call caught,flat_placed_top,FLAT_ENGINE_NETLIST=$(CASES)/flat_placed_top.v FLAT_ENGINE_SPEF=$(CASES)/flat_placed_top.spef $(call flat_case,flat_placed_top) scripts/flat_timing arrival,CHECK FAIL clock arrival SS func insertion at every sink)

@@ -46,6 +46,14 @@ settings that cannot be read and a value that cannot be parsed are failures.
      - ``scripts/reset_xcheck`` (Icarus Verilog)
      - no unknown control output after reset
      - the RTL, the PLL and SRAM simulation models and the kit's cell models
+   * - ``check-scan-shift``
+     - ``scripts/scan_shift.py`` (Verilator)
+     - every chain shifts a pattern through in test mode
+     - the level's final netlist, and the slice's for the top
+   * - ``check-bumps``
+     - make rule in ``checks.mk``
+     - the feed points in the sign-off configuration are the power grid's
+     - ``signoff/counter_engine.bumps.toml`` and the power grid stage's copy
 
 ``check-floorplan`` and ``check-scan`` judge the level named by ``BLOCK``
 (``make slice-check-floorplan`` and ``make engine-check-floorplan`` set
@@ -164,7 +172,11 @@ own chain, traced in the slice database, adds its flops.
      - a fork, a dead end, a loop or another chain's ``scan_out``
 
 Chains fail when one is broken or longer than the specification's 300 flops,
-and when a scan flop of the level is on no chain. The item is open while any
+and when a scan flop of the level is on no chain. A scan flop whose scan
+enable a tie cell holds low is a plain flop. The top's clock tree stage
+takes the 18 flops that test_clk does not clock in test mode (the reference
+domain's and the divider flop on the PLL output) out of their chains that
+way, so they are not scanned. The item is open while any
 chain is open.
 
 SLVT share
@@ -253,3 +265,20 @@ reads ``CASE_INPUT`` and writes ``CASE_OUTPUT`` under ``build/checks/cases``.
      - floorplan
      - a cell moved 4 um below u_pll
      - ``CHECK FAIL counter_engine PLL keep-out``
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` reads the structural netlists, models every kit
+cell from its typical Liberty file, and builds a bench with Verilator. Each
+chain is first traced from ``scan_in[k]`` through buffers, inverters and
+scan flops, into the slice chains at the top, which gives its length and its
+polarity. The bench then holds ``test_mode`` and ``scan_enable`` at 1,
+releases the resets, and shifts a random pattern on ``test_clk`` for twice
+the longest chain plus 8 cycles. Every ``scan_out[k]`` must show its
+pattern, inverted as the trace says, exactly its chain's length later.
+Flop models use nonblocking assignments, so no data races through the clock
+tree. A chain that cannot be traced, a cell without a model and a
+simulator error are failures. The bad inputs tie low the scan enable or
+the scan input of one flop in slice chain 5 (``make test-checks-scan-shift``).
+Only shift is simulated, without delays and in two states.

@@ -17,3 +17,4 @@ in ASAP7 at 1.03125 GHz.
    floorplan
    pll_views
    checks
+   integration

@@ -2,6 +2,20 @@ proc is_scan_flop {master} {
     expr {[$master isSequential] && [$master findMTerm SI] ne "NULL"}
 }
 
+# a scan flop whose enable a tie cell holds low is a plain flop
+proc enable_tied_low {inst} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # buffers and inverters that repair may put on a chain
 proc is_repeater {master} {
     regexp {^(BUF|HB[0-9]|INV|CKINV)} [$master getName]
@@ -166,9 +180,14 @@ proc trace_chains {block blocks} {
 # verdict on the chains of a level: {status figure}
 proc chain_verdict {block chains limit} {
     set scan_flops 0
+    set plain 0
     foreach inst [$block getInsts] {
         if {[is_scan_flop [$inst getMaster]]} {
-            incr scan_flops
+            if {[enable_tied_low $inst]} {
+                incr plain
+            } else {
+                incr scan_flops
+            }
         }
     }
     set counts [dict create stitched 0 open 0 broken 0]
@@ -200,7 +219,7 @@ proc chain_verdict {block chains limit} {
     if {$chained != $scan_flops} {
         return [list FAIL "$figure, but only $chained of $scan_flops scan flops are on a chain"]
     }
-    return [list PASS "$figure, all $scan_flops scan flops of the level chained"]
+    return [list PASS "$figure, all $scan_flops scan flops of the level chained, $plain with the scan enable tied low"]
 }
 
 proc read_block {path} {

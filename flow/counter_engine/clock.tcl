@@ -9,6 +9,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# At the top the tree builder's own wire repair left the timing graph without
+# the lock gate's pins, and its insertion delay step then found no clock path
+# and crashed, so both are off. The trunks are padded by hand afterwards.
+set clock_tree_options {-balance_levels -no_insertion_delay}
+
 # The tree builder counts clock gates as macros and gives them a tree of their
 # own. Clusters of one there crash it.
 set clock_macro_cluster_size 4
@@ -26,7 +31,7 @@ set lock_gate_cell ICGx4_ASAP7_75t_R
 set root_buffer_cell BUFx16f_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set trunk_buffer BUFx12_ASAP7_75t_L
-set trunk_step 60.0
+set trunk_step 120.0
 
 # The tree is built in parts. The tree builder takes the top's registers and
 # clock gates. The slice clock pins leave the root net before it runs, since
@@ -60,6 +65,12 @@ proc before_tree {} {
         $inst setPlacementStatus PLACED
     }
     detailed_placement
+
+    # The tree builder moved the multiplexer 90 um towards the sinks, so the
+    # root cells stay fixed until the tree stands.
+    foreach name [list $::lock_gate $::clock_root u_clock_reset.u_test_clock_mux.u_select_inverter] {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
 
     # Flops that test_clk does not reach in test mode, those of the reference
     # domain and the divider on the PLL output, leave the chains. Each is
@@ -97,6 +108,24 @@ proc test_clock_sinks {block} {
     return $reached
 }
 
+# whether a net reaches a scan input or a port through buffers
+proc leads_to_chain {net depth} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return 1
+        }
+        if {$depth > 0 && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+                && [leads_to_chain [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc take_out_of_chains {reached} {
     set block [ord::get_db_block]
     set removed {}
@@ -115,15 +144,7 @@ proc take_out_of_chains {reached} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 set chain_link 1
             } elseif {[string match BUF* [[$load getMaster] getName]]} {
-                set buffered [[$load findITerm Y] getNet]
-                if {[llength [$buffered getBTerms]]} {
-                    set chain_link 1
-                }
-                foreach next [$buffered getITerms] {
-                    if {[$next isInputSignal] && [[$next getMTerm] getName] eq "SI"} {
-                        set chain_link 1
-                    }
-                }
+                set chain_link [leads_to_chain [[$load findITerm Y] getNet] 8]
             }
             if {$chain_link} {
                 $iterm disconnect
@@ -292,8 +313,9 @@ proc after_tree {} {
     lassign [pad_to $axi_loads {register_mean axi_clk} $::sink_target] axi_mean axi_pads
     utl::info FLW 213 [format "axi registers: mean %.1f ps after %d pad buffers" $axi_mean $axi_pads]
 
-    # forwarded clocks, each from a buffer of its own beside the port
-    foreach {port source_net clock target} [list clk_out $root_net core_clk $::clk_out_target \
+    # clk_out leaves ahead of the root buffer, from a buffer beside the
+    # multiplexer, and axi_clk_out from a buffer beside the port
+    foreach {port source_net clock target} [list clk_out $mux_net core_clk $::clk_out_target \
             axi_clk_out $gate_net axi_clk $::axi_clk_out_target] {
         set bterm [$block findBTerm $port]
         $bterm disconnect
@@ -304,13 +326,17 @@ proc after_tree {} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set port_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
         set port_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        if {$port eq "clk_out"} {
+            set port_x $root_x
+            set port_y $root_y
+        }
         set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clkbuf_${port}]
         $driver setLocation [expr {round($port_x * $dbu)}] [expr {round($port_y * $dbu)}]
         $driver setPlacementStatus PLACED
         [$driver findITerm A] connect $source_net
         [$driver findITerm Y] connect $port_net
         update_clock_timing
-        # measured at the buffer beside the port, whose own clock hides the arrival
+        # measured at the port's buffer, since the clock defined on the port hides its arrival
         lassign [pad_to [list clkbuf_${port}/A] [list arrival_at clkbuf_${port}/Y $clock] $target] arrival pads
         utl::info FLW 214 [format "%s: %.1f ps after %d pad buffers" $port $arrival $pads]
     }

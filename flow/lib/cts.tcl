@@ -19,10 +19,13 @@ if {[llength [info procs before_tree]]} {
 if {[info exists ::tree_nets]} {
     set tree_net_option [list -clk_nets [join $::tree_nets]]
 }
+if {![info exists clock_tree_options]} {
+    set clock_tree_options {-balance_levels -repair_clock_nets}
+}
 clock_tree_synthesis {*}$tree_net_option -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_macro_cluster_size \
-    -macro_clustering_max_diameter $clock_macro_cluster_diameter -balance_levels -repair_clock_nets
+    -macro_clustering_max_diameter $clock_macro_cluster_diameter {*}$clock_tree_options
 
 # Each macro clock pin gets a buffer of its own beside it. The tree hangs
 # SRAMs on one leaf across the core, and their heavy clock pins then saw

@@ -53,7 +53,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set head_net [$bterm getNet]
-    set found [next_link $head_net 2]
+    set found [next_link $head_net 8]
     if {$found eq "" || [lindex $found 2] eq "port"} {
         continue
     }
@@ -66,7 +66,7 @@ foreach bterm [$block getBTerms] {
     while {1} {
         set inst [$link getInst]
         lappend flops $inst
-        set found [next_link [[$inst findITerm QN] getNet] 2]
+        set found [next_link [[$inst findITerm QN] getNet] 8]
         if {$found eq ""} {
             utl::error FLW 130 "chain at $scan_in_port\[$bit\] ends at [$inst getName] without a scan output"
         }
