@@ -91,7 +91,7 @@ $(OUT)/3_place.odb: $(OUT)/place.hash
 	$(call run,$(OPENROAD) $(LIB)/place.tcl,$(OUT)/place.log)
 
 $(OUT)/cts.hash: $(OUT)/3_place.odb FORCE
-	$(call stamp,$(LIB)/cts.tcl $(LIB)/scan_reorder.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
+	$(call stamp,$(LIB)/cts.tcl $(LIB)/scan_reorder.tcl $(LIB)/port_registers.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
 
 $(OUT)/4_cts.odb: $(OUT)/cts.hash
 	$(call run,$(OPENROAD) $(LIB)/cts.tcl,$(OUT)/cts.log)
@@ -104,7 +104,7 @@ $(OUT)/5_route.odb: $(OUT)/route.hash
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(LIB)/finish.tcl $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/5_route.odb)
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/5_route.odb)
 
 $(OUT)/6_final.gds: $(OUT)/finish.hash
 	$(call run,$(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)

@@ -101,10 +101,32 @@ Liberty with a 10% derate and is an estimate.
      - not run
      - 36,209
      - 74.2%
+   * - top placement 2
+     - counter_engine
+     - placement
+     - -719.5
+     - -159,318
+     - +25.6 / +10.0
+     - not run
+     - not run
+     - 36,180
+     - 74.2%
+   * - top clock tree 1
+     - counter_engine
+     - clock tree, before repair
+     - -722.5
+     - -191,281
+     - -479.8 / -447.6
+     - not run
+     - not run
+     - 38,947
+     - 74.4%
 
-Utilization of the top counts cells, taps and macros over the core. The top
-is placed on the abstract of the placed slice, so its slice arcs are an
-estimate.
+Utilization of the top counts cells, taps and macros over the core. Top
+placement 1 used the abstract of the placed slice. Top placement 2 used the
+finished slice's views, whose clock-to-output arcs carry the slice's own
+insertion while the top's clocks are still ideal, so its setup figure is
+not comparable. Slice clock tree 2 counts cells without fill.
 
 Records
 -------
@@ -118,3 +140,4 @@ Records
    top_placement
    slice_clock_tree
    slice_route
+   top_clock_tree

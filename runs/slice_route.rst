@@ -79,3 +79,37 @@ ports to the last flop of each chain. The long shift links between leaf
 groups end on scan inputs with up to 400 ps of slew. Both, and the four
 timing endpoints, are taken up by an ECO round on the routed database
 (``flow/counter_slice/eco.tcl``). The V1 spacing markers are not analyzed.
+
+ECO round
+---------
+
+The round (``make slice-eco``) put a BUFx2 at each of the 18 scan outputs,
+ran electrical and timing repair, and routed the 21 changed nets again. The
+detailed route of the whole die took 87 minutes on 4 threads, since the new
+fill beside the old wires gave 600 markers in its first passes, and ended
+with none. Sign-off on the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Finished slice
+     - After the ECO round
+   * - SS setup
+     - -1.9 ps, 3 endpoints
+     - -0.9 ps, 2 endpoints
+   * - FF hold
+     - -1.4 ps, 1 endpoint
+     - -1.9 ps, 2 endpoints
+   * - scan inputs over 320 ps of slew
+     - 45, worst 400 ps
+     - 17, worst 385 ps
+   * - scan outputs without a port buffer
+     - 18
+     - 0
+
+The repairs ran on placement estimates, since the round estimated the
+wires again after reading the extracted SPEF, so they saw neither the slews
+nor the endpoints as sign-off does. A second round that repairs on the
+extracted wires, and fill placed only where the round moved cells, is the
+next step.

@@ -30,7 +30,7 @@ set lock_gate u_clock_reset.u_lock_gate.u_icg
 set lock_gate_cell ICGx4_ASAP7_75t_R
 set root_buffer_cell BUFx16f_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
-set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 120.0
 
 # The tree is built in parts. The tree builder takes the top's registers and
@@ -240,7 +240,7 @@ proc pad_to {loads measure target} {
     set location [microns_of [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]]
     set now [{*}$measure]
     set added 0
-    if {$now > $target - 5.0} {
+    if {$now > $target - 8.0} {
         return [list $now 0]
     }
     clock_buffer $::pad_buffer $loads $location
@@ -341,13 +341,14 @@ proc after_tree {} {
         utl::info FLW 214 [format "%s: %.1f ps after %d pad buffers" $port $arrival $pads]
     }
 
-    # slice trunk: root, down the bay to the spine, then a balanced split
-    # west and east, one buffer a column and a pad for each slice
+    # slice trunk, like clk_out ahead of the root buffer: down the bay to the
+    # spine, then a balanced split west and east, one buffer a column and a
+    # pad for each slice
     set pins {}
     set pin_xy {}
     foreach inst $slice_clock_pins {
         set iterm [[$block findInst $inst] findITerm clk]
-        $iterm connect $root_net
+        $iterm connect $mux_net
         lappend pins $inst/clk
         dict set pin_xy $inst [microns_of $iterm]
     }

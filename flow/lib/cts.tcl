@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/port_registers.tcl
 load_stage 3_place
 
 # timing, with the scan enable free as in placement
