@@ -243,3 +243,20 @@ Verification.
        which caps the requests in flight. The message model instead sizes
        the queue for every request in flight, so its case expects no hold.
      - Message model. ``protocol`` run, order queue full.
+   * - scan-off-test-clock
+     - Chain 144 at the top held the 17 reference-domain flops and the
+       divider flop on the PLL output, which test_clk never clocks, so the
+       chain did not shift. The structural chain check passed it.
+     - serious
+     - The top's tree stage takes flops that the test clock root does not
+       reach out of their chains and ties their scan enable low, so they
+       are not scanned.
+     - Scan shift simulation on the final top netlist.
+   * - merge-egress-cycle
+     - The eight-way response select and the wire from the FIFOs at the
+       spine to the egress in the bay below the PLL shared one cycle, and
+       the top missed setup by 311 ps at placement.
+     - serious
+     - The merge registers its lanes beside the FIFOs, with one-hot heads
+       and read pointers; latency 14 cycles.
+     - Top placement; ``operations`` run, uncontended latency.

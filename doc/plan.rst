@@ -141,7 +141,7 @@ Latency
 
 A request sampled by the PCS ingress at edge n is registered at the edges
 below when no other traffic is present. The PCS samples the response at edge
-n + 13, inside the 16 cycles of Interface, Request and response flow.
+n + 14, inside the 16 cycles of Interface, Request and response flow.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +186,16 @@ n + 13, inside the 16 cycles of Interface, Request and response flow.
      - response FIFO entry
      - top
    * - n + 12
+     - ``lane_valid``, ``lane0_data``, ``lane1_data`` (response merge)
+     - top
+   * - n + 13
      - ``pcs_rsp_valid`` and the egress lanes
      - top
 
-The top uses 5 of its 6 stages and the slice 8 of its 10, which leaves
-3 cycles of the budget unused.
+The top uses all 6 of its stages and the slice 8 of its 10, which leaves
+2 cycles of the budget unused. The merge registers its lanes beside the
+response FIFOs, so that the select and the wire to the egress in the bay
+below the PLL fall in different cycles.
 
 Credit loops and queues
 -----------------------
@@ -229,8 +234,8 @@ which it can be spent again.
      - 22
    * - PCS response credits
      - up to 32
-     - 4 cycles and the PCS turnaround
-     - 8 and two for each cycle of turnaround
+     - 5 cycles and the PCS turnaround
+     - 10 and two for each cycle of turnaround
 
 PCS request credits. A request sampled at edge n bypasses the empty buffer
 and is dispatched in the next cycle, ``pcs_req_credit`` is registered at n + 1, the PCS samples it
@@ -307,10 +312,10 @@ the head of the queue before dispatch holds.
 PCS response credits. The egress registers a response at edge m, the PCS
 samples it at m + 1 and returns the credit at the earliest at m + 2, where
 the engine registers it. The count is updated at m + 3, and the credit is
-spent by the response registered at m + 4. The PCS must keep at least
-2 x 4 = 8 credits granted, and two more for each cycle that it takes to
-return one. The limit of 32 covers a turnaround of 12 cycles, and the
-engine's six-bit count holds it.
+spent by the pop at m + 3 whose response the merge registers at m + 4 and
+the egress at m + 5. The PCS must keep at least 2 x 5 = 10 credits granted,
+and two more for each cycle that it takes to return one. The limit of 32
+covers a turnaround of 11 cycles, and the engine's six-bit count holds it.
 
 Clocks
 ------
@@ -397,9 +402,12 @@ Resets
 
 Each of the three resets enters a reset chain (``engine_reset_chain``) in its
 own domain. The chain is a two-stage synchronizer with an asynchronous reset,
-followed by four plain flops whose AND drives every synchronous reset of the
-domain. No asynchronous edge therefore reaches a synchronous reset path. The
-synchronizer output itself resets only the other synchronizers of the
+followed by three plain flops and a register that holds their AND with the
+synchronizer output, which drives every synchronous reset of the domain. A
+second register of the same value is the copy that the core domain gives
+the AXI registers and event counters, beside them, for the SLVERR
+decision. No asynchronous edge therefore reaches a synchronous reset path.
+The synchronizer output itself resets only the other synchronizers of the
 domain. Loss of lock asserts the core and AXI chains through the lock
 synchronizer. In test mode the domain resets follow the reset ports
 directly. The slices take ``slice_reset_n``, which the top registers once
@@ -451,10 +459,10 @@ the reset length.
 When ``pll_reset_n`` falls, the PLL stops at once and the lock gate closes
 with it, so the core and AXI chains are asserted while their clocks are
 stopped. Their synchronous resets act when the clocks start after relock.
-The four-flop AND exists for this case. The synchronizer leaves only a
-two-edge release pulse when the port rose before the clock started, and the
+The registered AND of four stages exists for this case. The synchronizer
+leaves only a two-edge release pulse when the port rose before the clock started, and the
 AND stretches it to five edges, so the slices are reset before the top
-samples their ready outputs. The four flops keep the value that they held
+samples their ready outputs. The stages keep the value that they held
 when the clock stopped, so the domain runs for one edge after the start
 before its synchronous reset acts.
 

@@ -276,7 +276,7 @@ RTL, Verilator 5.046, seed 1, one run at a time on the shared machine.
      - pass
      - 2,582
      - 0.4 s
-     - worst uncontended latency 13 cycles
+     - worst uncontended latency 14 cycles
    * - ``registers``
      - pass
      - 3,374
@@ -363,8 +363,12 @@ better test:
      - slice_hazard_table.v, line 82
      - the same count logic in slices 1, 3 and 4
    * - counter_engine
-     - engine_clock_reset.v, line 90
+     - engine_clock_reset.v, line 91
      - the lock term of the reset held in test mode
+   * - counter_engine
+     - slice_response_queue.v, line 32
+     - a bit of the reserved-slot count stuck in slice 7, since the top's
+       response credits never let the queue reserve past it
 
 A wrong in-flight count changes which entry a miss replaces. With 8 to 24
 entries and at most four of them in flight, a free or idle entry is nearly

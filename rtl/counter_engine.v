@@ -57,6 +57,7 @@ module counter_engine (
     wire ref_domain_reset_n;
     wire ref_synchronizer_reset_n;
     wire core_domain_reset_n;
+    wire core_domain_reset_copy_n;
     wire axi_domain_reset_n;
     wire axi_synchronizer_reset_n;
     wire slice_reset_n;
@@ -76,6 +77,7 @@ module counter_engine (
         .ref_domain_reset_n       (ref_domain_reset_n),
         .ref_synchronizer_reset_n (ref_synchronizer_reset_n),
         .core_domain_reset_n      (core_domain_reset_n),
+        .core_domain_reset_copy_n (core_domain_reset_copy_n),
         .axi_domain_reset_n       (axi_domain_reset_n),
         .axi_synchronizer_reset_n (axi_synchronizer_reset_n),
         .slice_reset_n            (slice_reset_n)
@@ -169,8 +171,8 @@ module counter_engine (
     );
 
     // order queue
-    wire [2:0] head_slice0;
-    wire [2:0] head_slice1;
+    wire [7:0] head_select0;
+    wire [7:0] head_select1;
     wire [1:0] head_valid;
     wire [1:0] take;
 
@@ -181,8 +183,8 @@ module counter_engine (
         .write_slice0 (queue_slice0),
         .write_slice1 (queue_slice1),
         .pop          (take),
-        .head_slice0  (head_slice0),
-        .head_slice1  (head_slice1),
+        .head_select0 (head_select0),
+        .head_select1 (head_select1),
         .head_valid   (head_valid),
         .space_one    (queue_space_one),
         .space_two    (queue_space_two)
@@ -193,7 +195,7 @@ module counter_engine (
     localparam FIFO_POINTER_BITS = 3;
 
     wire [8*FIFO_DEPTH*117-1:0]      fifo_entries;
-    wire [8*FIFO_POINTER_BITS-1:0]   fifo_read_pointers;
+    wire [8*FIFO_DEPTH-1:0]          fifo_read_selects;
     wire [7:0]    fifo_has_one;
     wire [7:0]    fifo_has_two;
     wire [15:0]   fifo_pop_counts;
@@ -214,7 +216,7 @@ module counter_engine (
                 .pop_count    (fifo_pop_counts[2*slice +: 2]),
                 .rsp_credit   (slice_rsp_credit[slice]),
                 .entries      (fifo_entries[FIFO_DEPTH*117*slice +: FIFO_DEPTH*117]),
-                .read_pointer (fifo_read_pointers[FIFO_POINTER_BITS*slice +: FIFO_POINTER_BITS]),
+                .read_select  (fifo_read_selects[FIFO_DEPTH*slice +: FIFO_DEPTH]),
                 .has_one      (fifo_has_one[slice]),
                 .has_two      (fifo_has_two[slice])
             );
@@ -222,44 +224,40 @@ module counter_engine (
     endgenerate
 
     // response merge
+    wire [1:0]   merge_valid;
     wire [116:0] merge_lane0;
     wire [116:0] merge_lane1;
 
     engine_response_merge #(
-        .DEPTH        (FIFO_DEPTH),
-        .POINTER_BITS (FIFO_POINTER_BITS)
+        .DEPTH (FIFO_DEPTH)
     ) u_response_merge (
         .clk                (core_clk),
         .reset_n            (core_domain_reset_n),
         .pcs_ready          (pcs_ready),
         .pcs_rsp_credit     (pcs_rsp_credit),
-        .head_slice0        (head_slice0),
-        .head_slice1        (head_slice1),
+        .head_select0       (head_select0),
+        .head_select1       (head_select1),
         .head_valid         (head_valid),
         .fifo_entries       (fifo_entries),
-        .fifo_read_pointers (fifo_read_pointers),
+        .fifo_read_selects  (fifo_read_selects),
         .fifo_has_one       (fifo_has_one),
         .fifo_has_two       (fifo_has_two),
         .fifo_pop_counts    (fifo_pop_counts),
         .take               (take),
+        .lane_valid         (merge_valid),
         .lane0_data         (merge_lane0),
         .lane1_data         (merge_lane1)
     );
 
     // pcs egress
-    wire [3:0] response_status0;
-    wire [3:0] response_status1;
-
     engine_pcs_egress u_pcs_egress (
         .clk           (core_clk),
         .reset_n       (core_domain_reset_n),
-        .lane_valid    (take),
+        .lane_valid    (merge_valid),
         .lane0_data    (merge_lane0),
         .lane1_data    (merge_lane1),
         .pcs_rsp_valid (pcs_rsp_valid),
-        .pcs_rsp_data  (pcs_rsp_data),
-        .lane0_status  (response_status0),
-        .lane1_status  (response_status1)
+        .pcs_rsp_data  (pcs_rsp_data)
     );
 
     // event counters
@@ -268,12 +266,12 @@ module counter_engine (
 
     engine_event_counters u_event_counters (
         .clk            (core_clk),
-        .reset_n        (core_domain_reset_n),
+        .reset_n        (core_domain_reset_copy_n),
         .clear          (clear_events),
         .accepted       (accepted),
-        .response_valid (pcs_rsp_valid),
-        .lane0_status   (response_status0),
-        .lane1_status   (response_status1),
+        .response_valid (merge_valid),
+        .lane0_status   (merge_lane0[6:3]),
+        .lane1_status   (merge_lane1[6:3]),
         .counts         (event_counts)
     );
 
@@ -307,7 +305,7 @@ module counter_engine (
         .s_axi_rready   (s_axi_rready),
         .s_axi_rdata    (s_axi_rdata),
         .s_axi_rresp    (s_axi_rresp),
-        .core_reset_n   (core_domain_reset_n),
+        .core_reset_n   (core_domain_reset_copy_n),
         .pcs_ready      (pcs_ready),
         .overflow       (overflow),
         .event_counts   (event_counts),

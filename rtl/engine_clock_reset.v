@@ -13,6 +13,7 @@ module engine_clock_reset (
     output wire ref_domain_reset_n,
     output wire ref_synchronizer_reset_n,
     output wire core_domain_reset_n,
+    output wire core_domain_reset_copy_n,
     output wire axi_domain_reset_n,
     output wire axi_synchronizer_reset_n,
     output reg  slice_reset_n
@@ -97,7 +98,8 @@ module engine_clock_reset (
         .port_reset_n         (pll_reset_n),
         .test_mode            (test_mode),
         .synchronizer_reset_n (ref_synchronizer_reset_n),
-        .domain_reset_n       (ref_domain_reset_n)
+        .domain_reset_n       (ref_domain_reset_n),
+        .domain_reset_copy_n  ()
     );
 
     engine_reset_chain u_core_reset (
@@ -107,7 +109,8 @@ module engine_clock_reset (
         .port_reset_n         (core_reset_n),
         .test_mode            (test_mode),
         .synchronizer_reset_n (),
-        .domain_reset_n       (core_domain_reset_n)
+        .domain_reset_n       (core_domain_reset_n),
+        .domain_reset_copy_n  (core_domain_reset_copy_n)
     );
 
     engine_reset_chain u_axi_reset (
@@ -117,7 +120,8 @@ module engine_clock_reset (
         .port_reset_n         (axi_reset_n),
         .test_mode            (test_mode),
         .synchronizer_reset_n (axi_synchronizer_reset_n),
-        .domain_reset_n       (axi_domain_reset_n)
+        .domain_reset_n       (axi_domain_reset_n),
+        .domain_reset_copy_n  ()
     );
 
     // slice reset, registered for the spine

@@ -5,8 +5,8 @@ module engine_order_queue (
     input  wire [2:0] write_slice0,
     input  wire [2:0] write_slice1,
     input  wire [1:0] pop,
-    output reg  [2:0] head_slice0,
-    output reg  [2:0] head_slice1,
+    output reg  [7:0] head_select0,
+    output reg  [7:0] head_select1,
     output wire [1:0] head_valid,
     output wire       space_one,
     output wire       space_two
@@ -44,33 +44,36 @@ module engine_order_queue (
     endgenerate
 
     // head registers
-    // The two oldest slice numbers are held in registers, reloaded every
-    // edge from the four oldest entries or from the entries written at that edge.
-    wire [11:0] oldest;
+    // The two oldest slice numbers are held one-hot in registers, reloaded
+    // every edge from the four oldest entries or from the entries written at
+    // that edge. One-hot keeps the decode out of the merge's select path.
+    wire [31:0] oldest;
 
     genvar offset;
     generate
         for (offset = 0; offset < 4; offset = offset + 1) begin : oldest_read
             wire [5:0] position;
+            wire [2:0] slice;
 
             assign position = head + offset;
-            assign oldest[3*offset +: 3] = (write[0] & (tail == position)) ? write_slice0 : (write[1] & (tail_next == position)) ? write_slice1 : slices[3*position +: 3];
+            assign slice = (write[0] & (tail == position)) ? write_slice0 : (write[1] & (tail_next == position)) ? write_slice1 : slices[3*position +: 3];
+            assign oldest[8*offset +: 8] = 8'd1 << slice;
         end
     endgenerate
 
     always @(posedge clk) begin
         case (pop_count)
             2'd0: begin
-                head_slice0 <= oldest[2:0];
-                head_slice1 <= oldest[5:3];
+                head_select0 <= oldest[7:0];
+                head_select1 <= oldest[15:8];
             end
             2'd1: begin
-                head_slice0 <= oldest[5:3];
-                head_slice1 <= oldest[8:6];
+                head_select0 <= oldest[15:8];
+                head_select1 <= oldest[23:16];
             end
             default: begin
-                head_slice0 <= oldest[8:6];
-                head_slice1 <= oldest[11:9];
+                head_select0 <= oldest[23:16];
+                head_select1 <= oldest[31:24];
             end
         endcase
     end

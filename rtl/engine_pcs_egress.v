@@ -5,9 +5,7 @@ module engine_pcs_egress (
     input  wire [116:0] lane0_data,
     input  wire [116:0] lane1_data,
     output reg  [1:0]   pcs_rsp_valid,
-    output wire [255:0] pcs_rsp_data,
-    output wire [3:0]   lane0_status,
-    output wire [3:0]   lane1_status
+    output wire [255:0] pcs_rsp_data
 );
 
     reg [116:0] lane0;
@@ -28,8 +26,5 @@ module engine_pcs_egress (
     // response lane format
     assign pcs_rsp_data[127:0] = {2'b00, lane0[116:53], lane0[52:7], 9'd0, lane0[6:0]};
     assign pcs_rsp_data[255:128] = {2'b00, lane1[116:53], lane1[52:7], 9'd0, lane1[6:0]};
-
-    assign lane0_status = lane0[6:3];
-    assign lane1_status = lane1[6:3];
 
 endmodule

@@ -39,13 +39,6 @@ module engine_pcs_ingress (
     );
 
     always @(posedge clk) begin
-        if (!reset_n)
-            request_valid <= 2'b00;
-        else
-            request_valid <= pcs_req_valid & {2{pcs_ready}};
-    end
-
-    always @(posedge clk) begin
         request0 <= parsed0;
         request1 <= parsed1;
     end
@@ -54,39 +47,49 @@ module engine_pcs_ingress (
     assign lane1 = request1;
 
     // credit check
-    // A credit pulse counts from the edge after it is driven, which is the
-    // earliest edge at which the pcs can have spent it.
+    // Requests are checked on the port, so one without a credit never sets
+    // request_valid and the dispatch decision starts from that flop. A credit
+    // pulse counts from the edge after it is driven, which is the earliest
+    // edge at which the pcs can have spent it.
     reg  [4:0] credits;
-    reg        credit_one;
-    reg        credit_two;
     wire [4:0] accepted_count;
     wire [4:0] returned_count;
     wire [4:0] credits_next;
+    wire       credit_one;
+    wire       credit_two;
+    wire [1:0] offered;
+    wire [1:0] granted;
 
-    assign accepted[0] = request_valid[0] & credit_one;
-    assign accepted[1] = request_valid[1] & (request_valid[0] ? credit_two : credit_one);
-
-    assign accepted_count = {4'd0, accepted[0]} + {4'd0, accepted[1]};
+    assign accepted_count = {4'd0, request_valid[0]} + {4'd0, request_valid[1]};
     assign returned_count = {4'd0, pcs_req_credit[0]} + {4'd0, pcs_req_credit[1]};
     assign credits_next = credits - accepted_count + returned_count;
+    assign credit_one = credits_next != 5'd0;
+    assign credit_two = credits_next > 5'd1;
 
-    // the thresholds are registered to keep the compare out of the dispatch path
+    assign offered = pcs_req_valid & {2{pcs_ready}};
+    assign granted[0] = offered[0] & credit_one;
+    assign granted[1] = offered[1] & (offered[0] ? credit_two : credit_one);
+
     always @(posedge clk) begin
-        if (!reset_n || !pcs_ready) begin
+        if (!reset_n)
+            request_valid <= 2'b00;
+        else
+            request_valid <= granted;
+    end
+
+    assign accepted = request_valid;
+
+    always @(posedge clk) begin
+        if (!reset_n || !pcs_ready)
             credits <= 5'd16;
-            credit_one <= 1'b1;
-            credit_two <= 1'b1;
-        end else begin
+        else
             credits <= credits_next;
-            credit_one <= credits_next != 5'd0;
-            credit_two <= credits_next > 5'd1;
-        end
     end
 
     always @(posedge clk) begin
         if (!reset_n)
             overflow <= 1'b0;
-        else if (request_valid != accepted)
+        else if (offered != granted)
             overflow <= 1'b1;
     end
 

@@ -11,7 +11,7 @@ module engine_response_fifo #(
     input  wire [1:0]              pop_count,
     output reg                     rsp_credit,
     output wire [DEPTH*117-1:0]    entries,
-    output reg  [POINTER_BITS-1:0] read_pointer,
+    output reg  [DEPTH-1:0]        read_select,
     output wire                    has_one,
     output wire                    has_two
 );
@@ -41,13 +41,21 @@ module engine_response_fifo #(
     always @(posedge clk) begin
         if (!reset_n) begin
             write_pointer <= {POINTER_BITS{1'b0}};
-            read_pointer <= {POINTER_BITS{1'b0}};
             count <= {(POINTER_BITS+1){1'b0}};
         end else begin
             write_pointer <= write_pointer + {{(POINTER_BITS-1){1'b0}}, rsp_valid};
-            read_pointer <= read_pointer + {{(POINTER_BITS-2){1'b0}}, pop_count};
             count <= count + {{POINTER_BITS{1'b0}}, rsp_valid} - {{(POINTER_BITS-1){1'b0}}, pop_count};
         end
+    end
+
+    // one-hot read pointer, which the merge uses as its entry select
+    always @(posedge clk) begin
+        if (!reset_n)
+            read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+        else if (pop_count == 2'd1)
+            read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        else if (pop_count == 2'd2)
+            read_select <= {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
     end
 
     assign has_one = count != {(POINTER_BITS+1){1'b0}};
@@ -58,18 +66,20 @@ module engine_response_fifo #(
     // because the slice leaves reset two edges after the top and counts from
     // zero, so an earlier grant could be lost.
     reg  [POINTER_BITS:0] owed;
-    wire [POINTER_BITS:0] owed_total;
+    wire                  popped;
     wire                  grant;
 
-    assign owed_total = owed + {{(POINTER_BITS-1){1'b0}}, pop_count};
-    assign grant = pcs_ready & (owed_total != {(POINTER_BITS+1){1'b0}});
+    // The grant tests the pop and the owed count apart, not their sum, which
+    // keeps an adder off the path from the merge to rsp_credit.
+    assign popped = pop_count != 2'd0;
+    assign grant = pcs_ready & (popped | (owed != {(POINTER_BITS+1){1'b0}}));
 
     always @(posedge clk) begin
         if (!reset_n) begin
             owed <= DEPTH;
             rsp_credit <= 1'b0;
         end else begin
-            owed <= owed_total - {{POINTER_BITS{1'b0}}, grant};
+            owed <= owed + {{(POINTER_BITS-1){1'b0}}, pop_count} - {{POINTER_BITS{1'b0}}, grant};
             rsp_credit <= grant;
         end
     end

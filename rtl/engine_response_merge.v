@@ -1,20 +1,20 @@
 module engine_response_merge #(
-    parameter DEPTH = 8,
-    parameter POINTER_BITS = 3
+    parameter DEPTH = 8
 ) (
     input  wire                      clk,
     input  wire                      reset_n,
     input  wire                      pcs_ready,
     input  wire [1:0]                pcs_rsp_credit,
-    input  wire [2:0]                head_slice0,
-    input  wire [2:0]                head_slice1,
+    input  wire [7:0]                head_select0,
+    input  wire [7:0]                head_select1,
     input  wire [1:0]                head_valid,
     input  wire [8*DEPTH*117-1:0]    fifo_entries,
-    input  wire [8*POINTER_BITS-1:0] fifo_read_pointers,
+    input  wire [8*DEPTH-1:0]        fifo_read_selects,
     input  wire [7:0]                fifo_has_one,
     input  wire [7:0]                fifo_has_two,
     output wire [15:0]               fifo_pop_counts,
     output wire [1:0]                take,
+    output reg  [1:0]                lane_valid,
     output reg  [116:0]              lane0_data,
     output reg  [116:0]              lane1_data
 );
@@ -47,12 +47,14 @@ module engine_response_merge #(
 
     // pop in request order
     wire same_slice;
+    wire lane0_ready;
     wire lane1_ready;
 
-    assign same_slice = head_slice0 == head_slice1;
-    assign lane1_ready = same_slice ? fifo_has_two[head_slice0] : fifo_has_one[head_slice1];
+    assign same_slice = |(head_select0 & head_select1);
+    assign lane0_ready = |(head_select0 & fifo_has_one);
+    assign lane1_ready = same_slice ? |(head_select0 & fifo_has_two) : |(head_select1 & fifo_has_one);
 
-    assign take[0] = head_valid[0] & fifo_has_one[head_slice0] & (credits != 6'd0);
+    assign take[0] = head_valid[0] & lane0_ready & (credits != 6'd0);
     assign take[1] = take[0] & head_valid[1] & lane1_ready & (credits > 6'd1);
 
     // entry selects
@@ -60,33 +62,47 @@ module engine_response_merge #(
     wire [SLICES*DEPTH-1:0] select1;
 
     genvar slice;
-    genvar slot;
     generate
         for (slice = 0; slice < SLICES; slice = slice + 1) begin : fifo_select
-            wire [POINTER_BITS-1:0] first;
-            wire [POINTER_BITS-1:0] second;
+            wire [DEPTH-1:0] first;
+            wire [DEPTH-1:0] second;
 
-            assign first = fifo_read_pointers[POINTER_BITS*slice +: POINTER_BITS];
-            assign second = first + {{(POINTER_BITS-1){1'b0}}, head_slice0 == slice};
-            assign fifo_pop_counts[2*slice +: 2] = {1'b0, take[0] & (head_slice0 == slice)} + {1'b0, take[1] & (head_slice1 == slice)};
-
-            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : entry
-                assign select0[DEPTH*slice + slot] = (head_slice0 == slice) & (first == slot);
-                assign select1[DEPTH*slice + slot] = (head_slice1 == slice) & (second == slot);
-            end
+            assign first = fifo_read_selects[DEPTH*slice +: DEPTH];
+            assign second = head_select0[slice] ? {first[DEPTH-2:0], first[DEPTH-1]} : first;
+            assign fifo_pop_counts[2*slice +: 2] = {1'b0, take[0] & head_select0[slice]} + {1'b0, take[1] & head_select1[slice]};
+            assign select0[DEPTH*slice +: DEPTH] = first & {DEPTH{head_select0[slice]}};
+            assign select1[DEPTH*slice +: DEPTH] = second & {DEPTH{head_select1[slice]}};
         end
     endgenerate
 
     // lane data
-    integer index;
+    reg     [WIDTH-1:0] selected0;
+    reg     [WIDTH-1:0] selected1;
+    integer             index;
 
     always @(*) begin
-        lane0_data = {WIDTH{1'b0}};
-        lane1_data = {WIDTH{1'b0}};
+        selected0 = {WIDTH{1'b0}};
+        selected1 = {WIDTH{1'b0}};
         for (index = 0; index < SLICES * DEPTH; index = index + 1) begin
-            lane0_data = lane0_data | (fifo_entries[index*WIDTH +: WIDTH] & {WIDTH{select0[index]}});
-            lane1_data = lane1_data | (fifo_entries[index*WIDTH +: WIDTH] & {WIDTH{select1[index]}});
+            selected0 = selected0 | (fifo_entries[index*WIDTH +: WIDTH] & {WIDTH{select0[index]}});
+            selected1 = selected1 | (fifo_entries[index*WIDTH +: WIDTH] & {WIDTH{select1[index]}});
         end
+    end
+
+    // output register
+    // The lanes are registered here beside the fifos and again at the egress,
+    // because the eight-way select and the wire to the bay below the PLL do not
+    // fit in one cycle together.
+    always @(posedge clk) begin
+        if (!reset_n)
+            lane_valid <= 2'b00;
+        else
+            lane_valid <= take;
+    end
+
+    always @(posedge clk) begin
+        lane0_data <= selected0;
+        lane1_data <= selected1;
     end
 
 endmodule

@@ -18,7 +18,12 @@ estimate_parasitics -placement
 report_figures repaired
 
 # timing repair at both corners
+# Setup is repaired in functional mode. With the scan enable free, the
+# 11,600 SE pins of the top took the repair's effort, and its worst
+# functional path ended at -360 ps instead of -7 ps.
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
