@@ -111,6 +111,16 @@ Liberty with a 10% derate and is an estimate.
      - not run
      - 36,180
      - 74.2%
+   * - top placement 3
+     - counter_engine
+     - placement
+     - -719.5
+     - -46,117
+     - +25.7 / +10.0
+     - not run
+     - not run
+     - 36,105
+     - 74.1%
    * - top clock tree 1
      - counter_engine
      - clock tree, before repair
@@ -141,3 +151,4 @@ Records
    slice_clock_tree
    slice_route
    top_clock_tree
+   top_placement_3

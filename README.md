@@ -12,7 +12,7 @@ ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
 ![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed top of the first top placement: the eight slices
+The picture is the placed top of run "top placement 3": the eight slices
 and the PLL in blue at the north edge, flops in orange, other cells in
 green, SLVT cells in red, in the bay below the PLL and along the spine.
 
@@ -44,7 +44,8 @@ a typical-only Liberty with a 10% derate.
 | Slice hold at FF | 0 ps | -1.4 ps extracted, before its ECO round | slice clock tree 2 |
 | Slice routing | no marker | 0 markers, and 0 after the ECO round | slice clock tree 2 |
 | Slice cells | about 22,000 | 23,381 | slice clock tree 2 |
-| Top cells | about 18,000 | 36,180 placed | top clock tree |
+| Top setup at SS | 0 ps | placement, ideal clocks: every path but the scan ports' meets (to registers +230.7 ps, to PCS and AXI outputs +118.2 ps); scan port paths of slices 3 and 7 miss by up to 719.5 ps | top placement 3 |
+| Top cells | about 18,000 | 36,105 placed | top placement 3 |
 | Top insertion | 595 ps at sinks, 120 ps at clk_out | tree stage, placement parasitics: registers 611 and 598 ps, clk_out 128 ps, axi_clk_out 423 ps (400 ps target); not measured flat | top clock tree |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
@@ -58,8 +59,11 @@ a typical-only Liberty with a 10% derate.
 
 ## Open items
 
-- The top is not routed. Its tree stage ran; routing, extraction, the top's
-  sign-off, flat timing, the clock-arrival report and the top's IR are open.
+- The top is not routed. Its tree stage ran on the previous top RTL;
+  the tree of the present RTL, routing, extraction, the top's sign-off,
+  flat timing, the clock-arrival report and the top's IR are open.
+- The scan ports of slices 3 and 7 miss their func-mode budget of 485 ps by
+  up to 719 ps at placement, across the die to the west edge.
 - The flops on the ungated PLL output (lock synchronizers and the divider)
   have no insertion of their own, and the first tree reads -480 ps of hold
   from them into core registers.
@@ -67,7 +71,9 @@ a typical-only Liberty with a 10% derate.
   one-hot selects, and gives the AXI registers a copy of the core reset
   state (latency 14 cycles), and placement repairs setup with scan_enable
   held at 0. A scratch placement with both reached -6.7 ps on the top's
-  functional paths. The top's tree record above was made before both.
+  functional paths, and with the committed flow every path of the placed
+top but the scan ports' has positive slack at SS (run "top placement 3"). The top's tree
+record was made before both.
 - The slice's views for the top come from the finished slice ahead of its
   ECO round, which added 18 scan-output port buffers and changed 21 nets.
 
