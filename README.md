@@ -30,7 +30,9 @@ Figures come from the runs of `runs/index.rst`. The slice layout and its
 sign-off were made on the slice RTL of commit 5226b92 (unchanged since) and
 the flow of commit f97a5ad; later commits changed the top RTL, the
 placement stage's setup repair and the tree stage's reporting. The top's
-tree figures come from the top RTL of commit 5226b92. SRAM timing rests on
+tree figures come from the top RTL of commit 5226b92, and top placement 3
+from the RTL and flow of commit 7cc377e. CI (`bash .ci/run`) passed on
+commit 7cc377e in a clean clone with an empty build. SRAM timing rests on
 a typical-only Liberty with a 10% derate.
 
 | Target | Specification | Measured | Run |
