@@ -32,7 +32,8 @@ the flow of commit f97a5ad; later commits changed the top RTL, the
 placement stage's setup repair and the tree stage's reporting. The top's
 tree figures come from the top RTL of commit 5226b92, and top placement 3
 from the RTL and flow of commit 7cc377e. CI (`bash .ci/run`) passed on
-commit 7cc377e in a clean clone with an empty build. SRAM timing rests on
+commit 7cc377e in a clean clone with an empty build (there the lock
+comparison had no locked files to read). SRAM timing rests on
 a typical-only Liberty with a 10% derate.
 
 | Target | Specification | Measured | Run |
