@@ -14,7 +14,7 @@ COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan pdn global place cts route finish eco abstract ci ci-place clean FORCE
+.PHONY: all synth floorplan pdn global place cts route finish eco eco2 abstract ci ci-place clean FORCE
 .DELETE_ON_ERROR:
 
 all: slice-abstract engine-place
@@ -28,6 +28,7 @@ cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
 finish: $(OUT)/6_final.gds
 eco: $(OUT)/eco.log
+eco2: $(OUT)/eco2.log
 abstract: $(OUT)/$(BLOCK).lef
 
 slice-%:
@@ -97,14 +98,14 @@ $(OUT)/4_cts.odb: $(OUT)/cts.hash
 	$(call run,$(OPENROAD) $(LIB)/cts.tcl,$(OUT)/cts.log)
 
 $(OUT)/route.hash: $(OUT)/4_cts.odb FORCE
-	$(call stamp,$(LIB)/route.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
+	$(call stamp,$(LIB)/route.tcl $(LIB)/congestion_map.tcl $(LIB)/congestion_picture.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
 
 $(OUT)/5_route.odb: $(OUT)/route.hash
 	$(call run,$(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/5_route.odb)
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/5_route.odb)
 
 $(OUT)/6_final.gds: $(OUT)/finish.hash
 	$(call run,$(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)
@@ -118,6 +119,16 @@ $(OUT)/eco.log: $(OUT)/eco.hash
 	$(call run,$(OPENROAD) $(LIB)/eco.tcl,$(OUT)/eco.log.new)
 	@mv $(OUT)/eco.log.new $@
 
+# a second round on the first one's database and extracted wires, into
+# 8_eco.odb, .gds, .v and .spef; the grid's V1 cuts that come too close to a
+# cell's or the router's are taken out in this round at every level
+$(OUT)/eco2.hash: $(OUT)/eco.log FORCE
+	$(call stamp,$(LIB)/eco2.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) $(wildcard flow/$(BLOCK)/eco2.tcl) $(OUT)/7_eco.odb)
+
+$(OUT)/eco2.log: $(OUT)/eco2.hash
+	$(call run,$(OPENROAD) $(LIB)/eco2.tcl,$(OUT)/eco2.log.new)
+	@mv $(OUT)/eco2.log.new $@
+
 # Views for the level above, one session a corner, from the stage that the
 # block's setup names: the placed block until it is routed, then the final one.
 # Continuous integration gives ABSTRACT_STAGE=3_place, so that the top's early
@@ -128,6 +139,8 @@ ifeq ($(ABSTRACT_STAGE),6_final)
 ABSTRACT_DB := $(OUT)/6_final.gds
 else ifeq ($(ABSTRACT_STAGE),7_eco)
 ABSTRACT_DB := $(OUT)/eco.log
+else ifeq ($(ABSTRACT_STAGE),8_eco)
+ABSTRACT_DB := $(OUT)/eco2.log
 endif
 
 $(OUT)/abstract.hash: $(ABSTRACT_DB) FORCE
@@ -154,6 +167,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) abstract
+	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) eco2
 	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) finish
 
 signoff-checks: signoff-slice signoff-engine final-checks

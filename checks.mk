@@ -139,9 +139,9 @@ case-scan_shift_si_tied:
 	$(call shift_edited,scan_shift_si_tied)
 	$(call caught,scan_shift_si_tied,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_si_tied $(CASES)/scan_shift_si_tied.v,CHECK FAIL counter_slice scan shift chain   5: cannot be traced)
 
-# the project's checks on the final layouts, for make signoff; the top is
-# judged with the slice as finished, ahead of its ECO round, whose views it reads
-FINAL_SLICE := 7_eco
+# the project's checks on the final layouts, for make signoff; the slice is
+# judged after its two ECO rounds, and the top reads the finished slice's views
+FINAL_SLICE := 8_eco
 .PHONY: final-checks
 final-checks:
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-floorplan
@@ -158,9 +158,9 @@ final-checks:
 
 # flat timing and clock arrival across both levels, on the final netlists and SPEFs
 FLAT_ENGINE_NETLIST ?= build/counter_engine/6_final.v
-FLAT_SLICE_NETLIST ?= build/counter_slice/6_final.v
+FLAT_SLICE_NETLIST ?= build/counter_slice/$(FINAL_SLICE).v
 FLAT_ENGINE_SPEF ?= build/counter_engine/6_final.spef
-FLAT_SLICE_SPEF ?= build/counter_slice/6_final.spef
+FLAT_SLICE_SPEF ?= build/counter_slice/$(FINAL_SLICE).spef
 export FLAT_ENGINE_NETLIST FLAT_SLICE_NETLIST FLAT_ENGINE_SPEF FLAT_SLICE_SPEF
 
 .PHONY: flat-timing clock-arrival

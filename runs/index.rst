@@ -152,3 +152,4 @@ Records
    slice_route
    top_clock_tree
    top_placement_3
+   slice_eco2

@@ -32,6 +32,11 @@ set root_buffer_cell BUFx16f_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 120.0
+# pads after the trunk to the registers on the pll output (see after_tree)
+set pll_register_pads 16
+# pads in front of the free registers of a leaf (see balance_free_leaves)
+set balance_step 25.0
+set leaf_pad_buffer BUFx8_ASAP7_75t_L
 
 # The tree is built in parts. The tree builder takes the top's registers and
 # clock gates. The slice clock pins leave the root net before it runs, since
@@ -261,6 +266,121 @@ proc pad_to {loads measure target} {
     return [list $now $added]
 }
 
+# The branch that a register's clock pin hangs on: {domain gated net}, where
+# domain is core or axi (below the divider gate), gated says whether a clock
+# gate of the logic lies on the way to the root, and net is the pin's own net.
+# Pins that reach neither root (the reference domain, the PLL output) give {}.
+proc sink_branch {iterm memo_name} {
+    upvar $memo_name memo
+    set net [$iterm getNet]
+    set start [$net getName]
+    if {[dict exists $memo $start]} {
+        return [dict get $memo $start]
+    }
+    set gated 0
+    set result {}
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$name eq $::divider_gate} {
+            set result [list axi $gated]
+            break
+        }
+        if {$name eq $::clock_root} {
+            set result [list core $gated]
+            break
+        }
+        if {[string match ICG* $master]} {
+            set gated 1
+            set input [$inst findITerm CLK]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set input [$inst findITerm A]
+        } else {
+            break
+        }
+        set net [$input getNet]
+    }
+    if {[llength $result]} {
+        lappend result $start
+    }
+    dict set memo $start $result
+    return $result
+}
+
+# The tree builder balances the branches behind the logic's clock gates
+# coarsely against the free ones: on the first tree of this top the free
+# registers came at about 460 ps and the gated ones at about 625 ps, which
+# cost 8,097 hold buffers and 165 ps of setup. Each leaf net's free registers
+# get pads in front of them, up to the mean of their domain's gated registers,
+# counted from one measurement at a step of balance_step.
+proc balance_free_leaves {} {
+    set block [ord::get_db_block]
+    update_clock_timing
+    set memo [dict create]
+    set leaves [dict create]
+    set gated_times [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set branch [sink_branch $iterm memo]
+        if {![llength $branch]} continue
+        lassign $branch domain gated net
+        set clock [expr {$domain eq "axi" ? "axi_clk" : "core_clk"}]
+        if {[catch {arrival_at [get_full_name $pin] $clock} time]} continue
+        if {$gated} {
+            dict lappend gated_times $domain $time
+        } else {
+            dict lappend leaves [list $domain $net] [list $pin $time]
+        }
+    }
+    set added 0
+    set padded 0
+    dict for {key sinks} $leaves {
+        lassign $key domain net
+        if {![dict exists $gated_times $domain]} continue
+        set times [dict get $gated_times $domain]
+        set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set sum 0.0
+        set xs 0.0
+        set ys 0.0
+        foreach sink $sinks {
+            lassign $sink pin time
+            set sum [expr {$sum + $time}]
+            lassign [microns_of [sta::sta_to_db_pin $pin]] x y
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+        set count [llength $sinks]
+        set mean [expr {$sum / $count}]
+        set pads [expr {int(floor(($target - $mean) / $::balance_step + 0.5))}]
+        if {$pads < 1} continue
+        set loads [lmap sink $sinks {lindex $sink 0}]
+        set location [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        # the last buffer made drives the registers, so it is the stronger one
+        for {set pad 1} {$pad < $pads} {incr pad} {
+            clock_buffer $::pad_buffer $loads $location
+        }
+        clock_buffer $::leaf_pad_buffer $loads $location
+        incr added $pads
+        incr padded
+    }
+    set summary {}
+    dict for {domain times} $gated_times {
+        lappend summary [format "%s gated mean %.1f ps" $domain [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+    utl::info FLW 218 "free leaves: $added pads on $padded of [dict size $leaves] leaf nets ([join $summary {, }])"
+}
+
 proc after_tree {} {
     global clock_root divider_gate slice_clock_pins
     set block [ord::get_db_block]
@@ -274,6 +394,7 @@ proc after_tree {} {
         pin_of $iterm
     }]
     set root_buffer [clock_buffer $::root_buffer_cell $mux_loads [list $root_x $root_y]]
+    balance_free_leaves
     set root_net [[[$block findInst $root_buffer] findITerm Y] getNet]
 
     # slice insertion, from the slice views
@@ -390,6 +511,57 @@ proc after_tree {} {
         lassign [pad_to [list $pin] [list arrival_at $pin core_clk] $slice_target] arrival pads
         utl::info FLW 215 [format "%s: %.1f ps after %d pad buffers, target %.1f ps" $pin $arrival $pads $slice_target]
     }
+
+    # The registers on the PLL output ahead of the lock gate (the lock
+    # synchronizer, its hold stages and the divider) sit at the west edge
+    # beside the reset ports. The tree builder skips their net, which the
+    # macro pin drives, so they were clocked unbuffered about 480 ps before
+    # the registers that they feed. A trunk from below the PLL drives them,
+    # and pads beside them bring them to the registers' target. The timer
+    # sees no arrival past a load that odb adds to the macro's net until the
+    # database is read again, so the pads are counted, not measured: on the
+    # placed top, a BUFx4 pad there added 24 ps, and the trunk and the last
+    # pad about 200 ps. The route stage's report measures the result.
+    set pll_pin [[$block findInst u_pll] findITerm clk_out]
+    set pll_loads [lmap iterm [[$pll_pin getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $::lock_gate} continue
+        pin_of $iterm
+    }]
+    lassign [microns_of $pll_pin] pll_x pll_y
+    lassign [microns_of [sta::sta_to_db_pin [lindex $pll_loads 0]]] load_x load_y
+    set start_x [expr {$pll_x - 6.0}]
+    clock_buffer $::trunk_buffer $pll_loads [list $start_x $root_y]
+    set stops [expr {int(ceil((abs($start_x - $load_x) + abs($root_y - $load_y)) / $::trunk_step))}]
+    for {set stop 1} {$stop < $stops} {incr stop} {
+        set fraction [expr {double($stop) / $stops}]
+        clock_buffer $::trunk_buffer $pll_loads [list [expr {$start_x + ($load_x - $start_x) * $fraction}] \
+            [expr {$root_y + ($load_y - $root_y) * $fraction}]]
+    }
+    for {set pad 0} {$pad < $::pll_register_pads} {incr pad} {
+        clock_buffer $::pad_buffer $pll_loads [list $load_x $load_y]
+    }
+    utl::info FLW 217 [format "%d registers on the pll output: a trunk of %d buffers and %d pads" \
+        [llength $pll_loads] $stops $::pll_register_pads]
+
+    # The PLL's reference pin joins the reference port's net again after the
+    # tree, and the wire from the port on the west edge slewed at 430 ps at
+    # the pin. A strong buffer beside the port drives it.
+    set dbu [$block getDbUnitsPerMicron]
+    set ref_location {}
+    foreach bterm [$::reference_net getBTerms] {
+        set ref_box [[lindex [$bterm getBPins] 0] getBBox]
+        set ref_location [list [expr {double([$ref_box xMin] + [$ref_box xMax]) / 2 / $dbu}] \
+            [expr {double([$ref_box yMin] + [$ref_box yMax]) / 2 / $dbu}]]
+    }
+    foreach iterm [$::reference_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set ref_location [microns_of $iterm]
+        }
+    }
+    if {![llength $ref_location]} {
+        utl::error FLW 219 "the reference net [$::reference_net getName] has no driver"
+    }
+    clock_buffer $::trunk_buffer [list u_pll/ref_clk] $ref_location
 
     foreach net [$block getNets] {
         if {[string match clknet_top_* [$net getName]]} {

@@ -61,6 +61,60 @@ if {[llength [info procs after_tree]]} {
 report_figures tree
 report_clock_tree tree
 
+# Electrical repair once the tree stands. Each output port that a register or
+# a macro pin drives straight gets a buffer beside its pin, and each constant
+# load a tie cell of its own. Placement left the scan outputs of the eastern
+# slices crossing the top unbuffered (1,264 ps of slew at the port) and one
+# tie cell driving 24 loads across the die (1,433 ps).
+proc buffer_output_ports {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {![$master isBlock] && ![string match *DF* [$master getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] port_buffer_$added]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block port_buffer_net_$added]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        incr added
+    }
+    utl::info FLW 140 "$added output ports buffered"
+}
+if {![info exists port_buffer_cell]} {
+    set port_buffer_cell BUFx4_ASAP7_75t_R
+}
+buffer_output_ports
+global_connect
+foreach tie {TIEHIx1 TIELOx1} pin {H L} {
+    foreach vt $vt_order {
+        set name ${tie}_ASAP7_75t_[vt_tag $vt]
+        set cell [lindex [get_lib_cells -quiet */$name] 0]
+        if {$cell ne ""} {
+            repair_tie_fanout -separation 1 [get_name [get_property $cell library]]/$name/$pin
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_figures tree_repaired
+
 # Setup is repaired in functional mode, since a free scan enable reaches the
 # clock gates as if it switched every cycle. Hold is repaired with the enable
 # free, so that the shift paths are mended too, and every scan input needs a

@@ -9,6 +9,12 @@ global_connect
 check_supplies
 check_antennas -report_file $reports/antenna_final.txt
 
+# grid V1 cuts that come too close to a cell's or the router's (V1.S.3)
+source flow/lib/via_fix.tcl
+exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 -rd out=$out/cell_cuts_V1.txt \
+    >@ stdout 2>@ stderr
+fix_grid_cuts $out/cell_cuts_V1.txt V1 30
+
 # The database and DEF are written ahead of the extraction, which would drop
 # the router's patches.
 write_db $out/6_final.odb
