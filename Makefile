@@ -98,10 +98,16 @@ $(OUT)/4_cts.odb: $(OUT)/cts.hash
 	$(call run,$(OPENROAD) $(LIB)/cts.tcl,$(OUT)/cts.log)
 
 $(OUT)/route.hash: $(OUT)/4_cts.odb FORCE
-	$(call stamp,$(LIB)/route.tcl $(LIB)/congestion_map.tcl $(LIB)/congestion_picture.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
+	$(call stamp,$(LIB)/route.tcl $(LIB)/congestion_map.tcl $(LIB)/congestion_picture.py $(wildcard flow/$(BLOCK)/route.tcl) $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
+
+# The top is routed as a trial (flow/lib/route.tcl) until its placement
+# relieves the congestion at the centre of the spine. The setting is not in
+# the stamp: clean the route stage after changing it.
+ROUTE_TRIAL_counter_engine ?= 1
+ROUTE_TRIAL_counter_slice ?= 0
 
 $(OUT)/5_route.odb: $(OUT)/route.hash
-	$(call run,$(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/5_route.odb FORCE

@@ -106,7 +106,10 @@ Verification.
      - serious
      - PCS ingress and egress are placed in the bay below the PLL, so the
        PCS buses never enter the spine, and the spine is about 48 um high.
-     - Top global route with no overflow.
+     - Top global route with no overflow. Open: the trial route of the
+       first full pass overflowed by 58,196 gcell tracks, nearly all where
+       the spine meets the bays, where placement put the top's logic
+       (congestion map in runs/top_route.rst).
    * - scan-chains
      - A slice holds about 3,900 flops at 16 entries, so a single chain is
        13 times the 300-flop limit. Its LEF would also fix the scan ports

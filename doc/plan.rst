@@ -771,3 +771,13 @@ only guard against a runaway netlist.
 The cell counts in this section come from a synthesis with yosys and the
 kit's RVT cells at SS, before placement and timing repair, and are
 estimates until the flow's own counts replace them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7cc377e: ``rtl/`` has not changed since, and
+both levels were carried from it through routing in the first full pass.
+The slice's files have not changed since commit 5226b92, whose RTL the
+slice's layout was built from. A later change to ``rtl/`` names its reason, a report, a review
+finding or a failing test, in the commit that makes it and in
+doc/design_review.rst.

@@ -131,6 +131,26 @@ Liberty with a 10% derate and is an estimate.
      - not run
      - 38,947
      - 74.4%
+   * - top clock tree 2
+     - counter_engine
+     - clock tree, after repair
+     - -388.2
+     - -20,309
+     - +12.1 / -108.0
+     - not run
+     - not run
+     - 48,030
+     - 74.8%
+   * - top trial route
+     - counter_engine
+     - global route; detailed route unfinished
+     - -905.3
+     - -44,110
+     - -48.6 / -117.5
+     - 67,705
+     - not finished
+     - 48,175
+     - 74.8%
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -153,3 +173,5 @@ Records
    top_clock_tree
    top_placement_3
    slice_eco2
+   top_clock_tree_2
+   top_route

@@ -147,10 +147,15 @@ set pll_left [microns [$box xMin]]
 set pll_right [microns [$box xMax]]
 set clock_layer [lindex $north_pin_layers end]
 set clock_pin_size [list [microns [[$tech findLayer $clock_layer] getWidth]] 0.5]
+# The clock pins stand over the middle of the keep-out beside the PLL, which
+# holds no cell and no macro: in the slack beside it, between the keep-out
+# and a slice, the detailed router found no path down from M7 (DRT-0255).
+# The pin's centre lies half its length inside the die's edge.
+set clock_pin_y [expr {$die_height - [lindex $clock_pin_size 1] / 2}]
 place_pin -pin_name pll_ref_clk -layer $clock_layer -pin_size $clock_pin_size \
-    -location [list [expr {$pll_left - $pll_keepout - $bay_slack / 2}] $die_height]
+    -location [list [expr {$pll_left - $pll_keepout / 2}] $clock_pin_y]
 place_pin -pin_name clk_out -layer $clock_layer -pin_size $clock_pin_size \
-    -location [list [expr {$pll_right + $pll_keepout + $bay_slack / 2}] $die_height]
+    -location [list [expr {$pll_right + $pll_keepout / 2}] $clock_pin_y]
 
 set requests [concat [port_names pcs_req_data*] [port_names {pcs_req_valid* pcs_req_credit*}]]
 set responses [concat [port_names {pcs_ready pcs_rsp_credit* pcs_rsp_valid*}] [port_names pcs_rsp_data*]]

@@ -50,11 +50,66 @@ if {[buffer_input_ports BUFx4_ASAP7_75t_R]} {
     check_placement -verbose
 }
 
+# A pin placed at the die's edge by its centre stands half outside the die,
+# and the detailed router found no path to the top's clock pins there
+# (DRT-0255). Such pins are moved inside the edge.
+set die [[ord::get_db_block] getDieArea]
+set moved_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+            set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+            if {$dx == 0 && $dy == 0} continue
+            set layer [$box getTechLayer]
+            set x1 [expr {[$box xMin] + $dx}]
+            set y1 [expr {[$box yMin] + $dy}]
+            set x2 [expr {[$box xMax] + $dx}]
+            set y2 [expr {[$box yMax] + $dy}]
+            set status [$bpin getPlacementStatus]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+            $bpin setPlacementStatus $status
+            incr moved_pins
+        }
+    }
+}
+utl::info FLW 137 "$moved_pins pin shapes moved inside the die"
+if {[file exists flow/$::env(BLOCK)/route.tcl]} {
+    source flow/$::env(BLOCK)/route.tcl
+    if {[llength [info procs move_clock_pins]]} {
+        move_clock_pins
+    }
+}
+
 # global route, which stops on any overflow once the congestion map is drawn
 source flow/lib/congestion_map.tcl
+# ROUTE_TRIAL=1 carries a congested block on to a dirty layout, for a first
+# pass that measures the rest: global route gives up after two rounds
+# against overflow, and detailed route stops after its first iteration.
+set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
+set congestion_options {}
+set detail_options {}
+if {$trial} {
+    set congestion_options {-congestion_iterations 2}
+    set detail_options {-droute_end_iter 1}
+    utl::warn FLW 134 "trial route: overflow and routing markers do not stop the run"
+    # Against overflow the global router takes the tree's double-spacing
+    # rules off a few clock nets a round and starts again; with 168 such nets
+    # at the top that took three minutes a round. The trial takes them all
+    # off first.
+    set ndr_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    utl::warn FLW 136 "trial route: non-default rules taken off $ndr_nets clock nets"
+}
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 file delete $reports/congestion.rpt
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose {*}$congestion_options
 report_wire_length -global_route -summary
 regexp {M(\d+)-M(\d+)} $routing_layers -> lowest highest
 set map_layers {}
@@ -66,7 +121,9 @@ set overflow 0
 if {[file exists $reports/congestion.rpt]} {
     set overflow [llength [regexp -all -inline -line {^violation type} [read [open $reports/congestion.rpt]]]]
 }
-if {$overflow} {
+if {$overflow && $trial} {
+    utl::warn FLW 135 "global route: $overflow congested gcells, see $reports/congestion.rpt and $out/congestion.png"
+} elseif {$overflow} {
     utl::error FLW 132 "global route: $overflow congested gcells, see $reports/congestion.rpt and $out/congestion.png"
 }
 
@@ -75,12 +132,16 @@ set ::clock_tree_built 1
 estimate_parasitics -global_routing
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
 report_figures global_route
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_figures global_repaired
+# The trial leaves out setup repair on the global routes, whose incremental
+# route would fight the same overflow again.
+if {!$trial} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    report_figures global_repaired
+}
 
 # The kit has no antenna rules and no diode cell, so the check is run for the
 # record and nothing can be repaired.
@@ -98,7 +159,7 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$detail_options
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/route_drc.rpt]]]]
 utl::info FLW 130 "detailed route: $markers markers"
 check_antennas -report_file $reports/antenna.txt

@@ -16,69 +16,104 @@ The picture is the placed top of run "top placement 3": the eight slices
 and the PLL in blue at the north edge, flops in orange, other cells in
 green, SLVT cells in red, in the bay below the PLL and along the spine.
 
-**The design is not signed off.** The slice is routed, through an ECO
-round, with a whole sign-off run on its final database; the open items of
-that run stand in `signoff/pending`. The top has its clock tree built in
-parts on the finished slice's views, and is not routed, so it has no
-sign-off run, no flat timing and no IR figure yet. The RTL is not frozen,
-since the top's RTL changed in this pass and its layout has not been
-carried through with it.
+![Global-route congestion of counter_engine](doc/images/engine_congestion.png)
+
+The second picture is the congestion map of the top's trial route (run
+"top trial route"), drawn by `flow/lib/congestion_map.tcl` from the routing
+guides: demand against tracks on the fullest layer of each tile of 8 x 8
+gcells, grey under 50%, blue 50 to 85%, orange 85 to 115%, dark red over
+115%, slices and
+PLL as outlines.
+
+**The design is not signed off.** This is the first full pass, and it did
+not reach the end at the top. The slice is routed, through two ECO rounds,
+and its whole sign-off run on the final database leaves slack and
+electrical open. The top has its tree and a trial global route, which
+overflows at the centre of the spine where placement packed its logic;
+its detailed route did not finish, so the top has no sign-off run on a
+layout and there is no flat timing. The top's RTL groups of sign-off
+(bench, coverage, mutants) pass. The RTL is frozen at commit 7cc377e
+(doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs of `runs/index.rst`. The slice layout and its
-sign-off were made on the slice RTL of commit 5226b92 (unchanged since) and
-the flow of commit f97a5ad; later commits changed the top RTL, the
-placement stage's setup repair and the tree stage's reporting. The top's
-tree figures come from the top RTL of commit 5226b92, and top placement 3
-from the RTL and flow of commit 7cc377e. CI (`bash .ci/run`) passed on
-commit 7cc377e in a clean clone with an empty build (there the lock
-comparison had no locked files to read). SRAM timing rests on
-a typical-only Liberty with a 10% derate.
+Figures come from the runs of `runs/index.rst`; SRAM timing rests on a
+typical-only Liberty with a 10% derate. The slice layout was built from the
+slice RTL as it stands since commit 5226b92 and the flow of commit f97a5ad
+through its first ECO round; its second ECO round and its sign-off come from
+commit 8e0033a. The top was placed with the RTL and flow of commit 7cc377e,
+its tree built with the flow of commit 8e0033a, and its trial global route
+comes from the flow of the commit that adds `runs/top_route.rst`. The top's
+RTL groups of sign-off ran on commit 8e0033a
+(`signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants`). CI (`bash .ci/run`) last passed on commit
+7cc377e in a clean clone with an empty build (there the lock comparison had
+no locked files to read).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2 updates per cycle | 2.0 (`bench_updates_per_cycle`) | `signoff run --only bench`, workload run |
-| Testbench | every run passes | 11 of 11 runs pass at both levels; 22 of 22 gate-level runs of the slice | slice sign-off |
-| Coverage | 90% lines and branches | passed at both levels | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | passed at both levels, survivors listed in `doc/verification.rst` | `signoff run --only mutants` |
+| Throughput | 2 updates per cycle | 2.0 (`bench_updates_per_cycle`) | top sign-off, bench group |
+| Testbench | every run passes | 15 of 15 bench items pass at the top; slice bench and 22 gate-level runs pass | top sign-off (RTL groups), slice sign-off |
+| Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
-| Slice setup at SS | 0 ps | -1.9 ps extracted on the finished slice, before its ECO round | slice clock tree 2 |
-| Slice hold at FF | 0 ps | -1.4 ps extracted, before its ECO round | slice clock tree 2 |
-| Slice routing | no marker | 0 markers, and 0 after the ECO round | slice clock tree 2 |
-| Slice cells | about 22,000 | 23,381 | slice clock tree 2 |
-| Top setup at SS | 0 ps | placement, ideal clocks: every path but the scan ports' meets (to registers +230.7 ps, to PCS and AXI outputs +118.2 ps); scan port paths of slices 3 and 7 miss by up to 719.5 ps | top placement 3 |
-| Top cells | about 18,000 | 36,105 placed | top placement 3 |
-| Top insertion | 595 ps at sinks, 120 ps at clk_out | tree stage, placement parasitics: registers 611 and 598 ps, clk_out 128 ps, axi_clk_out 423 ps (400 ps target); not measured flat | top clock tree |
+| Slice setup at SS | 0 ps | -0.9 ps at 2 endpoints, extracted, on `8_eco` | slice ECO round 2 |
+| Slice hold at FF | 0 ps | -1.9 ps at 2 endpoints, on `8_eco` | slice ECO round 2 |
+| Slice DRC | clean | drc group passes (38 windows); 328 grid V1 cuts taken out for V1.S.3 | slice ECO round 2 |
+| Slice electrical | Liberty and SDC limits | 17 scan inputs slew up to 385 ps (limit 320 ps) | slice ECO round 2 |
+| Slice static IR | 1.0% | 0.83% | slice ECO round 2 |
+| Slice cells | about 22,000 | 23,405 placed at sign-off | slice sign-off |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| SLVT share | at most 25% | slice 1.2%, top 1.2% | slice clock tree 2, top clock tree |
+| Top global route | no overflow | 67,705 gcell tracks over (58,196 with five rounds against overflow), at the centre of the spine | top trial route |
+| Top tree, tree stage | 595 ps +/- 50 ps at sinks, skew at most 100 ps | registers 500 to 675 ps, 1,989 of them over 645 ps; slice pins 312.7 to 337.6 ps against 319.3 ps | top clock tree 2 |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 128.3 ps, 423.8 ps at the tree stage | top clock tree 2 |
+| Port registers | within 40 ps of the mean | 39.3 ps (SS), 26.2 ps (FF) at the tree stage | top clock tree 2 |
+| Top cells | about 18,000 | 48,030 after the tree (6,986 hold buffers, 675 leaf pads) | top clock tree 2 |
+| SLVT share | at most 25% | slice 1.2%, top 4.7% after the tree | slice sign-off, top clock tree 2 |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 40 chains, longest 284 | slice and top placement |
-| Scan shift | every chain shifts | slice 18 of 18 on its final netlist; top chain 144 failed on the placed netlist, fixed in the tree stage, not simulated again | `make check-scan-shift` |
+| Scan shift | every chain shifts | slice 18 of 18 on its final netlist (`7_eco`, the same netlist as `8_eco`); top: no final netlist | `make check-scan-shift` |
 | Top channels | at most 12 um | 10 um between pairs and at the west edge, 4 um elsewhere | top floorplan |
-| Static IR | 1% slice, 2% top | slice passed its sign-off share; top not measured | slice sign-off |
-| Flat timing, both levels | signed off | not run: the top is not routed | open |
 | PLL keep-out | nothing within 8 um | hard blockage placed | top floorplan |
+| Top detailed route, sign-off, flat timing, top IR | signed off | not reached: the trial's detailed route had not ended its first iteration when the pass stopped | top trial route |
 
 ## Open items
 
-- The top is not routed. Its tree stage ran on the previous top RTL;
-  the tree of the present RTL, routing, extraction, the top's sign-off,
-  flat timing, the clock-arrival report and the top's IR are open.
-- The scan ports of slices 3 and 7 miss their func-mode budget of 485 ps by
-  up to 719 ps at placement, across the die to the west edge.
-- The flops on the ungated PLL output (lock synchronizers and the divider)
-  have no insertion of their own, and the first tree reads -480 ps of hold
-  from them into core registers.
-- The top RTL now registers the response merge beside the FIFOs, with
-  one-hot selects, and gives the AXI registers a copy of the core reset
-  state (latency 14 cycles), and placement repairs setup with scan_enable
-  held at 0. A scratch placement with both reached -6.7 ps on the top's
-  functional paths, and with the committed flow every path of the placed
-top but the scan ports' has positive slack at SS (run "top placement 3"). The top's tree
-record was made before both.
+- Top routing. The global route overflows by 67,705 gcell tracks where
+  the spine meets the bays: placement packs the top's logic, most of it the
+  9,500 flops of the response FIFOs and the request buffer, into one block
+  there, and the slices leave the top only M7 above them. A lower target
+  density (0.45) with routability-driven global placement made it worse
+  (44,455 against 19,657 at global placement). The cause is in the
+  floorplan and the storage: the FIFOs and their merge want room along the spine's arms and
+  in the south bay, or fewer entries, or the slices' M7 left to the top.
+- Top tree. The gated branches of the tree builder arrive late (643 ps
+  mean at SS) and the free leaves are padded up to them, so 1,989
+  registers sit beyond 645 ps and the tree is 6,986 hold buffers heavy,
+  most of them on shift links between leaves. The padding counts pads
+  from one measurement; the timer shows no arrival past a load that odb
+  adds to the PLL's net until the database is read again.
+- Scan port budgets. The func-mode budgets of the scan ports (485 ps from
+  the mean arrival) leave under 200 ps to cross the die to the eastern
+  slices; the tree stage missed by 388 ps on slice 7's scan inputs, which
+  the route stage now buffers from their ports.
+- Slice closure. Slack (-0.9 ps setup, -1.9 ps hold) and 17 scan-input
+  slews stay open on `8_eco`: the second ECO round's repair on extracted
+  wires stopped the detailed router (`checkConnectivity break`) and is off.
 - The slice's views for the top come from the finished slice ahead of its
-  ECO round, which added 18 scan-output port buffers and changed 21 nets.
+  ECO rounds (18 scan-output buffers and 21 nets changed in the first, grid
+  cuts only in the second).
+- The flow's stamps: the slice's tree and placement stages were changed
+  after its layout was built, so `make` rebuilds the slice from placement,
+  and the top's floorplan script now places the two clock pins over the PLL
+  keep-out, so `make` rebuilds the top from its floorplan. The committed
+  figures come from the builds that `runs/` describes; `make signoff` from
+  an empty build has not been run on this flow.
+- Top detailed route. The trial's first iteration ran at about 91,000
+  violations through 40% of the die in 31 minutes on 12 threads, and was
+  stopped unfinished; so the top has no routed database, GDS, sign-off run
+  on a layout, flat timing, clock-arrival report or IR figure. The detailed
+  router also found no path to `clk_out_port` at its new pin over the
+  keep-out (DRT-0255, reported and passed over).
 
 ## Building
 
