@@ -76,10 +76,10 @@ overflow from 19,657 to 58,196 (five rounds).
 Timing on the global routes (SS setup -905.3 ps, total -44.1 ns; FF hold
 -117.5 ps) rests on detoured routes and is not a closure figure.
 
-The first detailed route stopped a third of the way through its first
-iteration (85,414 violations so far) with DRT-0255: no path down from M7
-to the pin ``pll_ref_clk``, which stood in the 0.5 um slack between the
-PLL keep-out and slice 1, half outside the die's edge. The route stage now
+The first detailed route printed DRT-0255 a third of the way through its
+first iteration (85,414 violations so far): no path down from M7 to the pin
+``pll_ref_clk``, which stood in the 0.5 um slack between the PLL keep-out
+and slice 1, half outside the die's edge. It was stopped by hand there. The route stage now
 moves pins inside the edge, and the top's clock pins go over the middle of
 the keep-out (``flow/counter_engine/route.tcl``; the floorplan script
 places them there from now on). That floorplan change set ``make`` to
@@ -91,7 +91,7 @@ Detailed route
 --------------
 
 The second detailed route (12 threads) reached 40% of its first iteration
-after 31 minutes with 91,392 violations. It reported DRT-0255 for
-``clk_out_port`` at the pin's new place over the keep-out and went on. It
-was stopped unfinished when the pass ended, so the top has no routed
-database.
+after 16 minutes with 91,392 violations (10% after 34 s with 210, 20%
+after 8 minutes with 87,356). It reported DRT-0255 for ``clk_out_port`` at
+the pin's new place over the keep-out and went on. It was stopped there by
+hand, unfinished, to land the pass, so the top has no routed database.

@@ -108,9 +108,9 @@ no locked files to read).
   keep-out, so `make` rebuilds the top from its floorplan. The committed
   figures come from the builds that `runs/` describes; `make signoff` from
   an empty build has not been run on this flow.
-- Top detailed route. The trial's first iteration ran at about 91,000
-  violations through 40% of the die in 31 minutes on 12 threads, and was
-  stopped unfinished; so the top has no routed database, GDS, sign-off run
+- Top detailed route. The trial's first iteration stood at 91,392
+  violations after 40% of the die and 16 minutes on 12 threads, and was
+  stopped there unfinished, to land this pass; so the top has no routed database, GDS, sign-off run
   on a layout, flat timing, clock-arrival report or IR figure. The detailed
   router also found no path to `clk_out_port` at its new pin over the
   keep-out (DRT-0255, reported and passed over).
@@ -126,7 +126,7 @@ models need Rumur (`apt-get install rumur`).
 |---|---|
 | `bash .ci/run` | the test command: continuous integration (`make ci`) |
 | `make signoff` | both levels to GDS, then `signoff` at each level and the project's checks on the final layouts |
-| `make slice-eco`, `make BLOCK=counter_engine cts` | a level through a stage, databases in `build/BLOCK/` |
+| `make slice-eco2`, `make BLOCK=counter_engine cts` | a level through a stage, databases in `build/BLOCK/` (`ROUTE_TRIAL_counter_engine=0` routes the top without the trial's limits) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
 | `make test-checks`, `make test-checks-scan-shift`, `make test-checks-flat` | the project's own checks, each on its bad inputs |
 | `make final-checks` | the project's own checks on the final layouts |
