@@ -45,9 +45,9 @@ commit 8e0033a. The top was placed with the RTL and flow of commit 7cc377e,
 its tree built with the flow of commit 8e0033a, and its trial global route
 comes from the flow of the commit that adds `runs/top_route.rst`. The top's
 RTL groups of sign-off ran on commit 8e0033a
-(`signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants`). CI (`bash .ci/run`) last passed on commit
-7cc377e in a clean clone with an empty build (there the lock comparison had
-no locked files to read).
+(`signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants`). CI (`bash .ci/run`) passed on commit
+4e4167e in a clean clone with an empty build and an empty HOME (there the
+lock comparison had no locked files to read).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
