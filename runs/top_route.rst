@@ -95,3 +95,8 @@ after 16 minutes with 91,392 violations (10% after 34 s with 210, 20%
 after 8 minutes with 87,356). It reported DRT-0255 for ``clk_out_port`` at
 the pin's new place over the keep-out and went on. It was stopped there by
 hand, unfinished, to land the pass, so the top has no routed database.
+
+A third run with 8 threads repeated the global route to the same figures
+and stood at the same 40% and 91,392 violations after 17 minutes; no
+further progress line came in the next 18 minutes, and it too was stopped
+by hand to land the pass.
