@@ -80,7 +80,7 @@ $(OUT)/2_pdn.odb: $(OUT)/pdn.hash
 	$(call run,$(OPENROAD) $(LIB)/pdn.tcl,$(OUT)/pdn.log)
 
 $(OUT)/global.hash: $(OUT)/2_pdn.odb FORCE
-	$(call stamp,$(LIB)/global_place.tcl $(LIB)/scan_stitch.tcl $(COMMON) $(SDC) $(OUT)/2_pdn.odb)
+	$(call stamp,$(LIB)/global_place.tcl $(LIB)/regions.tcl $(wildcard flow/$(BLOCK)/regions.tcl) $(LIB)/scan_stitch.tcl $(COMMON) $(SDC) $(OUT)/2_pdn.odb)
 
 $(OUT)/3_1_global.odb: $(OUT)/global.hash
 	$(call run,$(OPENROAD) $(LIB)/global_place.tcl,$(OUT)/global_place.log)
@@ -100,10 +100,10 @@ $(OUT)/4_cts.odb: $(OUT)/cts.hash
 $(OUT)/route.hash: $(OUT)/4_cts.odb FORCE
 	$(call stamp,$(LIB)/route.tcl $(LIB)/congestion_map.tcl $(LIB)/congestion_picture.py $(wildcard flow/$(BLOCK)/route.tcl) $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
 
-# The top is routed as a trial (flow/lib/route.tcl) until its placement
-# relieves the congestion at the centre of the spine. The setting is not in
-# the stamp: clean the route stage after changing it.
-ROUTE_TRIAL_counter_engine ?= 1
+# ROUTE_TRIAL=1 routes a congested block as a trial (flow/lib/route.tcl).
+# Both levels route in full. The setting is not in the stamp: clean the
+# route stage after changing it.
+ROUTE_TRIAL_counter_engine ?= 0
 ROUTE_TRIAL_counter_slice ?= 0
 
 $(OUT)/5_route.odb: $(OUT)/route.hash

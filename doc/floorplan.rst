@@ -66,6 +66,15 @@ but not over the PLL, whose LEF obstructs M1 to M7.
 The bay below the PLL holds the PCS ingress and egress, the dispatcher and
 the clock root. The lower bay holds the response FIFOs and the merge.
 
+Global placement keeps the FIFOs and the merge in the lower bay as a
+placement region (``flow/counter_engine/regions.tcl``). The region's
+members are the FIFO storage and pointers, the merge's lane and credit
+registers, and the combinational cells that feed them, 18,717 cells and
+4,261 um2 in the bay's 14,227 um2. Without the region the placer drew them
+into the spine center beside the dispatcher, where global route overflowed.
+The region is removed after global placement, so legalization, repair and
+the clock tree move and add cells freely.
+
 Spine
 -----
 

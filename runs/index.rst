@@ -151,6 +151,26 @@ Liberty with a 10% derate and is an estimate.
      - not finished
      - 48,175
      - 74.8%
+   * - top placement 4
+     - counter_engine
+     - placement
+     - -719.5
+     - -46,817
+     - +26.5 / +10.8
+     - 0 in the trial before repair
+     - not run
+     - 38,502
+     - 74.4%
+   * - top clock tree 3
+     - counter_engine
+     - clock tree
+     - -450.1
+     - -23,820
+     - +10.0 / +6.1
+     - not run
+     - not run
+     - 51,108
+     - 75.1%
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -175,3 +195,4 @@ Records
    slice_eco2
    top_clock_tree_2
    top_route
+   top_placement_4

@@ -97,6 +97,9 @@ proc buffer_output_ports {} {
 if {![info exists port_buffer_cell]} {
     set port_buffer_cell BUFx4_ASAP7_75t_R
 }
+# The repair can put a buffer over a slice, up to 347 rows and 878 sites from
+# the nearest row, which is beyond legalization's default reach.
+set legal_reach {2000 800}
 buffer_output_ports
 global_connect
 foreach tie {TIEHIx1 TIELOx1} pin {H L} {
@@ -108,10 +111,10 @@ foreach tie {TIEHIx1 TIELOx1} pin {H L} {
         }
     }
 }
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 report_figures tree_repaired
 
@@ -122,7 +125,7 @@ report_figures tree_repaired
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent 40
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 global_connect

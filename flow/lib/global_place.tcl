@@ -15,6 +15,13 @@ check_macros
 global_connect
 check_supplies -floorplanning
 
+# regions that the block's floorplan gives its logic, for global placement only
+source flow/lib/regions.tcl
+set region_script flow/$::env(BLOCK)/regions.tcl
+if {[file exists $region_script]} {
+    source $region_script
+}
+
 # global placement, then the scan chains by location
 # The top places without timing: its virtual repair loses the scan enable's
 # input delay, and every path there starts and ends at a register anyway.
@@ -23,6 +30,9 @@ if {![info exists global_timing_driven] || $global_timing_driven} {
     set timing_options -timing_driven
 }
 global_placement {*}$timing_options -density $place_density -pad_left 1 -pad_right 1
+if {[file exists $region_script]} {
+    remove_placement_regions
+}
 source flow/lib/scan_stitch.tcl
 check_constraints
 

@@ -41,12 +41,14 @@ proc buffer_input_ports {cell} {
 }
 set ::clock_tree_built 1
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+# A repair buffer over a slice can lie beyond legalization's default reach.
+set legal_reach {2000 800}
 if {[buffer_input_ports BUFx4_ASAP7_75t_R]} {
     global_connect
-    detailed_placement
+    detailed_placement -max_displacement $legal_reach
     estimate_parasitics -placement
     repair_design
-    detailed_placement
+    detailed_placement -max_displacement $legal_reach
     check_placement -verbose
 }
 
@@ -137,7 +139,7 @@ report_figures global_route
 if {!$trial} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    detailed_placement
+    detailed_placement -max_displacement $legal_reach
     global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
     estimate_parasitics -global_routing
     report_figures global_repaired
