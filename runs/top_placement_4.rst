@@ -63,6 +63,12 @@ clock tree or hold buffers.
      - lower bay
      - 0
      - 1,226,588
+   * - response region, spread
+     - 0.45
+     - 1
+     - lower bay
+     - 0
+     - 1,292,420
 
 In the spread trials most overflow is on the horizontal layers (M2, M4 and
 M6 together 58,449 of 73,373 at 0.35). The trial with the region ends with
@@ -81,11 +87,14 @@ no overflow on any layer:
 Its congestion map has 158 tiles of 8 x 8 gcells at their tracks and 10
 over them, out of 10,260, most of them in the lower bay. The bay is the
 tightest part of the top and has little margin for the tree and the hold
-buffers.
+buffers. At a target density of 0.45 the region fills the bay to its south
+end, and 98 tiles are at their tracks and 1 over, for 5% more wire. The
+flow keeps 0.60, since a change of the setup reruns synthesis.
 
-The spread trials and the trial with the region were run from a scratch
-copy of the script whose steps are those of ``flow/lib/placement_trial.tcl``;
-the base trial was run with the committed script.
+The spread trials and the first trial with the region were run from a
+scratch copy of the script whose steps are those of
+``flow/lib/placement_trial.tcl``; the base trial and the spread trial with
+the region were run with the committed script.
 
 Placement
 ---------
@@ -161,3 +170,51 @@ padded up to them. Every register is now outside the 595 +/- 50 ps window
 at the tree stage. The worst setup paths are still those from the scan
 inputs on the west edge into the eastern slices (``scan_in[129]``,
 -450.1 ps).
+
+Global route after tree 3
+-------------------------
+
+The route stage on tree 3 (``make BLOCK=counter_engine route``, 8 threads)
+was still working against overflow after 14 of its 50 rounds, at 2 minutes
+a round, and was stopped. A scratch global route of the same tree database
+with the clock nets' non-default rules taken off, 10 rounds, shows where it
+stood:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1979514        506210           25.57%             3 /  1 / 10799
+    M3             2477366        827701           33.41%             1 /  7 / 32294
+    M4             1894267        463257           24.46%             5 /  2 / 3550
+    M5             1830578        560256           30.61%             1 /  6 / 10102
+    M6             1235765        204210           16.52%             2 /  1 / 492
+    M7             1144031        194369           16.99%             0 /  4 / 3348
+    Total wirelength: 1761340 um
+
+The whole lower bay is over its tracks, and the wire grew from 1.23 m
+after placement to 1.76 m after the tree. The half-perimeter wire of the
+placed and the tree databases, by net kind, shows where it came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Placed
+     - Tree 3
+   * - shift links (nets to a scan input)
+     - 92 mm, 11,600 nets
+     - 211 mm, 11,600 nets
+   * - clock
+     - 15 mm, 84 nets
+     - 58 mm, 2,556 nets
+   * - other signals
+     - 795 mm, 27,475 nets
+     - 992 mm, 36,471 nets
+
+The tree stage groups each chain's flops by clock leaf to spare hold
+buffers. In the lower bay the FIFO entries lie interleaved bit by bit, so
+a leaf's flops are spread along the chain, and the grouped chain jumps
+across the bay from one entry to the next. The top now keeps its chains in
+location order (``scan_leaf_grouping`` in ``flow/counter_engine/clock.tcl``)
+and places the region at a target density of 0.45, as the spread trial
+with the region did.

@@ -580,3 +580,11 @@ proc after_tree {} {
     }
     update_clock_timing
 }
+
+# scan chains
+# The chains keep their order by location. In the lower bay the entries of
+# the response FIFOs lie interleaved bit by bit, so a chain grouped by clock
+# leaf jumped across the bay from entry to entry: grouping took the shift
+# wires of the top from 92 to 211 mm, and global route after the tree
+# overflowed by 60,585 gcell tracks there (Top placement 4).
+set scan_leaf_grouping 0

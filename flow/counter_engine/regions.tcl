@@ -15,3 +15,8 @@ set halo [expr {round([lindex $macro_halo 0] * $dbu)}]
 create_placement_region response_bay \
     [lmap value [list [expr {$west + $halo}] $bottom [expr {$east - $halo}] $top] {expr {double($value) / $dbu}}] \
     {^fifo_entries ^fifo_read_selects ^response_fifo ^merge_lane ^u_response_merge}
+
+# At the flow's density of 0.60 the members filled the north two thirds of
+# the bay and global route ran at its tracks there even before the tree; at
+# 0.45 they fill the bay (Top placement 4).
+set place_density 0.45

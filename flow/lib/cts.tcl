@@ -46,7 +46,9 @@ foreach pin [sta::all_registers -clock_pins] {
     incr macro_buffers
 }
 detailed_placement
-source flow/lib/scan_reorder.tcl
+if {![info exists scan_leaf_grouping] || $scan_leaf_grouping} {
+    source flow/lib/scan_reorder.tcl
+}
 
 # The port budgets count from the mean arrival at the registers, which moves
 # with the tree, so the constraints are read again once it stands.

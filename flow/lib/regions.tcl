@@ -27,6 +27,7 @@ proc region_members {block patterns} {
         }
     }
     set seeds [dict size $members]
+    set traced [dict create]
     while {[llength $frontier] > 0} {
         set next {}
         foreach inst $frontier {
@@ -35,9 +36,10 @@ proc region_members {block patterns} {
                     continue
                 }
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $traced $net]} {
                     continue
                 }
+                dict set traced $net 1
                 foreach driver [$net getITerms] {
                     if {![$driver isOutputSignal]} {
                         continue
