@@ -196,3 +196,4 @@ Records
    top_clock_tree_2
    top_route
    top_placement_4
+   top_route_2
