@@ -105,9 +105,14 @@ $(OUT)/route.hash: $(OUT)/4_cts.odb FORCE
 # route stage after changing it.
 ROUTE_TRIAL_counter_engine ?= 0
 ROUTE_TRIAL_counter_slice ?= 0
+# Setup repair on the top's global routes stood at its first iteration for
+# 15 minutes. The top's setup misses are the paths of its scan ports across
+# the die, which no repair mends, so the top routes without it.
+ROUTE_GLOBAL_REPAIR_counter_engine ?= 0
+ROUTE_GLOBAL_REPAIR_counter_slice ?= 1
 
 $(OUT)/5_route.odb: $(OUT)/route.hash
-	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/5_route.odb FORCE

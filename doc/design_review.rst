@@ -106,10 +106,12 @@ Verification.
      - serious
      - PCS ingress and egress are placed in the bay below the PLL, so the
        PCS buses never enter the spine, and the spine is about 48 um high.
-     - Top global route with no overflow. Open: the trial route of the
-       first full pass overflowed by 58,196 gcell tracks, nearly all where
-       the spine meets the bays, where placement put the top's logic
-       (congestion map in runs/top_route.rst).
+     - Top global route with no overflow. The trial route of the first
+       full pass overflowed where the spine meets the bays, where placement
+       had put the response FIFOs and merge beside the dispatcher. With
+       the lower bay as their placement region and the chains kept in
+       location order, global route after the tree has no overflow
+       (runs/top_route_2.rst).
    * - scan-chains
      - A slice holds about 3,900 flops at 16 entries, so a single chain is
        13 times the 300-flop limit. Its LEF would also fix the scan ports

@@ -5,20 +5,32 @@
 # with hold margin for flat timing at the top, where hold inside a block reads
 # a few ps worse than alone.
 #
-# The repair below is off. Its first run repaired on the extracted wires (8
-# buffers for slew, 9 cells resized for setup, 81 hold buffers, 103 nets to
-# route again), and the detailed router then stopped in its first iteration
-# with "checkConnectivity break, net req_lane0[100]". Until that is mended,
-# this round only takes out the grid cuts (flow/lib/eco2.tcl).
-set eco2_repair 0
+# Extraction orders the wires of every net in the database in place, and the
+# detailed router then finds some 2,500 nets broken in its first iteration
+# ("checkConnectivity break"). The wires are therefore extracted in a session
+# of their own, and this one only reads the result.
+set eco2_repair 1
 if {$eco2_repair} {
     source $platform/setRC.tcl
     set_routing_layers -signal $routing_layers -clock $routing_layers
     source flow/$::env(BLOCK)/clock.tcl
     set_dont_use $dont_use
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $out/7_eco.spef
+
+    # extraction, in a session of its own
+    file delete $out/7_eco.spef
+    set extraction [join {
+        {source flow/lib/common.tcl}
+        {load_stage 7_eco}
+        {source $platform/setRC.tcl}
+        {define_process_corner -ext_model_index 0 X}
+        {extract_parasitics -ext_model_file $rcx_rules}
+        {write_spef $out/7_eco.spef}
+    } \n]
+    exec openroad -no_init -exit << $extraction >@ stdout 2>@ stderr
+    if {![file exists $out/7_eco.spef]} {
+        utl::error FLW 146 "eco2: extraction of 7_eco wrote no $out/7_eco.spef"
+    }
+
     proc read_wires {} {
         global corners out
         foreach corner $corners {
@@ -58,7 +70,9 @@ if {$eco2_repair} {
     global_route -start_incremental
 
     # slew, then timing, on the extracted wires; hold with the scan enable free
-    repair_design
+    # A net that the repair splits keeps the parasitics of its old wire, and
+    # new nets have none, so slew is repaired to 10% under the limit.
+    repair_design -slew_margin 10
     repair_timing -setup -setup_margin 3
     unset_case_analysis [get_ports $scan_enable_port]
     repair_timing -hold -hold_margin 6
@@ -111,7 +125,51 @@ if {$eco2_repair} {
             incr rerouted
         }
     }
-    utl::info FLW 144 "eco2: $rerouted nets to route again"
+    # The router lost the access point of an untouched flop's pin beside two
+    # new hold buffers (DRT-1231) in the third iteration. The nets of every
+    # cell within 2 um of a new or changed cell are routed again too.
+    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+    set changed_boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* $name] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![dict exists $locations $name]
+                || [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set near 0
+        foreach changed $changed_boxes {
+            lassign $changed x1 y1 x2 y2
+            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+            incr neighbours
+        }
+    }
+    utl::info FLW 144 "eco2: $rerouted nets to route again, $neighbours of them beside a new or changed cell"
     global_route -end_incremental -congestion_report_file $reports/congestion_eco2.rpt
 
     detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1

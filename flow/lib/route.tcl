@@ -135,8 +135,10 @@ estimate_parasitics -global_routing
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
 report_figures global_route
 # The trial leaves out setup repair on the global routes, whose incremental
-# route would fight the same overflow again.
-if {!$trial} {
+# route would fight the same overflow again. ROUTE_GLOBAL_REPAIR=0 leaves it
+# out too.
+set global_repair [expr {!$trial && (![info exists ::env(ROUTE_GLOBAL_REPAIR)] || $::env(ROUTE_GLOBAL_REPAIR))}]
+if {$global_repair} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     detailed_placement -max_displacement $legal_reach
