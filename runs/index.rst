@@ -151,6 +151,16 @@ Liberty with a 10% derate and is an estimate.
      - not finished
      - 48,175
      - 74.8%
+   * - slice ECO round 2 with repair
+     - counter_slice
+     - ECO on the routed block
+     - +10.1
+     - 0
+     - +14.5 / -1.7
+     - 0
+     - passes
+     - 23,517
+     - 94.3%
    * - top placement 4
      - counter_engine
      - placement
@@ -195,5 +205,6 @@ Records
    slice_eco2
    top_clock_tree_2
    top_route
+   slice_eco2_repair
    top_placement_4
    top_route_2

@@ -12,28 +12,31 @@ ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
 ![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed top of run "top placement 3": the eight slices
-and the PLL in blue at the north edge, flops in orange, other cells in
-green, SLVT cells in red, in the bay below the PLL and along the spine.
+The picture is the placed top of run "top clock tree 4 and route": the
+eight slices and the PLL in blue, flops in orange, other cells in green,
+SLVT cells in red. The response FIFOs and the merge fill the lower bay, the
+PCS ingress and request buffer sit in the bay below the PLL, the order
+queue at the spine center and the AXI registers at the west end.
 
 ![Global-route congestion of counter_engine](doc/images/engine_congestion.png)
 
-The second picture is the congestion map of the top's trial route (run
-"top trial route"), drawn by `flow/lib/congestion_map.tcl` from the routing
-guides: demand against tracks on the fullest layer of each tile of 8 x 8
-gcells, grey under 50%, blue 50 to 85%, orange 85 to 115%, dark red over
-115%, slices and
-PLL as outlines.
+The second picture is the global-route congestion map of the same run,
+drawn by `flow/lib/congestion_map.tcl` from the routing guides: demand
+against tracks on the fullest layer of each tile of 8 x 8 gcells, grey
+under 50%, blue 50 to 85%, orange 85 to 115%, dark red over 115%, slices
+and PLL as outlines. The map does not take the macro and strap blockages
+off; the router, which does, ends with no overflow.
 
-**The design is not signed off.** This is the first full pass, and it did
-not reach the end at the top. The slice is routed, through two ECO rounds,
-and its whole sign-off run on the final database leaves slack and
-electrical open. The top has its tree and a trial global route, which
-overflows at the centre of the spine where placement packed its logic;
-its detailed route did not finish, so the top has no sign-off run on a
-layout and there is no flat timing. The top's RTL groups of sign-off
-(bench, coverage, mutants) pass. The RTL is frozen at commit 7cc377e
-(doc/plan.rst, section RTL freeze).
+**The design is not signed off.** This is the first full pass. The slice
+is routed, through two ECO rounds, and its whole sign-off run on the final
+database leaves slack (one hold endpoint at FF, -1.7 ps) and electrical
+(22 scan-enable pins over the slew limit) open. The top's global route now
+has no overflow: the lower bay holds the response FIFOs and merge as a
+placement region, and the chains keep their location order. Its detailed
+route had not ended when these figures were taken, so the top has no
+sign-off run on a layout and there is no flat timing. The top's RTL groups
+of sign-off (bench, coverage, mutants) pass. The RTL is frozen at commit
+7cc377e (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -41,10 +44,9 @@ Figures come from the runs of `runs/index.rst`; SRAM timing rests on a
 typical-only Liberty with a 10% derate. The slice layout was built from the
 slice RTL as it stands since commit 5226b92 and the flow of commit f97a5ad
 through its first ECO round; its second ECO round and its sign-off come from
-commit 8e0033a. The top was placed with the RTL and flow of commit 7cc377e,
-its tree built with the flow of commit 8e0033a, and its trial global route
-comes from the flow of the commit that adds `runs/top_route.rst`. The top's
-RTL groups of sign-off ran on commit 8e0033a
+commit ee3a895. The top was synthesized with the RTL of commit 7cc377e and
+placed, built and globally routed with the flow of commit ee3a895 (run "top
+clock tree 4 and route"). The top's RTL groups of sign-off ran on commit 8e0033a
 (`signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants`). CI (`bash .ci/run`) passed on commit
 4e4167e in a clean clone with an empty build and an empty HOME (there the
 lock comparison had no locked files to read).
@@ -56,64 +58,61 @@ lock comparison had no locked files to read).
 | Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
-| Slice setup at SS | 0 ps | -0.9 ps at 2 endpoints, extracted, on `8_eco` | slice ECO round 2 |
-| Slice hold at FF | 0 ps | -1.9 ps at 2 endpoints, on `8_eco` | slice ECO round 2 |
-| Slice DRC | clean | drc group passes (38 windows); 328 grid V1 cuts taken out for V1.S.3 | slice ECO round 2 |
-| Slice electrical | Liberty and SDC limits | 17 scan inputs slew up to 385 ps (limit 320 ps) | slice ECO round 2 |
-| Slice static IR | 1.0% | 0.83% | slice ECO round 2 |
-| Slice cells | about 22,000 | 23,405 placed at sign-off | slice sign-off |
+| Slice setup at SS | 0 ps | +10.1 ps, extracted, on `8_eco` | slice ECO round 2 with repair |
+| Slice hold at FF | 0 ps | -1.7 ps at 1 endpoint (SRAM write data), on `8_eco` | slice ECO round 2 with repair |
+| Slice DRC | clean | drc group passes (38 windows); 332 grid V1 cuts taken out for V1.S.3 | slice ECO round 2 with repair |
+| Slice electrical | Liberty and SDC limits | 22 scan-enable pins slew up to 338.7 ps (limit 320 ps) | slice ECO round 2 with repair |
+| Slice static IR | 1.0% | 0.83% | slice ECO round 2 with repair |
+| Slice cells | about 22,000 | 23,517 placed at sign-off | slice ECO round 2 with repair |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| Top global route | no overflow | 67,705 gcell tracks over (58,196 with five rounds against overflow), at the centre of the spine | top trial route |
-| Top tree, tree stage | 595 ps +/- 50 ps at sinks, skew at most 100 ps | registers 500 to 675 ps, 1,989 of them over 645 ps; slice pins 312.7 to 337.6 ps against 319.3 ps | top clock tree 2 |
+| Top global route | no overflow | no overflow after the tree, 10 rounds (67,705 over on the trial route of tree 2) | top clock tree 4 and route |
+| Top tree, tree stage | 595 ps +/- 50 ps at sinks, skew at most 100 ps | registers 734.8 to 812.4 ps (tree 4); slice pins 312.7 to 337.6 ps against 319.3 ps (tree 2) | top clock tree 4 and route, top clock tree 2 |
 | clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 128.3 ps, 423.8 ps at the tree stage | top clock tree 2 |
-| Port registers | within 40 ps of the mean | 39.3 ps (SS), 26.2 ps (FF) at the tree stage | top clock tree 2 |
-| Top cells | about 18,000 | 48,030 after the tree (6,986 hold buffers, 675 leaf pads) | top clock tree 2 |
-| SLVT share | at most 25% | slice 1.2%, top 4.7% after the tree | slice sign-off, top clock tree 2 |
-| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 40 chains, longest 284 | slice and top placement |
-| Scan shift | every chain shifts | slice 18 of 18 on its final netlist (`7_eco`, the same netlist as `8_eco`); top: no final netlist | `make check-scan-shift` |
+| Port registers | within 40 ps of the mean | 36.2 ps (SS), 30.9 ps (FF) at the tree stage | top clock tree 4 and route |
+| Top cells | about 18,000, ceiling 36,000 | 55,234 after the tree (about 11,000 hold buffers) | top clock tree 4 and route |
+| SLVT share | at most 25% | slice 1.3% (ECO round 2), top 4.8% after the tree | slice ECO round 2 with repair, top clock tree 4 and route |
+| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 40 chains, longest 290 | slice placement, top clock tree 4 and route |
+| Scan shift | every chain shifts | slice 18 of 18 on its final netlist (`8_eco`, 5,331 flops, 602 cycles); top: no final netlist | `make check-scan-shift` on commit ee3a895 |
 | Top channels | at most 12 um | 10 um between pairs and at the west edge, 4 um elsewhere | top floorplan |
 | PLL keep-out | nothing within 8 um | hard blockage placed | top floorplan |
-| Top detailed route, sign-off, flat timing, top IR | signed off | not reached: the trial's detailed route had not ended its first iteration when the pass stopped | top trial route |
+| Top detailed route, sign-off, flat timing, top IR | signed off | not reached: the detailed route on tree 4 had not ended when these figures were taken | top clock tree 4 and route |
 
 ## Open items
 
-- Top routing. The global route overflows by 67,705 gcell tracks where
-  the spine meets the bays: placement packs the top's logic, most of it the
-  9,500 flops of the response FIFOs and the request buffer, into one block
-  there, and the slices leave the top only M7 above them. A lower target
-  density (0.45) with routability-driven global placement made it worse
-  (44,455 against 19,657 at global placement). The cause is in the
-  floorplan and the storage: the FIFOs and their merge want room along the spine's arms and
-  in the south bay, or fewer entries, or the slices' M7 left to the top.
-- Top tree. The gated branches of the tree builder arrive late (643 ps
-  mean at SS) and the free leaves are padded up to them, so 1,989
-  registers sit beyond 645 ps and the tree is 6,986 hold buffers heavy,
-  most of them on shift links between leaves. The padding counts pads
-  from one measurement; the timer shows no arrival past a load that odb
-  adds to the PLL's net until the database is read again.
+- Top detailed route. The route of tree 4 (no overflow at global route) was
+  still in detailed routing when these figures were taken, so the top has
+  no routed database, GDS, sign-off run on a layout, flat timing,
+  clock-arrival report or IR figure. On its global routes, hold at FF read
+  -190.5 ps (total -129,868 ps) against +6.1 ps after the tree, which an ECO
+  round on the routed top will have to repair.
+- Top tree. The registers arrive at 774.5 ps on average at SS on tree 4
+  (734.8 to 812.4 ps), against 595 +/- 50 ps. The FIFOs' gated branches
+  reach to the south end of the lower bay and set the depth, and the free
+  leaves are padded up to them. With the chains in location order, hold
+  repair added about 11,000 buffers on shift links between leaves and
+  stopped at its buffer limit (SS -32.3 ps, FF -17.2 ps at the tree stage).
+  A shallower tree, with less on-chip variation between leaves, is the
+  cause to work on.
+- Top cells. 55,234 after the tree, against the specification's ceiling of
+  36,000 for the top; 7,488 of the 11,749 registers are the response FIFOs'
+  storage, and the hold buffers come on top.
+- Lower bay. The response region is the tightest part of the top: most of
+  the 421 tiles that the congestion map puts at or over their nominal
+  tracks lie there.
 - Scan port budgets. The func-mode budgets of the scan ports (485 ps from
-  the mean arrival) leave under 200 ps to cross the die to the eastern
-  slices; the tree stage missed by 388 ps on slice 7's scan inputs, which
-  the route stage now buffers from their ports.
-- Slice closure. Slack (-0.9 ps setup, -1.9 ps hold) and 17 scan-input
-  slews stay open on `8_eco`: the second ECO round's repair on extracted
-  wires stopped the detailed router (`checkConnectivity break`) and is off.
+  the mean arrival) leave too little to cross the die to the eastern slices;
+  the worst setup paths of every top stage run from `scan_in` into slices 3
+  and 7 (-497.5 ps after tree 4).
+- Slice closure. One SRAM write-data pin misses hold by 1.7 ps at FF, and
+  22 scan-enable pins slew up to 338.7 ps: the second ECO round repaired
+  slew with the scan enable held at 0, which skips its tree.
 - The slice's views for the top come from the finished slice ahead of its
-  ECO rounds (18 scan-output buffers and 21 nets changed in the first, grid
-  cuts only in the second).
+  ECO rounds.
 - The flow's stamps: the slice's tree and placement stages were changed
-  after its layout was built, so `make` rebuilds the slice from placement,
-  and the top's floorplan script now places the two clock pins over the PLL
-  keep-out, so `make` rebuilds the top from its floorplan. The committed
-  figures come from the builds that `runs/` describes; `make signoff` from
-  an empty build has not been run on this flow.
-- Top detailed route. The trial's first iteration stood at 91,392
-  violations after 40% of the die and 16 minutes on 12 threads, and was
-  stopped there unfinished, to land this pass; so the top has no routed database, GDS, sign-off run
-  on a layout, flat timing, clock-arrival report or IR figure. The detailed
-  router also found no path to `clk_out_port` at its new pin over the
-  keep-out (DRT-0255, reported and passed over).
+  after its layout was built, so `make` rebuilds the slice from placement.
+  The committed figures come from the builds that `runs/` describes;
+  `make signoff` from an empty build has not been run on this flow.
 
 ## Building
 
@@ -126,7 +125,7 @@ models need Rumur (`apt-get install rumur`).
 |---|---|
 | `bash .ci/run` | the test command: continuous integration (`make ci`) |
 | `make signoff` | both levels to GDS, then `signoff` at each level and the project's checks on the final layouts |
-| `make slice-eco2`, `make BLOCK=counter_engine cts` | a level through a stage, databases in `build/BLOCK/` (`ROUTE_TRIAL_counter_engine=0` routes the top without the trial's limits) |
+| `make slice-eco2`, `make BLOCK=counter_engine cts` | a level through a stage, databases in `build/BLOCK/` (`ROUTE_TRIAL_counter_engine=1` routes the top as a trial, `ROUTE_GLOBAL_REPAIR_counter_engine=1` repairs setup on its global routes) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
 | `make test-checks`, `make test-checks-scan-shift`, `make test-checks-flat` | the project's own checks, each on its bad inputs |
 | `make final-checks` | the project's own checks on the final layouts |
