@@ -126,6 +126,7 @@ models need Rumur (`apt-get install rumur`).
 | `bash .ci/run` | the test command: continuous integration (`make ci`) |
 | `make signoff` | both levels to GDS, then `signoff` at each level and the project's checks on the final layouts |
 | `make slice-eco2`, `make BLOCK=counter_engine cts` | a level through a stage, databases in `build/BLOCK/` (`ROUTE_TRIAL_counter_engine=1` routes the top as a trial, `ROUTE_GLOBAL_REPAIR_counter_engine=1` repairs setup on its global routes) |
+| `BLOCK=counter_engine TRIAL=name TRIAL_DENSITY=0.45 TRIAL_PAD=1 TRIAL_REGIONS=1 openroad -no_init -exit flow/lib/placement_trial.tcl` | a placement trial on the power-grid database, judged at global route (congestion map in `build/BLOCK/trial_name/`) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
 | `make test-checks`, `make test-checks-scan-shift`, `make test-checks-flat` | the project's own checks, each on its bad inputs |
 | `make final-checks` | the project's own checks on the final layouts |
