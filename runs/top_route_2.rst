@@ -78,3 +78,28 @@ the macro and strap blockages off, the router does.
 
    global_route: SS setup worst -865.6 ps, total -57045.3 ps; hold worst -218.7 ps, total -2887.1 ps
    global_route: FF setup worst -607.6 ps, total -17769.7 ps; hold worst -190.5 ps, total -129868.4 ps
+
+Detailed route
+--------------
+
+The first route stage on tree 4 went on to setup repair on the global
+routes, which stood at its first iteration (466 endpoints, the worst at
+``u_slice3/scan_in[1]``) for 15 minutes and was stopped. The top now routes
+without that repair (``ROUTE_GLOBAL_REPAIR_counter_engine``), since its
+setup misses are the scan port paths.
+
+The second run's detailed route reached 40% of its first iteration with
+8,655 violations in 16 minutes (29.5 GB), against 91,392 at the same point
+of the trial route, and then stopped:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net clk_out_port in worker of routeBox ( 279300 426930 ) ( 283290 431460 ).
+
+The ``clk_out`` pin stood on M7 at x = 282.688 um, 2.9 um above the end of
+a VDD strap on M7 (282.608 to 283.152 um, up to y = 428.05 um), between
+PCS pins on M5 and M7, so no wire could leave it. The route stage now moves
+each of the top's clock pins to the nearest M7 track that no strap and no
+other pin uses (``flow/counter_engine/route.tcl``): ``clk_out`` to
+x = 285.136 um and ``pll_ref_clk`` to x = 212.304 um, both still over the
+keep-out. The third run started from the tree database with that change.
