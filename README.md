@@ -48,7 +48,7 @@ commit ee3a895. The top was synthesized with the RTL of commit 7cc377e and
 placed, built and globally routed with the flow of commit ee3a895 (run "top
 clock tree 4 and route"). The top's RTL groups of sign-off ran on commit 8e0033a
 (`signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants`). CI (`bash .ci/run`) passed on commit
-4e4167e in a clean clone with an empty build and an empty HOME (there the
+bcb6494 in a clean clone with an empty build and an empty HOME (there the
 lock comparison had no locked files to read).
 
 | Target | Specification | Measured | Run |
