@@ -103,3 +103,18 @@ each of the top's clock pins to the nearest M7 track that no strap and no
 other pin uses (``flow/counter_engine/route.tcl``): ``clk_out`` to
 x = 285.136 um and ``pll_ref_clk`` to x = 212.304 um, both still over the
 keep-out. The third run started from the tree database with that change.
+
+The third run routed the clock pins and passed the point of the second.
+Its first detailed-route iteration ended with 26,209 violations after about
+40 minutes on 8 threads, most of them in the lower bay (the 50% to 70%
+part of the die held 14,929 by the end of that part), and the second
+iteration stood at 24,587 violations after 30% of the die when this record
+was written. The run was still going, so the top has no routed database
+yet.
+
+::
+
+    Completing 40% with 8655 violations.      (iteration 0)
+    Completing 60% with 14929 violations.     (iteration 0)
+    Completing 100% with 26209 violations.    (iteration 0)
+    Completing 30% with 24587 violations.     (iteration 1)
