@@ -108,9 +108,10 @@ The third run routed the clock pins and passed the point of the second.
 Its first detailed-route iteration ended with 26,209 violations after about
 40 minutes on 8 threads, most of them in the lower bay (the 50% to 70%
 part of the die held 14,929 by the end of that part), and the second
-iteration stood at 24,587 violations after 30% of the die when this record
-was written. The run was still going, so the top has no routed database
-yet.
+iteration stood at 24,587 violations after 30% of the die. The router then
+held 36.6 GB, and with a slice ECO run beside it the machine had 1 GB of
+its 47 GB left, so the route was stopped there by hand. The top has no
+routed database.
 
 ::
 

@@ -82,8 +82,8 @@ lock comparison had no locked files to read).
 
 - Top detailed route. The route of tree 4 (no overflow at global route)
   ended its first detailed-route iteration with 26,209 violations, most of
-  them in the lower bay, and was still routing when these figures were
-  taken, so the top has no routed database, GDS, sign-off run on a layout, flat timing,
+  them in the lower bay, and was stopped in its second iteration (24,587
+  violations at 30% of the die, 36.6 GB), so the top has no routed database, GDS, sign-off run on a layout, flat timing,
   clock-arrival report or IR figure. On its global routes, hold at FF read
   -190.5 ps (total -129,868 ps) against +6.1 ps after the tree, which an ECO
   round on the routed top will have to repair.
