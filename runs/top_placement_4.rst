@@ -89,7 +89,8 @@ over them, out of 10,260, most of them in the lower bay. The bay is the
 tightest part of the top and has little margin for the tree and the hold
 buffers. At a target density of 0.45 the region fills the bay to its south
 end, and 98 tiles are at their tracks and 1 over, for 5% more wire. The
-flow keeps 0.60, since a change of the setup reruns synthesis.
+placement and tree 3 below kept the flow's 0.60; the region script sets
+0.45 for the top since tree 4 (Top clock tree 4 and route).
 
 The spread trials and the first trial with the region were run from a
 scratch copy of the script whose steps are those of
