@@ -139,6 +139,27 @@ case-scan_shift_si_tied:
 	$(call shift_edited,scan_shift_si_tied)
 	$(call caught,scan_shift_si_tied,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_si_tied $(CASES)/scan_shift_si_tied.v,CHECK FAIL counter_slice scan shift chain   5: cannot be traced)
 
+# proof of the functional-mode setup false path from the scan inputs
+# (counter_engine_func.sdc), on the final netlists of both levels
+SCAN_INPUTS := python3 scripts/scan_input_cone.py
+.PHONY: check-scan-inputs test-checks-scan-inputs
+check-scan-inputs:
+	$(SCAN_INPUTS) --top $(BLOCK) $($(BLOCK)_shift_netlists)
+
+SCAN_INPUTS_CASES := scan_inputs_gate scan_inputs_enable_inverted
+.PHONY: $(addprefix case-,$(SCAN_INPUTS_CASES))
+
+test-checks-scan-inputs: $(addprefix case-,$(SCAN_INPUTS_CASES))
+	@echo "test-checks-scan-inputs: the scan input proof failed on its bad inputs"
+
+case-scan_inputs_gate:
+	$(call shift_edited,scan_inputs_gate)
+	$(call caught,scan_inputs_gate,$(SCAN_INPUTS) --top counter_slice $(CASES)/scan_inputs_gate.v,CHECK FAIL scan inputs counter_slice: 1 faults)
+
+case-scan_inputs_enable_inverted:
+	$(call shift_edited,scan_inputs_enable_inverted)
+	$(call caught,scan_inputs_enable_inverted,$(SCAN_INPUTS) --top counter_slice $(CASES)/scan_inputs_enable_inverted.v,driven from the scan_enable port$$(printf '\054') inverted)
+
 # the project's checks on the final layouts, for make signoff; the slice is
 # judged after its two ECO rounds, and the top reads the finished slice's views
 FINAL_SLICE := 8_eco
@@ -153,6 +174,8 @@ final-checks:
 	$(MAKE) check-bumps
 	$(MAKE) BLOCK=counter_slice SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-shift
 	$(MAKE) BLOCK=counter_engine SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-shift
+	$(MAKE) BLOCK=counter_slice SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-inputs
+	$(MAKE) BLOCK=counter_engine SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-inputs
 	$(MAKE) flat-timing
 	$(MAKE) clock-arrival
 

@@ -71,6 +71,14 @@ set_input_delay {*}$outside -max 485 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 485 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# With scan_enable held low, a scan input reaches only SI pins of scan flops,
+# through repeaters, which ignore SI while SE is low, and the slices' scan_in
+# pins, behind which the same holds; every such SE comes from scan_enable or a
+# tie. scripts/scan_input_cone.py proves this on the final netlists of both
+# levels (make check-scan-inputs). The setup paths from the scan inputs are
+# therefore false in this mode, and those into the eastern slices, which cross
+# the die from the west edge, are left to shift mode. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
 
 # forwarded clock ports
 # OpenSTA ends data paths at a pin that defines a clock, so these delays time

@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The targets of the specification that ``signoff`` does not measure are held
-by four scripts of the project. Each is run from make at the root of the
+by scripts of the project. Each is run from make at the root of the
 repository. Every item that a script judges is printed on one line that
 begins with ``CHECK`` and its status, followed by the figure, and the last
 line gives the verdict of the whole run.
@@ -49,6 +49,11 @@ settings that cannot be read and a value that cannot be parsed are failures.
    * - ``check-scan-shift``
      - ``scripts/scan_shift.py`` (Verilator)
      - every chain shifts a pattern through in test mode
+     - the level's final netlist, and the slice's for the top
+   * - ``check-scan-inputs``
+     - ``scripts/scan_input_cone.py``
+     - the scan inputs reach nothing that captures them while scan_enable
+       is low (the proof of the functional-mode false path)
      - the level's final netlist, and the slice's for the top
    * - ``check-bumps``
      - make rule in ``checks.mk``
@@ -265,6 +270,14 @@ reads ``CASE_INPUT`` and writes ``CASE_OUTPUT`` under ``build/checks/cases``.
      - floorplan
      - a cell moved 4 um below u_pll
      - ``CHECK FAIL counter_engine PLL keep-out``
+   * - ``scan_inputs_gate``
+     - scan input cones
+     - ``scan_in[5]`` on the A input of the slice's first NAND2
+     - ``CHECK FAIL scan inputs counter_slice: 1 faults``
+   * - ``scan_inputs_enable_inverted``
+     - scan input cones
+     - an inverter in front of the SE pin of the first flop behind ``scan_in[5]``
+     - ``driven from the scan_enable port, inverted``
 
 Scan shift simulation
 ---------------------
@@ -282,3 +295,23 @@ tree. A chain that cannot be traced, a cell without a model and a
 simulator error are failures. The bad inputs tie low the scan enable or
 the scan input of one flop in slice chain 5 (``make test-checks-scan-shift``).
 Only shift is simulated, without delays and in two states.
+
+Scan input cones
+----------------
+
+The functional SDC of the top takes the setup checks off the paths from
+``scan_in`` (section Scan ports of ``constraints/counter_engine_func.sdc``).
+``scripts/scan_input_cone.py`` proves that this false path holds on the
+structural netlists. From every ``scan_in`` bit it follows the fan-out
+through buffers and inverters, with the kit's typical Liberty functions,
+and fails on any load other than an SI pin of a scan flop, a ``scan_in``
+pin of a slice or a ``scan_out`` port. For each flop reached it evaluates
+the Liberty next-state function over every value of the other inputs and
+fails if SI changes it while SE is low; the flop's SE must come, through
+non-inverting repeaters, from ``scan_enable`` or a tie-low cell. Each
+slice reached must have its ``scan_enable`` pin driven so too, and the
+slice's own netlist is then checked with the same rules. A netlist that
+cannot be read, a cell without a Liberty model and a slice without its
+netlist are failures. The bad inputs (``make test-checks-scan-inputs``)
+connect ``scan_in[5]`` to the A input of a NAND2 in the slice, and put an
+inverter in front of the SE pin of the first flop behind ``scan_in[5]``.
