@@ -14,7 +14,7 @@ COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan pdn global place cts route finish eco eco2 abstract ci ci-place clean FORCE
+.PHONY: all synth floorplan pdn global place cts groute route finish eco eco2 eco3 abstract ci ci-place clean FORCE
 .DELETE_ON_ERROR:
 
 all: slice-abstract engine-place
@@ -25,10 +25,12 @@ pdn: $(OUT)/2_pdn.odb
 global: $(OUT)/3_1_global.odb
 place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
+groute: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
 finish: $(OUT)/6_final.gds
 eco: $(OUT)/eco.log
 eco2: $(OUT)/eco2.log
+eco3: $(OUT)/eco3.log
 abstract: $(OUT)/$(BLOCK).lef
 
 slice-%:
@@ -111,8 +113,24 @@ ROUTE_TRIAL_counter_slice ?= 0
 ROUTE_GLOBAL_REPAIR_counter_engine ?= 0
 ROUTE_GLOBAL_REPAIR_counter_slice ?= 1
 
-$(OUT)/5_route.odb: $(OUT)/route.hash
+$(OUT)/5_1_grt.odb: $(OUT)/route.hash
 	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+
+# detailed route on the saved global routes; ROUTE_DETAIL_ITERATIONS_BLOCK
+# caps its iterations (empty: until clean or the router's own limit)
+ROUTE_DETAIL_ITERATIONS_counter_engine ?=
+ROUTE_DETAIL_ITERATIONS_counter_slice ?=
+# the settings, in a file of their own that changes only with them
+$(OUT)/droute.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "ROUTE_DETAIL_ITERATIONS=$(ROUTE_DETAIL_ITERATIONS_$(BLOCK)) ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/droute.hash: $(OUT)/5_1_grt.odb $(OUT)/droute.settings FORCE
+	$(call stamp,$(LIB)/detailed_route.tcl $(COMMON) flow/$(BLOCK)/clock.tcl $(OUT)/droute.settings $(OUT)/5_1_grt.odb)
+
+$(OUT)/5_route.odb: $(OUT)/droute.hash
+	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_DETAIL_ITERATIONS=$(ROUTE_DETAIL_ITERATIONS_$(BLOCK)) $(OPENROAD) $(LIB)/detailed_route.tcl,$(OUT)/detailed_route.log)
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/5_route.odb FORCE
@@ -139,6 +157,16 @@ $(OUT)/eco2.hash: $(OUT)/eco.log FORCE
 $(OUT)/eco2.log: $(OUT)/eco2.hash
 	$(call run,$(OPENROAD) $(LIB)/eco2.tcl,$(OUT)/eco2.log.new)
 	@mv $(OUT)/eco2.log.new $@
+
+# a third round on the second one's database and extracted wires, into
+# 9_eco.odb, .gds, .v and .spef: threshold flavour swaps alone, which move no
+# cell and change no wire (flow/lib/eco3.tcl)
+$(OUT)/eco3.hash: $(OUT)/eco2.log FORCE
+	$(call stamp,$(LIB)/eco3.tcl $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
+
+$(OUT)/eco3.log: $(OUT)/eco3.hash
+	$(call run,$(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
+	@mv $(OUT)/eco3.log.new $@
 
 # Views for the level above, one session a corner, from the stage that the
 # block's setup names: the placed block until it is routed, then the final one.

@@ -88,13 +88,11 @@ if {[file exists flow/$::env(BLOCK)/route.tcl]} {
 source flow/lib/congestion_map.tcl
 # ROUTE_TRIAL=1 carries a congested block on to a dirty layout, for a first
 # pass that measures the rest: global route gives up after two rounds
-# against overflow, and detailed route stops after its first iteration.
+# against overflow (detailed_route.tcl then stops after its first iteration).
 set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
 set congestion_options {}
-set detail_options {}
 if {$trial} {
     set congestion_options {-congestion_iterations 2}
-    set detail_options {-droute_end_iter 1}
     utl::warn FLW 134 "trial route: overflow and routing markers do not stop the run"
     # Against overflow the global router takes the tree's double-spacing
     # rules off a few clock nets a round and starts again; with 168 such nets
@@ -151,20 +149,6 @@ if {$global_repair} {
 # record and nothing can be repaired.
 check_antennas -report_file $reports/antenna_global.txt
 
-# Fill goes in ahead of the detailed route, which then keeps its wires clear of
-# the decaps' metal. Every flavour is offered, since a row takes only fill of
-# its own implant.
-set fill_masters {}
-foreach vt $vt_order {
-    lappend fill_masters {*}[lmap cell $fill_cells {string cat $cell _ASAP7_75t_ [vt_tag $vt]}]
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$detail_options
-set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/route_drc.rpt]]]]
-utl::info FLW 130 "detailed route: $markers markers"
-check_antennas -report_file $reports/antenna.txt
-write_db $out/5_route.odb
+# The global routes are saved, so that the detailed route and any repair on
+# them start from here.
+write_db $out/5_1_grt.odb
