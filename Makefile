@@ -112,9 +112,13 @@ ROUTE_TRIAL_counter_slice ?= 0
 # the die, which no repair mends, so the top routes without it.
 ROUTE_GLOBAL_REPAIR_counter_engine ?= 0
 ROUTE_GLOBAL_REPAIR_counter_slice ?= 1
+# Hold repair on the global routes (flow/lib/route.tcl): at the top, whose
+# tree nets came out slower on the global routes than estimated.
+ROUTE_GLOBAL_HOLD_counter_engine ?= 1
+ROUTE_GLOBAL_HOLD_counter_slice ?= 0
 
 $(OUT)/5_1_grt.odb: $(OUT)/route.hash
-	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) ROUTE_GLOBAL_HOLD=$(ROUTE_GLOBAL_HOLD_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
 
 # detailed route on the saved global routes; ROUTE_DETAIL_ITERATIONS_BLOCK
 # caps its iterations (empty: until clean or the router's own limit)
@@ -159,10 +163,10 @@ $(OUT)/eco2.log: $(OUT)/eco2.hash
 	@mv $(OUT)/eco2.log.new $@
 
 # a third round on the second one's database and extracted wires, into
-# 9_eco.odb, .gds, .v and .spef: threshold flavour swaps alone, which move no
-# cell and change no wire (flow/lib/eco3.tcl)
+# 9_eco.odb, .gds, .v and .spef: nets over the slew limit split by new
+# buffers, and hold mended by threshold flavour swaps (flow/lib/eco3.tcl)
 $(OUT)/eco3.hash: $(OUT)/eco2.log FORCE
-	$(call stamp,$(LIB)/eco3.tcl $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
+	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
 
 $(OUT)/eco3.log: $(OUT)/eco3.hash
 	$(call run,$(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
@@ -206,7 +210,7 @@ signoff:
 
 signoff-build:
 	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) abstract
-	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) eco2
+	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) eco3
 	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) finish
 
 signoff-checks: signoff-slice signoff-engine final-checks

@@ -1,6 +1,9 @@
 # The kit estimates clock wires at 51 ohm/um, nearly three times M6's 12, and
-# the top's trunk crosses the die. Estimate it on M6 and route it on M5 to M7.
-set_wire_rc -clock -layer M6
+# the top's trunk crosses the die. The global router takes the tree's nets over
+# M4 to M7, and on tree 4 a FIFO leaf came 150 ps later at FF on the global
+# routes than on an M6 estimate: the tree is estimated on M5 (19 ohm/um), and
+# routed on M5 to M7.
+set_wire_rc -clock -layer M5
 set_routing_layers -clock M5-M7
 
 # tree buffers, in the flavour of the flops
@@ -32,8 +35,10 @@ set root_buffer_cell BUFx16f_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 120.0
-# pads after the trunk to the registers on the pll output (see after_tree)
-set pll_register_pads 16
+# delays on the trunk to the registers on the pll output and of each pad
+# there, as measured on the placed top (see after_tree)
+set pll_trunk_delay 200.0
+set pll_pad_delay 24.0
 # pads in front of the free registers of a leaf (see balance_free_leaves)
 set balance_step 25.0
 set leaf_pad_buffer BUFx8_ASAP7_75t_L
@@ -418,6 +423,13 @@ proc after_tree {} {
     lassign [pad_to $tree_loads {register_mean core_clk} $::sink_target] core_mean core_pads
     utl::info FLW 212 [format "core registers: mean %.1f ps after %d pad buffers" $core_mean $core_pads]
 
+    # The slices are balanced to the registers' mean as built, where the tree
+    # comes out later than the target: on tree 4 the registers came at 738 ps
+    # and the slices' flops at the 595 ps target, and the responses from the
+    # slices then missed hold at the FIFOs by up to 190 ps at FF on the global
+    # routes (4,513 FIFO inputs, after some 11,000 hold buffers at the tree).
+    set slice_target [expr {max($::sink_target, $core_mean) - $slice_insertion}]
+
     # divider gate, off the root, and its registers padded below it
     set gate [$block findInst $divider_gate]
     set gate_clock [$gate findITerm CLK]
@@ -537,11 +549,13 @@ proc after_tree {} {
         clock_buffer $::trunk_buffer $pll_loads [list [expr {$start_x + ($load_x - $start_x) * $fraction}] \
             [expr {$root_y + ($load_y - $root_y) * $fraction}]]
     }
-    for {set pad 0} {$pad < $::pll_register_pads} {incr pad} {
+    # counted to the registers' mean as built, like the slices
+    set pll_pads [expr {max(0, int(floor((max($::sink_target, $core_mean) - $::pll_trunk_delay) / $::pll_pad_delay + 0.5)))}]
+    for {set pad 0} {$pad < $pll_pads} {incr pad} {
         clock_buffer $::pad_buffer $pll_loads [list $load_x $load_y]
     }
     utl::info FLW 217 [format "%d registers on the pll output: a trunk of %d buffers and %d pads" \
-        [llength $pll_loads] $stops $::pll_register_pads]
+        [llength $pll_loads] $stops $pll_pads]
 
     # The PLL's reference pin joins the reference port's net again after the
     # tree, and the wire from the port on the west edge slewed at 430 ps at

@@ -145,6 +145,27 @@ if {$global_repair} {
     report_figures global_repaired
 }
 
+# Hold repair on the global routes, ROUTE_GLOBAL_HOLD=1: the tree's repair
+# works on placement estimates, and on tree 4 of the top hold at FF fell from
+# -17 ps after the tree to -190 ps on the global routes, where the long nets
+# of the tree came out slower than estimated. The scan enable is free, so that
+# shift paths are repaired too.
+set global_hold [expr {!$trial && [info exists ::env(ROUTE_GLOBAL_HOLD)] && $::env(ROUTE_GLOBAL_HOLD)}]
+# the margin is the tree's unless the block's setup names one
+if {![info exists route_hold_margin]} {
+    set route_hold_margin $tree_hold_margin
+}
+if {$global_hold} {
+    global_route -start_incremental
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    detailed_placement -max_displacement $legal_reach
+    global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+    estimate_parasitics -global_routing
+    report_figures global_hold
+}
+
 # The kit has no antenna rules and no diode cell, so the check is run for the
 # record and nothing can be repaired.
 check_antennas -report_file $reports/antenna_global.txt
