@@ -265,3 +265,22 @@ Verification.
      - The merge registers its lanes beside the FIFOs, with one-hot heads
        and read pointers; latency 14 cycles.
      - Top placement; ``operations`` run, uncontended latency.
+   * - scan-input-budget
+     - In functional mode the scan inputs had 485 ps from the top's mean
+       arrival, and the wires from their west-edge ports to the eastern
+       slices missed setup by up to 497.5 ps after the tree (tree 4).
+     - minor
+     - The tester holds the scan inputs while ``scan_enable`` is low, so
+       their setup paths are false in functional mode; hold stays checked,
+       and shift mode times them against test_clk.
+     - ``make check-scan-inputs`` on the final netlists proves that a scan
+       input reaches only SI pins that ignore it with SE low.
+   * - slice-interface-skew
+     - The slices were clocked to the 595 ps target while the top's
+       registers came at 738 ps, so the responses missed hold at the
+       FIFOs by up to 190 ps at FF on the global routes (4,513 inputs)
+       after some 11,000 hold buffers at the tree.
+     - serious
+     - The slice clock pins are padded to the registers' mean as built,
+       and the tree is estimated on M5, nearer the global routes.
+     - Top clock tree 5 and its global route.

@@ -1,0 +1,305 @@
+# third round of repairs, on the second round's routed database and its
+# extracted wires: the nets behind slew misses are split by new buffers, and
+# hold misses are mended by flavour swaps, a cell taking the same cell in a
+# slower threshold flavour, whose layout differs only in its implant. The
+# result is stage 9_eco, with its netlist, GDS and extracted wires.
+#
+# Hold: the cells of a data path that
+# misses hold at the fast corner by less than the margin become slower, from
+# the endpoint back, one at a time, while the slow corner's setup through the
+# cell keeps its margin. A miss that swaps cannot mend stays in the figures.
+source flow/lib/common.tcl
+source flow/lib/via_fix.tcl
+load_stage 8_eco
+
+proc read_wires {} {
+    global corners out
+    foreach corner $corners {
+        read_spef -corner $corner $out/8_eco.spef
+    }
+}
+read_wires
+set ::clock_tree_built 1
+read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+read_wires
+report_figures eco3_start
+
+set eco3_hold_margin 3.0
+set eco3_setup_margin 3.0
+set slower {SL L L R}
+set faster {L SL R SL}
+
+proc flavour_of {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem tag]} {
+        return {}
+    }
+    return [list $stem $tag]
+}
+
+proc swap_flavour {inst tag} {
+    set master [[$inst getMaster] getName]
+    lassign [flavour_of $master] stem old
+    if {$stem eq ""} {
+        return 0
+    }
+    set new [[ord::get_db] findMaster $stem$tag]
+    if {$new eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $new
+    return 1
+}
+
+proc driver_inst {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+# Slew. The scan-enable pins over the limit hang on nets of about a hundred
+# loads, whose routed wire gave 108 ps of delay and 327 ps of slew at SS
+# behind a BUFx24 that itself slewed at 31 ps; a trial of this round that made
+# the drivers SLVT left 36 of 37 pins over the limit. Each such net is split:
+# its loads are grouped by place, at most split_group to a group, and each
+# group gets a buffer at its centre, fed by the old net. Only the new buffers
+# move in legalization, and only the split nets and the nets of cells within
+# 2 um of a new buffer are routed again.
+set split_group 16
+set split_buffer BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+unset_case_analysis [get_ports $scan_enable_port]
+tee -variable ::slew_log {report_check_types -max_slew -violators}
+set_case_analysis 0 [get_ports $scan_enable_port]
+set slew_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $::slew_log]]
+set split_nets {}
+foreach pin $slew_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $split_nets $net] < 0} {
+        lappend split_nets $net
+    }
+}
+utl::info FLW 153 "eco3: [llength $slew_pins] pins over the slew limit on [llength $split_nets] nets"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set split_buffers {}
+set buffer_master [[ord::get_db] findMaster $split_buffer]
+foreach net $split_nets {
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    set count [llength $loads]
+    set groups [expr {int(ceil(double($count) / $split_group))}]
+    if {$groups < 2} {
+        continue
+    }
+    # groups by place: the loads in order along the longer side of their
+    # box, then cut into bands of equal count
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $iterm $x $y]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set size [expr {int(ceil(double($count) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach member $members {
+            set sx [expr {$sx + [lindex $member 3]}]
+            set sy [expr {$sy + [lindex $member 4]}]
+        }
+        set name split_se_[llength $split_buffers]
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        $buffer setLocation [expr {round($sx / [llength $members])}] [expr {round($sy / [llength $members])}]
+        $buffer setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block ${name}_net]
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        lappend split_buffers $name
+        lappend split_nets $new_net
+    }
+}
+utl::info FLW 154 "eco3: [llength $split_buffers] buffers split the nets"
+
+if {[llength $split_buffers]} {
+    source $platform/setRC.tcl
+    set_routing_layers -signal $routing_layers -clock $routing_layers
+    source flow/$::env(BLOCK)/clock.tcl
+    set_dont_use $dont_use
+    remove_fillers
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set fill_masters {}
+    foreach vt $vt_order {
+        lappend fill_masters {*}[lmap cell $fill_cells {string cat $cell _ASAP7_75t_ [vt_tag $vt]}]
+    }
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+
+    # wires of the split nets, and of every cell within 2 um of a new buffer
+    set reach [expr {2 * $dbu}]
+    set boxes {}
+    foreach name $split_buffers {
+        set box [[$block findInst $name] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set rerouted 0
+    foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set near 0
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    utl::info FLW 155 "eco3: $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
+    detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
+    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_drc.rpt]]]]
+    utl::info FLW 156 "eco3: detailed route left $markers markers"
+    # grid V1 cuts that come too close to a cell's or the router's, as in the
+    # second round
+    exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
+        -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
+    fix_grid_cuts $out/cell_cuts_V1.txt V1 30
+}
+
+# extracted wires of this stage, which the hold repair then reads; flavour
+# swaps change no wire, so they stand for the finished stage too
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/9_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/9_eco.spef
+}
+report_figures eco3_split
+# hold at the fast corner, then the setup that each swap leaves at the slow one
+set slow_corner [lindex $corners 0]
+set fast_corner [lindex $corners end]
+proc setup_through {pin} {
+    set worst 1e9
+    foreach end [find_timing_paths -through [get_pins $pin] -path_delay max -corner $::slow_corner -group_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+    return $worst
+}
+set hold_swaps {}
+unset_case_analysis [get_ports $scan_enable_port]
+for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$eco3_hold_margin * 1e-12}] -corner $fast_corner]
+    if {![llength $ends]} {
+        break
+    }
+    set swapped 0
+    foreach end $ends {
+        # data path cells from the endpoint back, without the launching register
+        set cells {}
+        foreach pin [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                break
+            }
+            lappend cells [list $inst [get_full_name $pin]]
+        }
+        foreach cell $cells {
+            lassign $cell inst output
+            lassign [flavour_of [[$inst getMaster] getName]] stem tag
+            if {$stem eq "" || $tag eq "R"} {
+                continue
+            }
+            set old $tag
+            set new [dict get {SL L L R} $tag]
+            swap_flavour $inst $new
+            if {[setup_through $output] < $eco3_setup_margin} {
+                swap_flavour $inst $old
+                continue
+            }
+            lappend hold_swaps [$inst getName]
+            incr swapped
+            break
+        }
+    }
+    utl::info FLW 151 "eco3: hold round $round, [llength $ends] endpoints under $eco3_hold_margin ps at $fast_corner, $swapped cells made slower"
+    if {!$swapped} {
+        break
+    }
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+utl::info FLW 152 "eco3: [llength $split_buffers] split buffers, [llength $hold_swaps] hold swaps ([join $hold_swaps {, }])"
+report_figures eco3
+
+write_db $out/9_eco.odb
+write_def $out/9_eco.def
+write_verilog -remove_cells [get_lib_cells [lmap cell $fill_cells {string cat $cell _ASAP7_75t_*}]] $out/9_eco.v
+set lefs [concat [list $tech_lef] [cell_lefs $vt_order] [lmap macro $macros {macro_lef $macro}]]
+exec klayout -zz -r flow/lib/stream.py -rd tech=$klayout_tech -rd def_file=$out/9_eco.def -rd design=$design \
+    -rd lefs=[join [lmap file $lefs {file normalize $file}]] -rd gds=[join [cell_gds $vt_order]] \
+    -rd empty=[join $macros] -rd out=$out/9_eco.gds >@ stdout 2>@ stderr
