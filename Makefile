@@ -112,9 +112,10 @@ ROUTE_TRIAL_counter_slice ?= 0
 # the die, which no repair mends, so the top routes without it.
 ROUTE_GLOBAL_REPAIR_counter_engine ?= 0
 ROUTE_GLOBAL_REPAIR_counter_slice ?= 1
-# Hold repair on the global routes (flow/lib/route.tcl): at the top, whose
-# tree nets came out slower on the global routes than estimated.
-ROUTE_GLOBAL_HOLD_counter_engine ?= 1
+# Hold repair on the global routes (flow/lib/route.tcl). At the top it updated
+# the global routes after every buffer, and after 30 minutes it was still in
+# its first pass over 1,813 endpoints, so the top routes without it.
+ROUTE_GLOBAL_HOLD_counter_engine ?= 0
 ROUTE_GLOBAL_HOLD_counter_slice ?= 0
 
 $(OUT)/5_1_grt.odb: $(OUT)/route.hash
@@ -168,8 +169,11 @@ $(OUT)/eco2.log: $(OUT)/eco2.hash
 $(OUT)/eco3.hash: $(OUT)/eco2.log FORCE
 	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
 
+# ECO3_SPLIT=0 skips the net split and its route (flow/lib/eco3.tcl); the
+# setting is not in the stamp: clean the stage after changing it.
+ECO3_SPLIT ?= 0
 $(OUT)/eco3.log: $(OUT)/eco3.hash
-	$(call run,$(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
+	$(call run,env ECO3_SPLIT=$(ECO3_SPLIT) $(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
 	@mv $(OUT)/eco3.log.new $@
 
 # Views for the level above, one session a corner, from the stage that the

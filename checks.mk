@@ -161,8 +161,8 @@ case-scan_inputs_enable_inverted:
 	$(call caught,scan_inputs_enable_inverted,$(SCAN_INPUTS) --top counter_slice $(CASES)/scan_inputs_enable_inverted.v,driven from the scan_enable port$$(printf '\054') inverted)
 
 # the project's checks on the final layouts, for make signoff; the slice is
-# judged after its two ECO rounds, and the top reads the finished slice's views
-FINAL_SLICE := 8_eco
+# judged after its three ECO rounds, and the top reads the finished slice's views
+FINAL_SLICE := 9_eco
 .PHONY: final-checks
 final-checks:
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-floorplan

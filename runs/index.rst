@@ -161,6 +161,16 @@ Liberty with a 10% derate and is an estimate.
      - passes
      - 23,517
      - 94.3%
+   * - slice ECO round 3
+     - counter_slice
+     - ECO on the routed block
+     - +10.1
+     - 0
+     - +14.5 / +3.2
+     - 0
+     - passes
+     - 23,517
+     - 94.3%
    * - top placement 4
      - counter_engine
      - placement
@@ -206,5 +216,6 @@ Records
    top_clock_tree_2
    top_route
    slice_eco2_repair
+   slice_eco3
    top_placement_4
    top_route_2

@@ -8,7 +8,7 @@ counter_slice,core_area_um2,17188.2
 counter_slice,die_area_um2,17793.7
 counter_slice,excepted_endpoints,0
 counter_slice,exceptions,3
-counter_slice,hold_slack_ns,-0.001679
+counter_slice,hold_slack_ns,0.003175
 counter_slice,period_ns,0.969697
 counter_slice,power_mw,39.3231
 counter_slice,setup_slack_ns,0.010106

@@ -65,7 +65,7 @@ model = ["views/core_pll/core_pll_model.v"]
 [[macro]]
 name = "counter_slice"
 lef = "build/counter_slice/counter_slice.lef"
-gds = "build/counter_slice/8_eco.gds"
+gds = "build/counter_slice/9_eco.gds"
 lib = { slow = "build/counter_slice/counter_slice_SS.lib", typical = "build/counter_slice/counter_slice_TT.lib", fast = "build/counter_slice/counter_slice_FF.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/counter_slice.json"
 
 [files]
 synth = "build/counter_slice/synth.v"
-odb = "build/counter_slice/8_eco.odb"
-gds = "build/counter_slice/8_eco.gds"
+odb = "build/counter_slice/9_eco.odb"
+gds = "build/counter_slice/9_eco.gds"
 
 [[mode]]
 name = "func"

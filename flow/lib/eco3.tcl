@@ -91,6 +91,13 @@ foreach pin $slew_pins {
     }
 }
 utl::info FLW 153 "eco3: [llength $slew_pins] pins over the slew limit on [llength $split_nets] nets"
+# ECO3_SPLIT=0 leaves the nets as they are: the split's detailed route takes
+# about 65 minutes on four threads, and its first run crashed in the grid cut
+# repair after the route (signal 11 in dbBox::create), losing the route.
+if {[info exists ::env(ECO3_SPLIT)] && !$::env(ECO3_SPLIT)} {
+    utl::warn FLW 157 "eco3: ECO3_SPLIT=0, the [llength $split_nets] nets over the slew limit are not split"
+    set split_nets {}
+}
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -219,6 +226,8 @@ if {[llength $split_buffers]} {
     detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
     set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_drc.rpt]]]]
     utl::info FLW 156 "eco3: detailed route left $markers markers"
+    # the route is kept before the grid cut repair, which crashed once here
+    write_db $out/9_eco_routed.odb
     # grid V1 cuts that come too close to a cell's or the router's, as in the
     # second round
     exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
@@ -226,12 +235,31 @@ if {[llength $split_buffers]} {
     fix_grid_cuts $out/cell_cuts_V1.txt V1 30
 }
 
-# extracted wires of this stage, which the hold repair then reads; flavour
-# swaps change no wire, so they stand for the finished stage too
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/9_eco.spef
+# Extracted wires of this stage, which the hold repair then reads; flavour
+# swaps change no wire, so they stand for the finished stage too. Extraction
+# rewrites the stored wires of every net and drops the router's patches (a
+# first run of this round wrote its database after extracting in the session,
+# and sign-off then found 7,382 M2 minimum-area and 9,190 V1 enclosure
+# misses), so it runs in a session of its own on the routed database. Without
+# a split the wires are those of 8_eco, whose extraction is taken over.
+if {[llength $split_buffers]} {
+    write_db $out/9_eco_routed.odb
+    file delete $out/9_eco.spef
+    set extraction [join {
+        {source flow/lib/common.tcl}
+        {load_stage 9_eco_routed}
+        {source $platform/setRC.tcl}
+        {define_process_corner -ext_model_index 0 X}
+        {extract_parasitics -ext_model_file $rcx_rules}
+        {write_spef $out/9_eco.spef}
+    } \n]
+    exec openroad -no_init -exit << $extraction >@ stdout 2>@ stderr
+    if {![file exists $out/9_eco.spef]} {
+        utl::error FLW 158 "eco3: extraction of 9_eco_routed wrote no $out/9_eco.spef"
+    }
+} else {
+    file copy -force $out/8_eco.spef $out/9_eco.spef
+}
 foreach corner $corners {
     read_spef -corner $corner $out/9_eco.spef
 }

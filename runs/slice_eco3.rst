@@ -1,0 +1,73 @@
+Slice ECO round 3
+=================
+
+The sign-off run on ``8_eco`` left one hold endpoint at FF (-1.7 ps, the
+write data ``wd_in[36]`` of the SRAM of bank 2) and 22 scan-enable pins over
+the 320 ps slew limit at SS. The third round (``flow/lib/eco3.tcl``,
+``make slice-eco3``) works on ``8_eco`` and its extracted wires and writes
+``9_eco``.
+
+Hold
+----
+
+The path runs from ``u_encoder.data[36]`` through a NOR2 and the buffer
+``place3266`` to two SRAM pins. The round makes the cells of each path that
+misses hold by less than 3 ps at FF slower, one flavour at a time from the
+endpoint back, and keeps a swap only while the setup through the cell at SS
+keeps 3 ps. A flavour changes only the implant, so no cell moves and no wire
+changes. ``place3266`` went from LVT to RVT, and hold at FF read +3.2 ps
+with setup at SS unchanged at +10.1 ps.
+
+Slew
+----
+
+All 37 pins that the flow reads over the limit (with the scan enable free)
+hang on one net, ``net3915``: a BUFx24 drives 105 SE pins in a patch of
+about 10 x 12 um. The driver's own output slews at 31 ps; the routed wire
+then adds 108 ps of delay, and the farthest pins see 327 ps at SS. A first
+trial made the driver and its two repeaters SLVT and left 36 of the 37 pins
+over the limit, so the round splits such a net instead: the loads are cut
+into bands of at most 16 along the longer side of their box, each band gets
+a BUFx4 at its centre, only the new buffers move in legalization, and the
+split nets and the nets of cells within 2 um of a new buffer are routed
+again (seven buffers, 374 nets).
+
+That run routed clean in 65 minutes on four threads (iteration 0 over the
+whole die, then 1,093, 853, 248 and 114 markers, and 0), and then stopped
+with signal 11 in the grid cut repair after the route (``dbBox::create``),
+so its database was lost. The round now writes the routed database before
+that repair. A second run without the split wrote its database after
+extracting the wires in the same session; extraction rewrites the stored
+wires and drops the router's patches, and sign-off on that ``9_eco`` failed
+routing (7,382 M2 minimum-area misses among others), drc and lvs. The round
+now extracts in a session of its own, as the second round does, or takes
+over the second round's extraction when no wire changed.
+
+The split was then left out (``ECO3_SPLIT=0``), since its route would have
+run beside the top's detailed route, which takes 36 GB of the machine's
+47. The slew misses stay open.
+
+Run
+---
+
+``BLOCK=counter_slice THREADS=4 ECO3_SPLIT=0 openroad -no_init -exit flow/lib/eco3.tcl``
+on the flow of the commit that adds this record:
+
+::
+
+   eco3_start: SS setup worst 10.1 ps, total 0.0 ps; hold worst 14.5 ps, total 0.0 ps
+   eco3_start: FF setup worst 205.8 ps, total 0.0 ps; hold worst -1.7 ps, total -1.7 ps
+   eco3: 37 pins over the slew limit on 1 nets
+   eco3: ECO3_SPLIT=0, the 1 nets over the slew limit are not split
+   eco3: hold round 1, 1 endpoints under 3.0 ps at FF, 1 cells made slower
+   eco3: 0 split buffers, 1 hold swaps (place3266)
+   eco3: SS setup worst 10.1 ps, total 0.0 ps; hold worst 14.5 ps, total 0.0 ps
+   eco3: FF setup worst 205.8 ps, total 0.0 ps; hold worst 3.2 ps, total 0.0 ps
+
+Sign-off
+--------
+
+``signoff run signoff/counter_slice.toml -j 4 --record`` on ``9_eco``: 26
+groups pass, slack among them (setup +10.1 ps at SS, hold +3.2 ps at FF),
+with routing, drc and lvs; electrical stays open with the same 22 pins at SS
+(338.7 ps), 24 at TT and 37 at FF (362.0 ps), all on ``net3915``.
