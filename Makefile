@@ -122,8 +122,11 @@ $(OUT)/5_1_grt.odb: $(OUT)/route.hash
 	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) ROUTE_GLOBAL_HOLD=$(ROUTE_GLOBAL_HOLD_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
 
 # detailed route on the saved global routes; ROUTE_DETAIL_ITERATIONS_BLOCK
-# caps its iterations (empty: until clean or the router's own limit)
-ROUTE_DETAIL_ITERATIONS_counter_engine ?=
+# caps its iterations after the first (empty: until clean or the router's
+# own limit). The top's route takes about 50 minutes an iteration on ten
+# threads, so it stops after its second and leaves the rest of the markers
+# to the report.
+ROUTE_DETAIL_ITERATIONS_counter_engine ?= 1
 ROUTE_DETAIL_ITERATIONS_counter_slice ?=
 # the settings, in a file of their own that changes only with them
 $(OUT)/droute.settings: FORCE

@@ -111,7 +111,7 @@ case-engine_cell_near_pll:
 
 # scan shift simulation on the final netlists
 SLICE_NETLIST ?= build/counter_slice/6_final.v
-ENGINE_NETLIST ?= build/counter_engine/6_final.v
+ENGINE_NETLIST ?= build/counter_engine/7_eco.v
 SCAN_SHIFT := scripts/scan_shift.py --threads $(THREADS)
 counter_slice_shift_netlists = $(SLICE_NETLIST)
 counter_engine_shift_netlists = $(ENGINE_NETLIST) $(SLICE_NETLIST)
@@ -163,13 +163,15 @@ case-scan_inputs_enable_inverted:
 # the project's checks on the final layouts, for make signoff; the slice is
 # judged after its three ECO rounds, and the top reads the finished slice's views
 FINAL_SLICE := 9_eco
+# the top after its ECO round, which names its port nets after the ports
+FINAL_ENGINE := 7_eco
 .PHONY: final-checks
 final-checks:
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-floorplan
-	$(MAKE) BLOCK=counter_engine CHECK_STAGE=6_final check-floorplan
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=$(FINAL_ENGINE) check-floorplan
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-scan
-	$(MAKE) BLOCK=counter_engine CHECK_STAGE=6_final check-scan
-	$(MAKE) CHECK_STAGE=6_final check-slvt
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=$(FINAL_ENGINE) check-scan
+	$(MAKE) CHECK_STAGE=$(FINAL_ENGINE) SLICE_DB=build/counter_slice/$(FINAL_SLICE).odb check-slvt
 	$(MAKE) check-reset
 	$(MAKE) check-bumps
 	$(MAKE) BLOCK=counter_slice SLICE_NETLIST=build/counter_slice/$(FINAL_SLICE).v check-scan-shift
@@ -180,9 +182,9 @@ final-checks:
 	$(MAKE) clock-arrival
 
 # flat timing and clock arrival across both levels, on the final netlists and SPEFs
-FLAT_ENGINE_NETLIST ?= build/counter_engine/6_final.v
+FLAT_ENGINE_NETLIST ?= build/counter_engine/7_eco.v
 FLAT_SLICE_NETLIST ?= build/counter_slice/$(FINAL_SLICE).v
-FLAT_ENGINE_SPEF ?= build/counter_engine/6_final.spef
+FLAT_ENGINE_SPEF ?= build/counter_engine/7_eco.spef
 FLAT_SLICE_SPEF ?= build/counter_slice/$(FINAL_SLICE).spef
 export FLAT_ENGINE_NETLIST FLAT_SLICE_NETLIST FLAT_ENGINE_SPEF FLAT_SLICE_SPEF
 

@@ -451,8 +451,13 @@ proc after_tree {} {
     foreach {port source_net clock target} [list clk_out $mux_net core_clk $::clk_out_target \
             axi_clk_out $gate_net axi_clk $::axi_clk_out_target] {
         set bterm [$block findBTerm $port]
+        set old_net [$bterm getNet]
         $bterm disconnect
-        set port_net [odb::dbNet_create $block ${port}_port]
+        # the port's net takes the port's name (see buffer_output_ports)
+        if {[$old_net getName] eq $port} {
+            $old_net rename core_$port
+        }
+        set port_net [odb::dbNet_create $block $port]
         $port_net setSigType CLOCK
         $bterm connect $port_net
         set dbu [$block getDbUnitsPerMicron]

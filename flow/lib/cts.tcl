@@ -87,7 +87,14 @@ proc buffer_output_ports {} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] port_buffer_$added]
         $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block port_buffer_net_$added]
+        # The port's net keeps the port's name and the old net takes another:
+        # two nets of one name made the netlist of the finished top drive
+        # each such port twice.
+        set port_name [$bterm getName]
+        if {[$net getName] eq $port_name} {
+            $net rename core_$port_name
+        }
+        set port_net [odb::dbNet_create $block $port_name]
         $bterm disconnect
         $bterm connect $port_net
         [$buffer findITerm A] connect $net

@@ -13,4 +13,21 @@ if {$eco_changed} {
     exec klayout -zz -r flow/lib/stream.py -rd tech=$klayout_tech -rd def_file=$out/7_eco.def -rd design=$design \
         -rd lefs=[join [lmap file $lefs {file normalize $file}]] -rd gds=[join [cell_gds $vt_order]] \
         -rd empty=[join $macros] -rd out=$out/7_eco.gds >@ stdout 2>@ stderr
+    # extracted wires, in a session of their own on the written database,
+    # when the hook asks for them
+    if {[info exists eco_extract] && $eco_extract} {
+        file delete $out/7_eco.spef
+        set extraction [join {
+            {source flow/lib/common.tcl}
+            {load_stage 7_eco}
+            {source $platform/setRC.tcl}
+            {define_process_corner -ext_model_index 0 X}
+            {extract_parasitics -ext_model_file $rcx_rules}
+            {write_spef $out/7_eco.spef}
+        } \n]
+        exec openroad -no_init -exit << $extraction >@ stdout 2>@ stderr
+        if {![file exists $out/7_eco.spef]} {
+            utl::error FLW 243 "eco: extraction of 7_eco wrote no $out/7_eco.spef"
+        }
+    }
 }

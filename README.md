@@ -12,7 +12,7 @@ ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
 ![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed top of run "top clock tree 4 and route": the
+The picture is the placed top of run "top clock tree 5 and route": the
 eight slices and the PLL in blue, flops in orange, other cells in green,
 SLVT cells in red. The response FIFOs and the merge fill the lower bay, the
 PCS ingress and request buffer sit in the bay below the PLL, the order
@@ -28,14 +28,14 @@ and PLL as outlines. The map does not take the macro and strap blockages
 off; the router, which does, ends with no overflow.
 
 **The design is not signed off.** This is the first full pass. The slice
-is routed, through two ECO rounds, and its whole sign-off run on the final
-database leaves slack (one hold endpoint at FF, -1.7 ps) and electrical
-(22 scan-enable pins over the slew limit) open. The top's global route now
-has no overflow: the lower bay holds the response FIFOs and merge as a
-placement region, and the chains keep their location order. Its detailed
-route had not ended when these figures were taken, so the top has no
-sign-off run on a layout and there is no flat timing. The top's RTL groups
-of sign-off (bench, coverage, mutants) pass. The RTL is frozen at commit
+is routed, through three ECO rounds, and its whole sign-off run on the
+final database passes every group but electrical, which stays open for 22
+scan-enable pins on one net over the slew limit. The top is placed,
+clocked, globally routed without overflow and detailed routed for two
+iterations, which left 6,581 routing markers, 90% of them in the lower bay
+where the response FIFOs and the merge sit; it has a GDS and a sign-off
+run on that layout, with the misses listed below. The top's RTL groups of
+sign-off (bench, coverage, mutants) pass. The RTL is frozen at commit
 7cc377e (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
@@ -58,12 +58,12 @@ lock comparison had no locked files to read).
 | Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
-| Slice setup at SS | 0 ps | +10.1 ps, extracted, on `8_eco` | slice ECO round 2 with repair |
-| Slice hold at FF | 0 ps | -1.7 ps at 1 endpoint (SRAM write data), on `8_eco` | slice ECO round 2 with repair |
-| Slice DRC | clean | drc group passes (38 windows); 332 grid V1 cuts taken out for V1.S.3 | slice ECO round 2 with repair |
-| Slice electrical | Liberty and SDC limits | 22 scan-enable pins slew up to 338.7 ps (limit 320 ps) | slice ECO round 2 with repair |
-| Slice static IR | 1.0% | 0.83% | slice ECO round 2 with repair |
-| Slice cells | about 22,000 | 23,517 placed at sign-off | slice ECO round 2 with repair |
+| Slice setup at SS | 0 ps | +10.1 ps, extracted, on `9_eco` | slice ECO round 3 |
+| Slice hold at FF | 0 ps | +3.2 ps, extracted, on `9_eco` | slice ECO round 3 |
+| Slice DRC, LVS, routing | clean | drc (38 windows), lvs and routing groups pass on `9_eco` | slice ECO round 3 |
+| Slice electrical | Liberty and SDC limits | 22 scan-enable pins on one 105-load net slew up to 338.7 ps at SS (limit 320 ps) | slice ECO round 3 |
+| Slice static IR | 1.0% | 0.83% | slice ECO round 3 |
+| Slice cells | about 22,000 | 23,517 placed at sign-off | slice ECO round 3 |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
 | Top global route | no overflow | no overflow after the tree, 10 rounds (67,705 over on the trial route of tree 2) | top clock tree 4 and route |
@@ -126,10 +126,10 @@ models need Rumur (`apt-get install rumur`).
 |---|---|
 | `bash .ci/run` | the test command: continuous integration (`make ci`) |
 | `make signoff` | both levels to GDS, then `signoff` at each level and the project's checks on the final layouts |
-| `make slice-eco2`, `make BLOCK=counter_engine cts` | a level through a stage, databases in `build/BLOCK/` (`ROUTE_TRIAL_counter_engine=1` routes the top as a trial, `ROUTE_GLOBAL_REPAIR_counter_engine=1` repairs setup on its global routes) |
+| `make slice-eco3`, `make BLOCK=counter_engine groute` | a level through a stage, databases in `build/BLOCK/` (`groute` stops after global route with `5_1_grt.odb`, `route` goes on to the detailed route; `ROUTE_TRIAL_counter_engine=1` routes the top as a trial, `ROUTE_GLOBAL_REPAIR_counter_engine=1` and `ROUTE_GLOBAL_HOLD_counter_engine=1` repair setup and hold on its global routes, `ROUTE_DETAIL_ITERATIONS_counter_engine=N` caps the detailed route, `ECO3_SPLIT=1` splits the slice's nets over the slew limit in its third ECO round) |
 | `BLOCK=counter_engine TRIAL=name TRIAL_DENSITY=0.45 TRIAL_PAD=1 TRIAL_REGIONS=1 openroad -no_init -exit flow/lib/placement_trial.tcl` | a placement trial on the power-grid database, judged at global route (congestion map in `build/BLOCK/trial_name/`) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
-| `make test-checks`, `make test-checks-scan-shift`, `make test-checks-flat` | the project's own checks, each on its bad inputs |
+| `make test-checks`, `make test-checks-scan-shift`, `make test-checks-scan-inputs`, `make test-checks-flat` | the project's own checks, each on its bad inputs |
 | `make final-checks` | the project's own checks on the final layouts |
 
 `build/` holds every generated file. A stage runs again when the content of
