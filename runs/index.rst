@@ -161,6 +161,16 @@ Liberty with a 10% derate and is an estimate.
      - passes
      - 23,517
      - 94.3%
+   * - top clock tree 5 and route
+     - counter_engine
+     - finished, detailed route capped at two iterations
+     - -435.7 (extracted)
+     - -25,593
+     - -58.2 / -59.1 (extracted)
+     - 0
+     - 6,581 routing markers
+     - 55,678 (before fill)
+     - 75.3% (before fill)
    * - slice ECO round 3
      - counter_slice
      - ECO on the routed block
@@ -217,5 +227,6 @@ Records
    top_route
    slice_eco2_repair
    slice_eco3
+   top_clock_tree_5
    top_placement_4
    top_route_2

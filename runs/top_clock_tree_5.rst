@@ -112,3 +112,102 @@ threads, 106 minutes, ``make BLOCK=counter_engine THREADS=10 route``):
 5,928 of the 6,581 markers lie in the lower bay (x from 200 to 300 um,
 below y = 200 um), where the congestion map has its tiles over their
 tracks.
+
+Finish
+------
+
+``make BLOCK=counter_engine THREADS=8 finish`` (13 minutes) took 12,359
+grid V1 cuts out for V1.S.3, extracted the wires and wrote the GDS with the
+slices, SRAMs and PLL as black boxes. On the extracted wires:
+
+::
+
+   final: SS setup worst -435.7 ps, total -25592.6 ps; hold worst -58.2 ps, total -540.2 ps
+   final: FF setup worst -48.6 ps, total -91.7 ps; hold worst -59.1 ps, total -7018.7 ps
+   final: SS core_clk insertion mean 793.2 ps, 711.4 to 878.9 ps; port registers (660) within 80.6 ps of the mean
+   final: FF core_clk insertion mean 528.3 ps, 473.3 to 606.4 ps; port registers (660) within 75.0 ps of the mean
+   final: clock pin slew at most 74.2 ps at the slowest corner
+
+(The cell count of this report, 189,960, takes in the decap fill.)
+
+ECO round and port names
+------------------------
+
+The first sign-off run on ``6_final`` found 146 combinational loops and 146
+nets with fighting drivers at the top's output ports, its equivalence
+check found 11,630 registers whose clocks differed from the synthesized
+netlist, and flat timing left 590 loaded nets unannotated. The tree stage
+had given each output port that a register or a slice drives a buffer of
+its own, and the forwarded clock ports a driver of their own, on new nets,
+while the old nets kept the ports' names, so the netlist named two nets
+alike. That run was stopped. The top's ECO round
+(``flow/counter_engine/eco.tcl``, ``make BLOCK=counter_engine eco``)
+renames the 147 port nets after their ports and the old nets ``core_PORT``,
+writes ``7_eco`` and extracts its wires again in a session of its own; the
+tree stage now names the nets so itself (``flow/lib/cts.tcl``,
+``flow/counter_engine/clock.tcl``).
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/counter_engine.toml -j 8 --record`` on ``7_eco``
+with the slices' ``9_eco`` GDS. A first run on ``6_final`` was stopped
+when its structure and equivalence groups showed the port-net names
+(above). The groups that had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, size, design, placement, bench, equiv, grid, crossings, coverage, rtl, gatesim, parasitics, corners, power
+     - pass
+   * - structure
+     - 4 of 6: 24 constant outputs and 28 unread inputs that the interface
+       reserves; with them listed under ``[[allow]]``, a run of the group
+       alone (``--only structure``) passed 7 of 7
+   * - lvs
+     - open: ``counter_slice`` not drawn as in its library, so the
+       connections were not traced
+   * - electrical
+     - fail: 1,000 pins over the slew limit at SS, worst 1.569 ns at the
+       input of a repair buffer; one tie output over its capacitance limit
+   * - slack
+     - open: setup at SS -435.7 ps (lock gate enable from ``lock_held``),
+       264 endpoints; output setup -204.0 ps (``scan_out``); hold at FF
+       -59.1 ps, 314 endpoints
+   * - macros
+     - fail only on its pending row, which the group no longer needed
+   * - ir
+     - fail: VSS drops 3.81% (26.6 mV) at ``u_pll``, against 2.0%
+
+Flat timing (``make THREADS=3 flat-timing``, both netlists and the nine
+SPEF files, 782,879 leaf cells) failed all six sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+   * - func SS
+     - -435.7 ps, 352 endpoints
+     - -19.2 ps, 27 endpoints
+   * - func FF
+     - -76.3 ps, 8 endpoints
+     - -59.1 ps, 693 endpoints
+   * - shift SS / FF
+     - -435.7 ps, 1 endpoint / +65.8 ps
+     - -66.4 ps, 56 endpoints / -78.3 ps, 283 endpoints
+   * - capture SS / FF
+     - -435.7 ps, 1 endpoint / +65.8 ps
+     - -66.1 ps, 71 endpoints / -81.8 ps, 731 endpoints
+
+The shift and capture sessions also fail their constraints item, with
+80,012 and 164 unconstrained endpoints.
+
+The project's checks on ``7_eco`` and the slice's ``9_eco``: floorplan,
+scan chains (184 chains, longest 297), SLVT share (slice 1.6%, top 5.3%,
+all 2.4%), scan inputs (184 bits at the top, 18 in the slice), scan shift
+(184 of 184 chains, 54,230 flops, 602 cycles), the four-state reset check
+and the feed points pass.

@@ -112,3 +112,15 @@ scheme = "other"
 modes = ["shift", "capture"]
 from = ["pll_reset_n", "core_reset_n", "axi_reset_n"]
 reason = "test mode takes the reset ports straight to the registers past their synchronizers, and the tester holds them around test_clk edges (input delays against test_clk in the test SDCs)"
+
+# reserved and always-zero fields of the ports (Interface, requests,
+# responses and AXI registers)
+[[allow]]
+what = "constant_output"
+names = ["pcs_rsp_data[7]", "pcs_rsp_data[8]", "pcs_rsp_data[9]", "pcs_rsp_data[10]", "pcs_rsp_data[11]", "pcs_rsp_data[12]", "pcs_rsp_data[13]", "pcs_rsp_data[14]", "pcs_rsp_data[15]", "pcs_rsp_data[126]", "pcs_rsp_data[127]", "pcs_rsp_data[135]", "pcs_rsp_data[136]", "pcs_rsp_data[137]", "pcs_rsp_data[138]", "pcs_rsp_data[139]", "pcs_rsp_data[140]", "pcs_rsp_data[141]", "pcs_rsp_data[142]", "pcs_rsp_data[143]", "pcs_rsp_data[254]", "pcs_rsp_data[255]", "s_axi_rresp[0]", "s_axi_bresp[0]"]
+reason = "the response fields that the interface defines as always 0 (bits 15:7 and 127:126 of each lane), and bit 0 of the AXI responses, which are OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["pcs_req_data[126]", "pcs_req_data[127]", "pcs_req_data[254]", "pcs_req_data[255]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the reserved bits 127:126 of each request lane; AXI addresses are word aligned; and no register bit takes write data bits 7:6 or 31:16, nor the strobes of bytes 3 and 2"

@@ -43,13 +43,15 @@ sign-off (bench, coverage, mutants) pass. The RTL is frozen at commit
 Figures come from the runs of `runs/index.rst`; SRAM timing rests on a
 typical-only Liberty with a 10% derate. The slice layout was built from the
 slice RTL as it stands since commit 5226b92 and the flow of commit f97a5ad
-through its first ECO round; its second ECO round and its sign-off come from
-commit ee3a895. The top was synthesized with the RTL of commit 7cc377e and
-placed, built and globally routed with the flow of commit ee3a895 (run "top
-clock tree 4 and route"). The top's RTL groups of sign-off ran on commit 8e0033a
-(`signoff run signoff/counter_engine.toml --only lock,design,bench,coverage,mutants`). CI (`bash .ci/run`) passed on commit
-bcb6494 in a clean clone with an empty build and an empty HOME (there the
-lock comparison had no locked files to read).
+through its first ECO round; its second ECO round comes from commit
+ee3a895, and its third round and its sign-off from commit c5a5cc7. The top
+was synthesized with the RTL of commit 7cc377e and placed, built, routed
+and finished with the flow of commit da16502 (run "top clock tree 5 and
+route", `7_eco`); its sign-off run and flat timing ran on that layout with
+the configuration of the commit that records them in `runs/`. CI
+(`bash .ci/run`) passed on commit c5a5cc7 in a clean clone with an empty
+build and an empty HOME (there the lock comparison had no locked files to
+read).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,54 +68,62 @@ lock comparison had no locked files to read).
 | Slice cells | about 22,000 | 23,517 placed at sign-off | slice ECO round 3 |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| Top global route | no overflow | no overflow after the tree, 10 rounds (67,705 over on the trial route of tree 2) | top clock tree 4 and route |
-| Top tree, tree stage | 595 ps +/- 50 ps at sinks, skew at most 100 ps | registers 734.8 to 812.4 ps (tree 4); slice pins 312.7 to 337.6 ps against 319.3 ps (tree 2) | top clock tree 4 and route, top clock tree 2 |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 128.3 ps, 423.8 ps at the tree stage | top clock tree 2 |
-| Port registers | within 40 ps of the mean | 36.2 ps (SS), 30.9 ps (FF) at the tree stage | top clock tree 4 and route |
-| Top cells | about 18,000, ceiling 36,000 | 55,234 after the tree (about 11,000 hold buffers) | top clock tree 4 and route |
-| SLVT share | at most 25% | slice 1.3% (ECO round 2), top 4.8% after the tree | slice ECO round 2 with repair, top clock tree 4 and route |
-| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 40 chains, longest 290 | slice placement, top clock tree 4 and route |
-| Scan shift | every chain shifts | slice 18 of 18 on its final netlist (`8_eco`, 5,331 flops, 602 cycles); top: no final netlist | `make check-scan-shift` on commit ee3a895 |
-| Top channels | at most 12 um | 10 um between pairs and at the west edge, 4 um elsewhere | top floorplan |
-| PLL keep-out | nothing within 8 um | hard blockage placed | top floorplan |
-| Top detailed route, sign-off, flat timing, top IR | signed off | not reached: the detailed route on tree 4 had not ended when these figures were taken | top clock tree 4 and route |
+| Top global route | no overflow | no overflow after the tree, 11 rounds | top clock tree 5 and route |
+| Top detailed route | clean | stopped after two iterations with 6,581 markers, 5,928 of them in the lower bay | top clock tree 5 and route |
+| Top setup at SS | 0 ps | -435.7 ps extracted (lock gate enable); 352 endpoints, merge lanes to -187.3 ps and `scan_out` ports to -204.0 ps | top clock tree 5 and route, flat timing |
+| Top hold at FF | 0 ps | -59.1 ps extracted, total -7,019 ps (no hold repair on routed wires) | top clock tree 5 and route |
+| Top tree | 595 ps +/- 50 ps at sinks, skew at most 100 ps | registers 711.4 to 878.9 ps at SS, mean 793.2 ps, extracted; slice pins padded to the registers' mean | top clock tree 5 and route |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 127.9 ps, 429.4 ps at the tree stage | top clock tree 5 and route |
+| Port registers | within 40 ps of the mean | 80.6 ps (SS), 75.0 ps (FF), extracted | top clock tree 5 and route |
+| Top cells | about 18,000, ceiling 36,000 | 55,678 before fill (about 11,200 hold buffers) | top clock tree 5 and route |
+| SLVT share | at most 25% | slice 1.6%, top 5.3%, all 2.4% | `make check-slvt` on `9_eco` and `7_eco` |
+| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and `7_eco` |
+| Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on `7_eco` with the slices' `9_eco` (54,230 flops, 602 cycles) | `make check-scan-shift` |
+| Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs` on `7_eco` and `9_eco` |
+| Top channels | at most 12 um | widest 10.03 um | `make check-floorplan` on `7_eco` |
+| PLL keep-out | nothing within 8 um | no standard cell within 8 um, hard blockage | `make check-floorplan` on `7_eco` |
+| Reset | no control output unknown after reset | none over 340 core cycles | `make check-reset` |
 
 ## Open items
 
-- Top detailed route. The route of tree 4 (no overflow at global route)
-  ended its first detailed-route iteration with 26,209 violations, most of
-  them in the lower bay, and was stopped in its second iteration (24,587
-  violations at 30% of the die, 36.6 GB), so the top has no routed database, GDS, sign-off run on a layout, flat timing,
-  clock-arrival report or IR figure. On its global routes, hold at FF read
-  -190.5 ps (total -129,868 ps) against +6.1 ps after the tree, which an ECO
-  round on the routed top will have to repair.
-- Top tree. The registers arrive at 774.5 ps on average at SS on tree 4
-  (734.8 to 812.4 ps), against 595 +/- 50 ps. The FIFOs' gated branches
-  reach to the south end of the lower bay and set the depth, and the free
-  leaves are padded up to them. With the chains in location order, hold
-  repair added about 11,000 buffers on shift links between leaves and
-  stopped at its buffer limit (SS -32.3 ps, FF -17.2 ps at the tree stage).
-  A shallower tree, with less on-chip variation between leaves, is the
-  cause to work on.
-- Top cells. 55,234 after the tree, against the specification's ceiling of
-  36,000 for the top; 7,488 of the 11,749 registers are the response FIFOs'
-  storage, and the hold buffers come on top.
-- Lower bay. The response region is the tightest part of the top: most of
-  the 421 tiles that the congestion map puts at or over their nominal
-  tracks lie there.
-- Scan port budgets. The func-mode budgets of the scan ports (485 ps from
-  the mean arrival) leave too little to cross the die to the eastern slices;
-  the worst setup paths of every top stage run from `scan_in` into slices 3
-  and 7 (-497.5 ps after tree 4).
-- Slice closure. One SRAM write-data pin misses hold by 1.7 ps at FF, and
-  22 scan-enable pins slew up to 338.7 ps: the second ECO round repaired
-  slew with the scan enable held at 0, which skips its tree.
-- The slice's views for the top come from the finished slice ahead of its
-  ECO rounds.
-- The flow's stamps: the slice's tree and placement stages were changed
-  after its layout was built, so `make` rebuilds the slice from placement.
-  The committed figures come from the builds that `runs/` describes;
-  `make signoff` from an empty build has not been run on this flow.
+- Lower bay. The response FIFOs (7,488 of the top's 11,749 registers) and
+  the merge's two 64-way selects fill the lower bay between slices 5 and 6.
+  Global route ends without overflow, but most of the 359 tiles of the
+  congestion map at their tracks and the 51 over them lie there, and the detailed route, stopped after two
+  iterations of about 50 minutes each, left 6,581 markers, 90% of them in
+  the bay (697 shorts). The top's routing, drc and lvs groups stay open
+  until the bay is relieved: a wider bay or fewer FIFO entries, or the FIFO
+  storage moved into the slices' response queues.
+- Top timing. On the extracted top, setup at SS misses at 352 endpoints:
+  the lock gate's enable from `lock_held` (-435.7 ps), whose registers on
+  the PLL output are now padded to the registers' mean; the merge lanes
+  (to -187.3 ps), stretched across the bay; and the `scan_out` ports (to
+  -204.0 ps) in functional mode. Hold at FF misses by up to 59.1 ps: hold
+  was repaired after the tree on placement estimates, and its repair on the
+  global routes updated the routes after every buffer and was stopped
+  after 30 minutes.
+- Top tree. The registers arrive at 793.2 ps on average at SS (711.4 to
+  878.9 ps), against 595 +/- 50 ps, and the slices are padded to that mean
+  so that the interface between them holds. At the tree stage clk_out came
+  at 127.9 ps, inside its window, and axi_clk_out at 429.4 ps, 4.4 ps
+  outside its own; neither is measured flat yet. The FIFOs' gated branches reach across the bay
+  and set the depth. With the chains in location order, neighbours in a
+  chain sit on different gated branches, and hold repair took about 11,200
+  buffers, 5,487 of them on the FIFOs' shift links.
+- Top cells. 55,678 before fill, against the specification's ceiling of
+  36,000 for the top: the FIFO storage and the hold buffers.
+- Slice electrical. 22 scan-enable pins on one net of 105 loads slew up to
+  338.7 ps at SS (limit 320 ps). The slice's third ECO round can split the
+  net (`ECO3_SPLIT=1`); its route takes about 65 minutes and was left out.
+  This is the slice's only open sign-off group.
+- The slice's views for the top (LEF, Liberty, insertion) come from the
+  finished slice ahead of its three ECO rounds.
+- The flow's stamps: the slice's tree, placement and finish stages were
+  changed after its layout was built, so `make` rebuilds the slice from
+  placement; the top's tree stage was changed after tree 5 (the port-net
+  names), so `make` rebuilds the top from its tree. The committed figures
+  come from the builds that `runs/` describes; `make signoff` from an empty
+  build has not been run on this flow.
 
 ## Building
 
