@@ -196,7 +196,9 @@ Verification.
      - axi_clk_out branches right after the divider gate and has an arrival
        target, which sign-off checks and which is handed to the owner of
        the AXI master.
-     - Clock-arrival script.
+     - Clock-arrival script on the routed top with the slices (run "top
+       clock tree 5 and route"): 387.5 ps at SS against 400 +/- 25 ps,
+       quoted in Integration.
    * - model-distance-one
      - An operation one cycle behind a result on the same counter reads the
        hazard entry in the correction stage, before that result is written,

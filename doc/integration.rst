@@ -33,6 +33,9 @@ copy. ``scan_enable`` is left out at both levels. A level's mean is the mean
 arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
+The figures below come from ``make THREADS=2 clock-arrival`` on the top's
+``7_eco`` with the slices' ``9_eco`` (run "top clock tree 5 and route").
+
 .. list-table::
    :header-rows: 1
 
@@ -40,47 +43,51 @@ and each slice copy has a mean of its own.
      - Corner
      - Target
      - Measured
-     - Run
+     - Verdict
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - not measured
-     -
+     - 435.4 to 833.9 ps, mean 738.1 ps (54,309 sinks, all outside)
+     - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - not measured
-     -
+     - 398.5 ps
+     - miss
    * - ``clk_out`` port
      - SS
      - 120 ps +/- 10 ps
-     - not measured
-     -
+     - 167.7 ps
+     - miss
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - not measured
-     -
+     - 387.5 ps
+     - met
    * - port registers of the top
      - SS
      - within 40 ps of the top's mean
-     - not measured
-     -
+     - 80.7 ps (652 registers)
+     - miss
    * - port registers of the slices
      - SS
      - within 40 ps of the copy's mean
-     - not measured
-     -
+     - 20.9 ps (3,176 registers)
+     - met
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - not measured
-     -
+     - 75.1 ps
+     - miss
    * - port registers of the slices
      - FF
      - within 40 ps of the copy's mean
-     - not measured
-     -
+     - 15.4 ps
+     - met
+
+The owners of the PCS and of the AXI master size their trees to these
+arrivals only once the misses are closed: the engine's registers do not yet
+sit at 595 ps, and ``clk_out`` leaves 47.7 ps later than its 120 ps.
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest

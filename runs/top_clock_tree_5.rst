@@ -180,6 +180,11 @@ when its structure and equivalence groups showed the port-net names
      - fail only on its pending row, which the group no longer needed
    * - ir
      - fail: VSS drops 3.81% (26.6 mV) at ``u_pll``, against 2.0%
+   * - exceptions, constrained, sdc
+     - pass
+   * - clocks
+     - open: port registers up to 67.4 ps from the mean (limit 48.5 ps),
+       clock-pin slew 67.2 ps at TT on four FIFO flops (limit 60 ps)
 
 Flat timing (``make THREADS=3 flat-timing``, both netlists and the nine
 SPEF files, 782,879 leaf cells) failed all six sessions:
@@ -211,3 +216,9 @@ scan chains (184 chains, longest 297), SLVT share (slice 1.6%, top 5.3%,
 all 2.4%), scan inputs (184 bits at the top, 18 in the slice), scan shift
 (184 of 184 chains, 54,230 flops, 602 cycles), the four-state reset check
 and the feed points pass.
+
+Clock arrival, flat (``make THREADS=2 clock-arrival``): sinks 435.4 to
+833.9 ps at SS, mean 738.1 ps, skew 398.5 ps; ``clk_out`` 167.7 ps;
+``axi_clk_out`` 387.5 ps, inside its 400 +/- 25 ps; the top's port
+registers within 80.7 ps (SS) and 75.1 ps (FF) of its mean, the slices'
+within 20.9 and 15.4 ps. ``doc/integration.rst`` quotes them.

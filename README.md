@@ -72,9 +72,9 @@ read).
 | Top detailed route | clean | stopped after two iterations with 6,581 markers, 5,928 of them in the lower bay | top clock tree 5 and route |
 | Top setup at SS | 0 ps | -435.7 ps extracted (lock gate enable); 352 endpoints, merge lanes to -187.3 ps and `scan_out` ports to -204.0 ps | top clock tree 5 and route, flat timing |
 | Top hold at FF | 0 ps | -59.1 ps extracted, total -7,019 ps (no hold repair on routed wires) | top clock tree 5 and route |
-| Top tree | 595 ps +/- 50 ps at sinks, skew at most 100 ps | registers 711.4 to 878.9 ps at SS, mean 793.2 ps, extracted; slice pins padded to the registers' mean | top clock tree 5 and route |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 127.9 ps, 429.4 ps at the tree stage | top clock tree 5 and route |
-| Port registers | within 40 ps of the mean | 80.6 ps (SS), 75.0 ps (FF), extracted | top clock tree 5 and route |
+| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 435.4 to 833.9 ps at SS, mean 738.1 ps, skew 398.5 ps (top and slices on `7_eco` and `9_eco`) | `make clock-arrival` |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 167.7 ps (miss), 387.5 ps (met), flat on `7_eco` | `make clock-arrival` |
+| Port registers | within 40 ps of the mean | top 80.7 ps (SS), 75.1 ps (FF); slices 20.9 ps (SS), 15.4 ps (FF), flat | `make clock-arrival` |
 | Top cells | about 18,000, ceiling 36,000 | 55,678 before fill (about 11,200 hold buffers) | top clock tree 5 and route |
 | SLVT share | at most 25% | slice 1.6%, top 5.3%, all 2.4% | `make check-slvt` on `9_eco` and `7_eco` |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and `7_eco` |
@@ -103,10 +103,10 @@ read).
   global routes updated the routes after every buffer and was stopped
   after 30 minutes.
 - Top tree. The registers arrive at 793.2 ps on average at SS (711.4 to
-  878.9 ps), against 595 +/- 50 ps, and the slices are padded to that mean
-  so that the interface between them holds. At the tree stage clk_out came
-  at 127.9 ps, inside its window, and axi_clk_out at 429.4 ps, 4.4 ps
-  outside its own; neither is measured flat yet. The FIFOs' gated branches reach across the bay
+  878.9 ps) on the top's own extracted wires, against 595 +/- 50 ps, and the slices are padded to that mean
+  so that the interface between them holds. Flat, the sinks span 435.4 to
+  833.9 ps (skew 398.5 ps), clk_out leaves at 167.7 ps against 120 +/- 10
+  ps, and axi_clk_out at 387.5 ps meets its 400 +/- 25 ps. The FIFOs' gated branches reach across the bay
   and set the depth. With the chains in location order, neighbours in a
   chain sit on different gated branches, and hold repair took about 11,200
   buffers, 5,487 of them on the FIFOs' shift links.
