@@ -45,10 +45,13 @@ typical-only Liberty with a 10% derate. The slice layout was built from the
 slice RTL as it stands since commit 5226b92 and the flow of commit f97a5ad
 through its first ECO round; its second ECO round comes from commit
 ee3a895, and its third round and its sign-off from commit c5a5cc7. The top
-was synthesized with the RTL of commit 7cc377e and placed, built, routed
-and finished with the flow of commit da16502 (run "top clock tree 5 and
-route", `7_eco`); its sign-off run and flat timing ran on that layout with
-the configuration of the commit that records them in `runs/`. CI
+was synthesized with the RTL of commit 7cc377e, placed and its tree built
+with the flow of commit 163ec9f, and routed, finished and put through its
+ECO round with the settings of commit da16502, whose tree stage names the
+port nets itself where this build did so in the ECO round (run "top clock
+tree 5 and route", `7_eco`); its sign-off run and flat timing ran on that
+layout with the configuration of commit da16502, and its structure group
+again with the port bits that commit 16bf9f6 allows. CI
 (`bash .ci/run`) passed on commit c5a5cc7 in a clean clone with an empty
 build and an empty HOME (there the lock comparison had no locked files to
 read).
