@@ -115,6 +115,11 @@ read).
   buffers, 5,487 of them on the FIFOs' shift links.
 - Top cells. 55,678 before fill, against the specification's ceiling of
   36,000 for the top: the FIFO storage and the hold buffers.
+- Top sign-off run. Of the run on `7_eco`, the drc group (184 of 440
+  windows after about 40 minutes), the routing group, mutants, levels and
+  the record had not ended when these figures were written, so the run has
+  no verdict line yet; its groups' results are in the run record "top
+  clock tree 5 and route".
 - Slice electrical. 22 scan-enable pins on one net of 105 loads slew up to
   338.7 ps at SS (limit 320 ps). The slice's third ECO round can split the
   net (`ECO3_SPLIT=1`); its route takes about 65 minutes and was left out.
