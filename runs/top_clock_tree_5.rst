@@ -180,8 +180,10 @@ when its structure and equivalence groups showed the port-net names
      - fail only on its pending row, which the group no longer needed
    * - ir
      - fail: VSS drops 3.81% (26.6 mV) at ``u_pll``, against 2.0%
-   * - exceptions, constrained, sdc
+   * - exceptions, constrained, sdc, mutants
      - pass
+   * - routing
+     - open: 3 of 35 items
    * - clocks
      - open: port registers up to 67.4 ps from the mean (limit 48.5 ps),
        clock-pin slew 67.2 ps at TT on four FIFO flops (limit 60 ps)

@@ -52,7 +52,8 @@ port nets itself where this build did so in the ECO round (run "top clock
 tree 5 and route", `7_eco`); its sign-off run and flat timing ran on that
 layout with the configuration of commit da16502, and its structure group
 again with the port bits that commit 16bf9f6 allows. CI
-(`bash .ci/run`) passed on commit c5a5cc7 in a clean clone with an empty
+(`bash .ci/run`) passed on commit a9524b1 (later commits change only this
+file) in a clean clone with an empty
 build and an empty HOME (there the lock comparison had no locked files to
 read).
 
@@ -116,10 +117,10 @@ read).
 - Top cells. 55,678 before fill, against the specification's ceiling of
   36,000 for the top: the FIFO storage and the hold buffers.
 - Top sign-off run. Of the run on `7_eco`, the drc group (184 of 440
-  windows after about 40 minutes), the routing group, mutants, levels and
-  the record had not ended when these figures were written, so the run has
-  no verdict line yet; its groups' results are in the run record "top
-  clock tree 5 and route".
+  windows after about 40 minutes), levels and the record had not ended
+  when these figures were written, so the run has no verdict line yet; its
+  groups' results are in the run record "top clock tree 5 and route". The
+  mutants group passed and the routing group is open (3 of 35 items).
 - Slice electrical. 22 scan-enable pins on one net of 105 loads slew up to
   338.7 ps at SS (limit 320 ps). The slice's third ECO round can split the
   net (`ECO3_SPLIT=1`); its route takes about 65 minutes and was left out.
