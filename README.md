@@ -52,8 +52,8 @@ port nets itself where this build did so in the ECO round (run "top clock
 tree 5 and route", `7_eco`); its sign-off run and flat timing ran on that
 layout with the configuration of commit da16502, and its structure group
 again with the port bits that commit 16bf9f6 allows. CI
-(`bash .ci/run`) passed on commit a9524b1 (later commits change only this
-file) in a clean clone with an empty
+(`bash .ci/run`) passed on commit a9524b1 (later commits change only this README and
+the run record) in a clean clone with an empty
 build and an empty HOME (there the lock comparison had no locked files to
 read).
 
