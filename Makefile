@@ -10,6 +10,9 @@ SETUP := flow/$(BLOCK)/setup.tcl
 # views of the macros that a block reads besides the kit's
 counter_engine_views := build/counter_slice/counter_slice.lef build/counter_slice/counter_slice_*.lib build/counter_slice/counter_slice_*.insertion views/core_pll/*
 VIEWS := $(wildcard $($(BLOCK)_views))
+# hardened blocks' own GDS, which the finished level takes in (flow/BLOCK/gds.tcl)
+counter_engine_macro_gds := build/counter_slice/9_eco.gds
+MACRO_GDS := $(LIB)/macro_gds.tcl $(wildcard flow/$(BLOCK)/gds.tcl) $($(BLOCK)_macro_gds)
 COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
 OPENROAD := openroad -no_init -exit
@@ -142,7 +145,7 @@ $(OUT)/5_route.odb: $(OUT)/droute.hash
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) $(OUT)/5_route.odb)
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(SDC) $(OUT)/5_route.odb)
 
 $(OUT)/6_final.gds: $(OUT)/finish.hash
 	$(call run,$(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)
@@ -150,7 +153,7 @@ $(OUT)/6_final.gds: $(OUT)/finish.hash
 # last repairs on the finished block, from its hook, into 7_eco.odb and .gds;
 # a hook with nothing to do leaves only the log
 $(OUT)/eco.hash: $(OUT)/6_final.gds FORCE
-	$(call stamp,$(LIB)/eco.tcl $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/eco.tcl $(OUT)/6_final.odb)
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(SDC) flow/$(BLOCK)/eco.tcl $(OUT)/6_final.odb)
 
 $(OUT)/eco.log: $(OUT)/eco.hash
 	$(call run,$(OPENROAD) $(LIB)/eco.tcl,$(OUT)/eco.log.new)
@@ -169,12 +172,17 @@ $(OUT)/eco2.log: $(OUT)/eco2.hash
 # a third round on the second one's database and extracted wires, into
 # 9_eco.odb, .gds, .v and .spef: nets over the slew limit split by new
 # buffers, and hold mended by threshold flavour swaps (flow/lib/eco3.tcl)
-$(OUT)/eco3.hash: $(OUT)/eco2.log FORCE
-	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
-
 # ECO3_SPLIT=0 skips the net split and its route (flow/lib/eco3.tcl); the
-# setting is not in the stamp: clean the stage after changing it.
-ECO3_SPLIT ?= 0
+# setting is kept in a file of its own that changes only with it
+ECO3_SPLIT ?= 1
+$(OUT)/eco3.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "ECO3_SPLIT=$(ECO3_SPLIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/eco3.hash: $(OUT)/eco2.log $(OUT)/eco3.settings FORCE
+	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
+
 $(OUT)/eco3.log: $(OUT)/eco3.hash
 	$(call run,env ECO3_SPLIT=$(ECO3_SPLIT) $(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
 	@mv $(OUT)/eco3.log.new $@

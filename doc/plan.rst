@@ -365,6 +365,17 @@ AXI phase is the same after every start. The divider gate is placed next to
 the root, and ``axi_clk_out`` is branched from its output before the AXI
 tree.
 
+The registers on the ungated PLL output are clocked in three groups. The
+last hold stage ``lock_held`` and the divider flop feed the enables of the
+lock gate and the divider gate, which are clocked near the root, so both
+sit beside the lock gate on the PLL pin's own net and launch early. The
+synchronizer's output feeds the reset chains, whose registers are clocked
+with the rest of the tree, so its two stages and the first six hold stages
+sit by the reset logic on a trunk padded to the registers' mean. The seventh
+hold stage hangs on that trunk ahead of the pads: it launches early enough
+to cross the die to ``lock_held``, and the padded stage ahead of it still
+reaches it from the later edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -721,8 +732,9 @@ meets a register, so one budget serves all eight placements. The 600 ps
 outside the slice hold the top register's clock-to-output, the repeated
 spine wire to the farthest slice (about 250 um) and up to 100 ps of skew
 between the levels. The resets are asynchronous inputs and are bounded by
-``set_max_delay`` with no hold check. In functional mode the scan ports
-have 485 ps from the mean arrival, and the setup checks from ``scan_in``
+``set_max_delay`` with no hold check. In functional mode the scan inputs
+have 485 ps from the mean arrival and ``scan_out`` the whole period, since
+the tester samples it only in shift mode; the setup checks from ``scan_in``
 are false: the tester holds the scan inputs while ``scan_enable`` is low,
 and a scan input then reaches only SI pins, which the scan flops ignore
 with SE low (``make check-scan-inputs`` proves this on the final

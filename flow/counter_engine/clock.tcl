@@ -39,6 +39,12 @@ set trunk_step 120.0
 # there, as measured on the placed top (see after_tree)
 set pll_trunk_delay 200.0
 set pll_pad_delay 24.0
+# registers on the pll output that launch towards the clock gates at the root
+# (see after_tree): lock_held and the divider sit beside the lock gate
+# unpadded, and the last hold stage ahead of lock_held stays ahead of the pads
+set pll_early_registers {u_clock_reset.lock_held$_DFF_PN0_ u_clock_reset.divider$_SDFF_PN0_}
+# (database names, which keep the bus index escaped)
+set pll_trunk_registers [list {u_clock_reset.u_lock_hold.stage\[6\]$_DFF_PN0_}]
 # pads in front of the free registers of a leaf (see balance_free_leaves)
 set balance_step 25.0
 set leaf_pad_buffer BUFx8_ASAP7_75t_L
@@ -539,9 +545,39 @@ proc after_tree {} {
     # database is read again, so the pads are counted, not measured: on the
     # placed top, a BUFx4 pad there added 24 ps, and the trunk and the last
     # pad about 200 ps. The route stage's report measures the result.
+    #
+    # The lock gate's enable and the divider must launch early, since the
+    # gate and the divider gate are clocked near the root: with lock_held on
+    # the padded trunk at 896 ps, its path across the die to the gate's enable
+    # missed setup by 435.7 ps at SS on the extracted tree 5
+    # (Top clock tree 5 and route). The two registers therefore sit beside
+    # the lock gate on the PLL pin's own net, unpadded. The hold stage ahead
+    # of lock_held stays on the trunk ahead of the pads, so that it launches
+    # early enough to cross the die to lock_held, while the stage ahead of it,
+    # padded, still reaches it from a later edge.
     set pll_pin [[$block findInst u_pll] findITerm clk_out]
+    set early_registers {}
+    foreach name $::pll_early_registers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 221 "no register $name on the pll output"
+        }
+        lappend early_registers $inst
+    }
+    foreach name $::pll_trunk_registers {
+        if {[$block findInst $name] eq "NULL"} {
+            utl::error FLW 221 "no register $name on the pll output"
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst $early_registers offset {-8.0 8.0} {
+        $inst setLocation [expr {round(($root_x + $offset) * $dbu)}] [expr {round($root_y * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+    set early_names [lmap inst $early_registers {$inst getName}]
     set pll_loads [lmap iterm [[$pll_pin getNet] getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq $::lock_gate} continue
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || $name eq $::lock_gate || $name in $early_names} continue
         pin_of $iterm
     }]
     lassign [microns_of $pll_pin] pll_x pll_y
@@ -556,11 +592,16 @@ proc after_tree {} {
     }
     # counted to the registers' mean as built, like the slices
     set pll_pads [expr {max(0, int(floor((max($::sink_target, $core_mean) - $::pll_trunk_delay) / $::pll_pad_delay + 0.5)))}]
+    set padded_loads [lmap pin $pll_loads {
+        if {[[[sta::sta_to_db_pin $pin] getInst] getName] in $::pll_trunk_registers} continue
+        set pin
+    }]
     for {set pad 0} {$pad < $pll_pads} {incr pad} {
-        clock_buffer $::pad_buffer $pll_loads [list $load_x $load_y]
+        clock_buffer $::pad_buffer $padded_loads [list $load_x $load_y]
     }
-    utl::info FLW 217 [format "%d registers on the pll output: a trunk of %d buffers and %d pads" \
-        [llength $pll_loads] $stops $pll_pads]
+    utl::info FLW 217 [format "%d registers on the pll output: %d beside the lock gate, %d on a trunk of %d buffers and %d of them behind %d pads" \
+        [expr {[llength $pll_loads] + [llength $early_registers]}] [llength $early_registers] [llength $pll_loads] $stops \
+        [llength $padded_loads] $pll_pads]
 
     # The PLL's reference pin joins the reference port's net again after the
     # tree, and the wire from the port on the west edge slewed at 430 ps at

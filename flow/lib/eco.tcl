@@ -1,6 +1,7 @@
 # last repairs on the finished block; the hook sets eco_changed once it has
 # edited the database, which is then written as stage 7_eco
 source flow/lib/common.tcl
+source flow/lib/macro_gds.tcl
 load_stage 6_final
 
 set eco_changed 0
@@ -12,9 +13,13 @@ if {$eco_changed} {
     set lefs [concat [list $tech_lef] [cell_lefs $vt_order] [lmap macro $macros {macro_lef $macro}]]
     exec klayout -zz -r flow/lib/stream.py -rd tech=$klayout_tech -rd def_file=$out/7_eco.def -rd design=$design \
         -rd lefs=[join [lmap file $lefs {file normalize $file}]] -rd gds=[join [cell_gds $vt_order]] \
-        -rd empty=[join $macros] -rd out=$out/7_eco.gds >@ stdout 2>@ stderr
+        -rd empty=[join [gds_black_boxes]] -rd macro_gds=[join [macro_gds_files]] -rd out=$out/7_eco.gds >@ stdout 2>@ stderr
     # extracted wires, in a session of their own on the written database,
     # when the hook asks for them
+    # A hook that changed no wire names the extraction that stands.
+    if {[info exists eco_spef_from] && !([info exists eco_extract] && $eco_extract)} {
+        file copy -force $eco_spef_from $out/7_eco.spef
+    }
     if {[info exists eco_extract] && $eco_extract} {
         file delete $out/7_eco.spef
         set extraction [join {

@@ -10,7 +10,17 @@
 # cell keeps its margin. A miss that swaps cannot mend stays in the figures.
 source flow/lib/common.tcl
 source flow/lib/via_fix.tcl
-load_stage 8_eco
+# ECO3_RESUME=1 starts from the detailed route that a run saved before it
+# stopped, 9_eco_detailed, and goes on with the grid cut repair.
+set resume [expr {[info exists ::env(ECO3_RESUME)] && $::env(ECO3_RESUME)}]
+if {$resume} {
+    if {![file exists $out/9_eco_detailed.odb]} {
+        utl::error FLW 159 "eco3: ECO3_RESUME=1 without $out/9_eco_detailed.odb"
+    }
+    load_stage 9_eco_detailed
+} else {
+    load_stage 8_eco
+}
 
 proc read_wires {} {
     global corners out
@@ -104,6 +114,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set split_buffers {}
+if {$resume} {
+    set split_nets {}
+    foreach inst [$block getInsts] {
+        if {[string match split_se_* [$inst getName]]} {
+            lappend split_buffers [$inst getName]
+        }
+    }
+    utl::info FLW 160 "eco3: resumed on 9_eco_detailed with [llength $split_buffers] split buffers"
+}
 set buffer_master [[ord::get_db] findMaster $split_buffer]
 foreach net $split_nets {
     set loads [lmap iterm [$net getITerms] {
@@ -155,7 +174,7 @@ foreach net $split_nets {
 }
 utl::info FLW 154 "eco3: [llength $split_buffers] buffers split the nets"
 
-if {[llength $split_buffers]} {
+if {[llength $split_buffers] && !$resume} {
     source $platform/setRC.tcl
     set_routing_layers -signal $routing_layers -clock $routing_layers
     source flow/$::env(BLOCK)/clock.tcl
@@ -226,8 +245,11 @@ if {[llength $split_buffers]} {
     detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
     set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_drc.rpt]]]]
     utl::info FLW 156 "eco3: detailed route left $markers markers"
-    # the route is kept before the grid cut repair, which crashed once here
-    write_db $out/9_eco_routed.odb
+    # the route is kept before the grid cut repair, which crashed here twice
+    # (see fix_grid_cuts)
+    write_db $out/9_eco_detailed.odb
+}
+if {[llength $split_buffers]} {
     # grid V1 cuts that come too close to a cell's or the router's, as in the
     # second round
     exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \

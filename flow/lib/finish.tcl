@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/macro_gds.tcl
 source flow/lib/port_registers.tcl
 load_stage 5_route
 
@@ -44,8 +45,9 @@ report_clock_tree final
 report_paths final
 report_cell_usage -file $reports/final_cells.txt
 
-# GDS from the kit's cell layouts, the SRAMs left as black boxes
+# GDS from the kit's cell layouts and the hardened blocks' own GDS, the
+# SRAMs and the PLL left as black boxes
 set lefs [concat [list $tech_lef] [cell_lefs $vt_order] [lmap macro $macros {macro_lef $macro}]]
 exec klayout -zz -r flow/lib/stream.py -rd tech=$klayout_tech -rd def_file=$out/6_final.def -rd design=$design \
     -rd lefs=[join [lmap file $lefs {file normalize $file}]] -rd gds=[join [cell_gds $vt_order]] \
-    -rd empty=[join $macros] -rd out=$out/6_final.gds >@ stdout 2>@ stderr
+    -rd empty=[join [gds_black_boxes]] -rd macro_gds=[join [macro_gds_files]] -rd out=$out/6_final.gds >@ stdout 2>@ stderr

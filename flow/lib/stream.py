@@ -1,6 +1,12 @@
 # klayout -zz -r flow/lib/stream.py -rd tech=LYT -rd def_file=DEF -rd design=TOP -rd lefs="..." -rd gds="..." -rd empty="..." -rd out=GDS
+#   [-rd macro_gds="..."]
 import sys
 import pya
+
+try:
+    macro_gds
+except NameError:
+    macro_gds = ""
 
 # The technology's LEF paths count from the DEF's folder, and a DEF read from
 # another folder loses its vias with a warning only, so the LEFs are named here
@@ -20,6 +26,12 @@ for cell in layout.each_cell():
         cell.clear()
 for file in gds.split():
     layout.read(file)
+# A hardened block's own GDS replaces its abstract. It holds the kit's cells
+# again, which it overwrites with the same layouts, and its own black boxes.
+for file in macro_gds.split():
+    macro_options = pya.LoadLayoutOptions()
+    macro_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(file, macro_options)
 
 final = pya.Layout()
 final.dbu = layout.dbu

@@ -130,16 +130,23 @@ proc fix_grid_cuts {cuts_file {layer V1} {limit_nm 30}} {
                 }
                 set name "[$via getName]_without_[join $drop _]"
                 if {![dict exists $reduced $name]} {
-                    set copy [odb::dbVia_create $block $name]
-                    set index 0
-                    foreach box [$via getBoxes] {
-                        set box_layer [$box getTechLayer]
-                        if {[$box_layer getName] eq $layer} {
-                            set keep [expr {[lsearch -exact $drop $index] < 0}]
-                            incr index
-                            if {!$keep} continue
+                    # An earlier round may have made this via already: its name
+                    # says which cuts it leaves out. dbVia_create returns NULL
+                    # for a name in use, and the second slice round crashed on
+                    # that twice.
+                    set copy [$block findVia $name]
+                    if {$copy eq "NULL"} {
+                        set copy [odb::dbVia_create $block $name]
+                        set index 0
+                        foreach box [$via getBoxes] {
+                            set box_layer [$box getTechLayer]
+                            if {[$box_layer getName] eq $layer} {
+                                set keep [expr {[lsearch -exact $drop $index] < 0}]
+                                incr index
+                                if {!$keep} continue
+                            }
+                            odb::dbBox_create $copy $box_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                         }
-                        odb::dbBox_create $copy $box_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                     }
                     dict set reduced $name $copy
                 }
