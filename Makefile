@@ -172,9 +172,11 @@ $(OUT)/eco2.log: $(OUT)/eco2.hash
 # a third round on the second one's database and extracted wires, into
 # 9_eco.odb, .gds, .v and .spef: nets over the slew limit split by new
 # buffers, and hold mended by threshold flavour swaps (flow/lib/eco3.tcl)
-# ECO3_SPLIT=0 skips the net split and its route (flow/lib/eco3.tcl); the
-# setting is kept in a file of its own that changes only with it
-ECO3_SPLIT ?= 1
+# ECO3_SPLIT=1 splits the nets over the slew limit and routes them again
+# (flow/lib/eco3.tcl); three of the seven split nets are still left without
+# wires by the incremental route (runs/slice_eco3.rst), so the split is off.
+# The setting is kept in a file of its own that changes only with it.
+ECO3_SPLIT ?= 0
 $(OUT)/eco3.settings: FORCE
 	@mkdir -p $(@D)
 	@echo "ECO3_SPLIT=$(ECO3_SPLIT)" > $@.new
@@ -226,7 +228,7 @@ signoff:
 signoff-build:
 	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) abstract
 	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) eco3
-	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) finish
+	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) eco
 
 signoff-checks: signoff-slice signoff-engine final-checks
 

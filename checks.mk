@@ -163,7 +163,7 @@ case-scan_inputs_enable_inverted:
 # the project's checks on the final layouts, for make signoff; the slice is
 # judged after its three ECO rounds, and the top reads the finished slice's views
 FINAL_SLICE := 9_eco
-# the top after its ECO round, which names its port nets after the ports
+# the top after its ECO round (hold by threshold-flavour swaps)
 FINAL_ENGINE := 7_eco
 .PHONY: final-checks
 final-checks:

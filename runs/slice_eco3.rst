@@ -71,3 +71,56 @@ Sign-off
 groups pass, slack among them (setup +10.1 ps at SS, hold +3.2 ps at FF),
 with routing, drc and lvs; electrical stays open with the same 22 pins at SS
 (338.7 ps), 24 at TT and 37 at FF (362.0 ps), all on ``net3915``.
+
+Split run
+---------
+
+The split is now on by default (``ECO3_SPLIT ?= 1``, in the round's stamp).
+``BLOCK=counter_slice THREADS=4 ECO3_SPLIT=1 openroad -no_init -exit
+flow/lib/eco3.tcl`` on the flow of commit d5efe76 routed the seven split
+nets and their neighbours clean (iteration 0 over the whole die with 1,093
+markers, then 256, 233 and 0; about 70 minutes from the start of the
+session) and stopped again with
+signal 11 in the grid cut repair. Its cause: the second round had already
+made reduced grid vias by the same names, and ``dbVia_create`` returns NULL
+for a name in use; the repair now takes the existing via. The route was
+saved before the repair, and ``ECO3_RESUME=1`` went on from it:
+
+::
+
+   eco3: resumed on 9_eco_detailed with 7 split buffers
+   grid V1: 2 cuts taken out of 2 vias, against 80160 cell cuts and 68185 router cuts
+   eco3: hold round 1, 1 endpoints under 3.0 ps at FF, 1 cells made slower
+   eco3: 7 split buffers, 1 hold swaps (place3266)
+   eco3: SS setup worst 10.2 ps, total 0.0 ps; hold worst 14.7 ps, total 0.0 ps
+   eco3: FF setup worst 206.0 ps, total 0.0 ps; hold worst 2.7 ps, total 0.0 ps
+
+``signoff run signoff/counter_slice.toml -j 4 --record`` on that ``9_eco``:
+SIGNOFF FAIL, 23 groups pass. The electrical group has no miss left (it
+fails only on its pending row, which nothing fails under), but three of the
+split nets are open: a load's V1 that does not reach the new buffer
+(``split_se_1_net`` at ``correct_operand[63]$_DFF_P_/SE``, ``split_se_4_net``
+at ``add_operand[51]$_DFF_P_/SE``, ``split_se_5_net`` at
+``add_operand[100]$_DFF_P_/SE``), though the router had reported no marker.
+The routing and lvs groups fail on them, and parasitics on their partial
+extraction. A second resumed run that took the wires off those nets and
+routed again gave the same three opens: the nets have no wires at all in
+the DEF. The split makes the new nets before the incremental global route
+begins, and that route takes up only nets that change while it is open, so
+the nets whose buffers legalization left in place got no guides, and the
+detailed router, which reports no marker for a net it leaves alone, did not
+route them. The round now touches every split net (their drivers are taken
+off and put back) once the incremental route is open, and routes any split
+net left without wires after its first route. A third resumed run did so:
+the three nets still got no guides from the incremental route, and the
+detailed route (204 markers for three iterations, then 0, about 75 minutes
+beside the top's route) left them without wires again, so the incremental
+route ignores a net that has never been routed, touched or not. A full
+global route ahead of the detailed route should take them up; it was not
+tried, since the split's route takes over an hour a run.
+
+The split is therefore off again (``ECO3_SPLIT ?= 0``), and ``9_eco`` is the
+round without it, as before: ``BLOCK=counter_slice THREADS=4 ECO3_SPLIT=0
+openroad -no_init -exit flow/lib/eco3.tcl`` on the flow of the commit that
+adds this section. The 22 scan-enable pins stay over the slew limit.
+

@@ -131,11 +131,10 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 set_case_analysis 0 [get_ports $scan_enable_port]
 utl::info FLW 246 "eco: [llength $hold_swaps] hold swaps"
 report_figures eco
-if {[llength $hold_swaps]} {
-    set eco_changed 1
-    # flavour swaps change no wire: the extraction of 6_final stands, unless
-    # the names changed above
-    if {!$renamed} {
-        set eco_spef_from $out/6_final.spef
-    }
+# The round always writes 7_eco, the top's final stage, even when it swaps
+# nothing. Flavour swaps change no wire: the extraction of 6_final stands,
+# unless the names changed above.
+set eco_changed 1
+if {!$renamed} {
+    set eco_spef_from $out/6_final.spef
 }

@@ -35,6 +35,20 @@ read_wires
 report_figures eco3_start
 
 set eco3_hold_margin 3.0
+
+# The incremental global route takes up only nets that change while it is
+# open: the driver of each net is taken off and put back.
+proc touch_nets {nets} {
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
+}
 set eco3_setup_margin 3.0
 set slower {SL L L R}
 set faster {L SL R SL}
@@ -181,6 +195,10 @@ if {[llength $split_buffers] && !$resume} {
     set_dont_use $dont_use
     remove_fillers
     global_route -start_incremental
+    # The split nets were made before the incremental route began, so it
+    # takes up only those that change again: each is touched, or a net whose
+    # buffer legalization left in place gets no guides and no wires.
+    touch_nets $split_nets
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -247,6 +265,39 @@ if {[llength $split_buffers] && !$resume} {
     utl::info FLW 156 "eco3: detailed route left $markers markers"
     # the route is kept before the grid cut repair, which crashed here twice
     # (see fix_grid_cuts)
+    write_db $out/9_eco_detailed.odb
+}
+# Sign-off of the first routed 9_eco found three of the split nets open: they
+# had no wires at all, since the incremental route had not taken them up (see
+# touch_nets), and the router reports no marker for a net it leaves alone
+# (runs/slice_eco3.rst). A split net without wires is routed here.
+set open_nets {}
+foreach net $split_nets {
+    if {[$net getWire] eq "NULL"} {
+        lappend open_nets $net
+    }
+}
+if {$resume} {
+    foreach inst [$block getInsts] {
+        if {[string match split_se_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            if {[$net getWire] eq "NULL"} {
+                lappend open_nets $net
+            }
+        }
+    }
+}
+if {[llength $split_buffers] && [llength $open_nets]} {
+    source $platform/setRC.tcl
+    set_routing_layers -signal $routing_layers -clock $routing_layers
+    source flow/$::env(BLOCK)/clock.tcl
+    set_dont_use $dont_use
+    global_route -start_incremental
+    touch_nets $open_nets
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco3_open.rpt
+    detailed_route -output_drc $reports/eco3_open_drc.rpt -verbose 1
+    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_open_drc.rpt]]]]
+    utl::info FLW 161 "eco3: [llength $open_nets] open nets routed again, $markers markers"
     write_db $out/9_eco_detailed.odb
 }
 if {[llength $split_buffers]} {
