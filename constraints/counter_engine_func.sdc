@@ -62,18 +62,14 @@ set_false_path -hold -from [get_ports {core_reset_n axi_reset_n}]
 
 # scan ports
 # The tester holds them while scan_enable is low, so half a period only
-# bounds the paths from scan_in to the first flop of each chain. scan_enable
-# gets the same budget for the flow, which frees it to buffer its net.
-# test_clk is data here and reaches nothing past the mux. The tester samples
-# scan_out only in shift mode (its own budget at test_clk); here a full
-# period only bounds the wires from the last flop of each chain, which cross
-# the die from the eastern slices to the west edge (half a period left
-# scan_out 204 ps short on the extracted tree 5, Top clock tree 5 and route).
+# bounds the paths from scan_in to the first flop of each chain and to
+# scan_out. scan_enable gets the same budget for the flow, which frees it to
+# buffer its net. test_clk is data here and reaches nothing past the mux.
 set outside [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in* scan_enable test_clk}]
 set_input_delay {*}$outside -max 485 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 485 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # With scan_enable held low, a scan input reaches only SI pins of scan flops,
 # through repeaters, which ignore SI while SE is low, and the slices' scan_in

@@ -732,9 +732,8 @@ meets a register, so one budget serves all eight placements. The 600 ps
 outside the slice hold the top register's clock-to-output, the repeated
 spine wire to the farthest slice (about 250 um) and up to 100 ps of skew
 between the levels. The resets are asynchronous inputs and are bounded by
-``set_max_delay`` with no hold check. In functional mode the scan inputs
-have 485 ps from the mean arrival and ``scan_out`` the whole period, since
-the tester samples it only in shift mode; the setup checks from ``scan_in``
+``set_max_delay`` with no hold check. In functional mode the scan ports
+have 485 ps from the mean arrival, and the setup checks from ``scan_in``
 are false: the tester holds the scan inputs while ``scan_enable`` is low,
 and a scan input then reaches only SI pins, which the scan flops ignore
 with SE low (``make check-scan-inputs`` proves this on the final
