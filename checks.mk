@@ -6,16 +6,19 @@ CASES := build/checks/cases
 
 checks: slice-check-floorplan engine-check-floorplan slice-check-scan engine-check-scan check-slvt check-reset
 
+# the slice's database: SLICE_DB, or the slice's stage of the same name
+CHECK_SLICE_DB = $(or $(SLICE_DB),build/counter_slice/$(CHECK_STAGE).odb)
+
 check-floorplan:
-	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=build/counter_slice/$(CHECK_STAGE).odb \
+	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=$(CHECK_SLICE_DB) \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-scan:
-	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=build/counter_slice/$(CHECK_STAGE).odb \
+	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=$(CHECK_SLICE_DB) \
 		$(CHECK_OPENROAD) scripts/check_scan_chains.tcl
 
 check-slvt:
-	SLICE_DB=build/counter_slice/$(CHECK_STAGE).odb ENGINE_DB=build/counter_engine/$(CHECK_STAGE).odb \
+	SLICE_DB=$(CHECK_SLICE_DB) ENGINE_DB=build/counter_engine/$(CHECK_STAGE).odb \
 		$(CHECK_OPENROAD) scripts/check_slvt.tcl
 
 check-reset:
@@ -168,9 +171,9 @@ FINAL_ENGINE := 7_eco
 .PHONY: final-checks
 final-checks:
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-floorplan
-	$(MAKE) BLOCK=counter_engine CHECK_STAGE=$(FINAL_ENGINE) check-floorplan
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=$(FINAL_ENGINE) SLICE_DB=build/counter_slice/$(FINAL_SLICE).odb check-floorplan
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-scan
-	$(MAKE) BLOCK=counter_engine CHECK_STAGE=$(FINAL_ENGINE) check-scan
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=$(FINAL_ENGINE) SLICE_DB=build/counter_slice/$(FINAL_SLICE).odb check-scan
 	$(MAKE) CHECK_STAGE=$(FINAL_ENGINE) SLICE_DB=build/counter_slice/$(FINAL_SLICE).odb check-slvt
 	$(MAKE) check-reset
 	$(MAKE) check-bumps
