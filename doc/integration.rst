@@ -33,8 +33,8 @@ copy. ``scan_enable`` is left out at both levels. A level's mean is the mean
 arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
-The figures below come from ``make THREADS=2 clock-arrival`` on the top's
-``7_eco`` with the slices' ``9_eco`` (run "top clock tree 5 and route").
+The figures below come from ``make THREADS=4 clock-arrival`` on the top's
+``7_eco`` with the slices' ``9_eco`` (run "top clock tree 6 and route").
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +47,27 @@ The figures below come from ``make THREADS=2 clock-arrival`` on the top's
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - 435.4 to 833.9 ps, mean 738.1 ps (54,309 sinks, all outside)
+     - 444.1 to 842.7 ps, mean 741.6 ps (54,309 sinks, all outside)
      - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - 398.5 ps
+     - 398.6 ps
      - miss
    * - ``clk_out`` port
      - SS
      - 120 ps +/- 10 ps
-     - 167.7 ps
+     - 169.7 ps
      - miss
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - 387.5 ps
+     - 396.2 ps
      - met
    * - port registers of the top
      - SS
      - within 40 ps of the top's mean
-     - 80.7 ps (652 registers)
+     - 80.9 ps (652 registers)
      - miss
    * - port registers of the slices
      - SS
@@ -77,7 +77,7 @@ The figures below come from ``make THREADS=2 clock-arrival`` on the top's
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - 75.1 ps
+     - 74.2 ps
      - miss
    * - port registers of the slices
      - FF
@@ -87,7 +87,7 @@ The figures below come from ``make THREADS=2 clock-arrival`` on the top's
 
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet
-sit at 595 ps, and ``clk_out`` leaves 47.7 ps later than its 120 ps.
+sit at 595 ps, and ``clk_out`` leaves 49.7 ps later than its 120 ps.
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest

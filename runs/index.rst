@@ -181,6 +181,16 @@ Liberty with a 10% derate and is an estimate.
      - passes
      - 23,517
      - 94.3%
+   * - top clock tree 6 and route
+     - counter_engine
+     - ECO round (7_eco), detailed route capped at two iterations
+     - -157.6 (extracted)
+     - -15,181
+     - -48.4 / -50.6 (extracted)
+     - 0
+     - 6,777 routing markers
+     - 55,865 (before fill)
+     - 75.3% (before fill)
    * - top placement 4
      - counter_engine
      - placement
@@ -230,3 +240,4 @@ Records
    top_clock_tree_5
    top_placement_4
    top_route_2
+   top_clock_tree_6

@@ -133,3 +133,86 @@ tree 5 to -157.6 ps, and every one of the worst paths now runs from the
 FIFO read selects or the order queue's head selects into the merge lanes
 across the lower bay. The insertion range starts at 46.9 ps with
 ``lock_held`` and the divider beside the lock gate.
+
+ECO round
+---------
+
+``make BLOCK=counter_engine THREADS=8 eco`` (flow of commit 6cb04ac; its
+finish stage ran again first, since the slice's GDS had changed) mended hold
+at FF by threshold-flavour swaps on the extracted wires, as the slice's
+third round does (``flow/counter_engine/eco.tcl``). A new buffer would need
+the detailed route again, which takes as long as the first. The port nets
+already carry their ports' names, so nothing was renamed; the wires are
+those of ``6_final``.
+
+::
+
+   eco: hold round 1, 321 endpoints under 3.0 ps at FF, 311 cells made slower
+   eco: hold round 2, 195 endpoints under 3.0 ps at FF, 1 cells made slower
+   eco: hold round 3, 194 endpoints under 3.0 ps at FF, 0 cells made slower
+   eco: 312 hold swaps
+   eco: SS setup worst -157.6 ps, total -15180.6 ps; hold worst -48.4 ps, total -251.8 ps
+   eco: FF setup worst 181.3 ps, total 0.0 ps; hold worst -50.6 ps, total -5163.6 ps
+
+The misses left are shift links between FIFO entries whose path is the
+launching flop and RVT hold buffers, which a swap cannot slow further.
+
+Sign-off
+--------
+
+``signoff run signoff/counter_engine.toml -j 8 --record --only`` every group
+but drc, on ``7_eco`` with the configuration of commit a9a8bc4 (half a
+period on ``scan_out``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+       structure, crossings, placement, macros, grid, power, parasitics,
+       corners, sdc, constrained, exceptions
+     - pass
+   * - lvs
+     - open: the slices are now traced with their own GDS (the cell check
+       passes); 421 shorts of the unfinished route remain
+   * - slack
+     - open: setup at SS -157.6 ps at 257 merge-lane endpoints;
+       ``scan_out`` output setup -246.1 ps at SS (116 ports); hold at FF
+       -50.6 ps at 198 endpoints; in shift mode the divider's toggle path
+       -27.0 ps at SS and ``core_reset_n`` removal -49.1 ps
+   * - clocks
+     - open: port registers up to 70.8 ps from the mean at SS (9 of 536),
+       clock-pin slew 68.3 ps at TT on 4 FIFO flops
+   * - electrical
+     - open: 1,001 pins over the slew limit at SS, worst 1.131 ns at a
+       repeater on a ``scan_in`` wire into the lower bay; one tie output at
+       59.9 fF
+   * - ir
+     - open: VSS 3.81% at ``u_pll`` against 2.0%
+   * - levels
+     - open: the slice's own run is OPEN (its electrical group)
+   * - routing
+     - open: 3 of 31 items; the router's markers of the unfinished route
+
+Verdict: SIGNOFF PARTIAL (drc left out), 21 groups pass; open: routing,
+ir, lvs, slack, clocks, electrical, levels.
+
+The slice's sign-off on its ``9_eco`` (rebuilt without the split) with the
+configuration of commit 6cb04ac: SIGNOFF OPEN, 26 groups pass, electrical
+open as before.
+
+Project checks
+--------------
+
+``make THREADS=2 final-checks`` on the top's ``7_eco`` and the slices'
+``9_eco``: floorplan, scan chains (184, longest 297), SLVT (slice 1.7%, top
+4.4%, all 2.3%, after the fix that reads the slice's final database), reset,
+bumps, scan shift (184 of 184 chains, 54,230 flops) and scan inputs pass.
+Flat timing fails in all six sessions (func SS setup -267.4 ps out of the
+slices to ``scan_out``, func FF setup -117.2 ps from ``lock_synced`` to the
+AXI reset synchronizer, func FF hold -50.6 ps at 698 endpoints, shift and
+capture setup -27.0 ps at SS on the divider). ``make THREADS=4
+clock-arrival``: sinks 444.1 to 842.7 ps at SS (mean 741.6 ps, skew
+398.6 ps), ``clk_out`` 169.7 ps, ``axi_clk_out`` 396.2 ps, the top's port
+registers within 80.9 ps of its mean.

@@ -80,9 +80,10 @@ lock comparison had no locked files to read).
 | Top detailed route | clean | stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay | top clock tree 6 and route |
 | Top setup at SS | 0 ps | -157.6 ps extracted, merge lanes, 257 endpoints; `scan_out` output setup -246.1 ps at 116 ports | top sign-off on `7_eco` |
 | Top hold at FF | 0 ps | -50.6 ps extracted at 198 endpoints after 312 flavour swaps (-59.4 ps before), shift links in the FIFOs | top sign-off on `7_eco` |
-| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 435.4 to 833.9 ps at SS, mean 738.1 ps, skew 398.5 ps (top and slices on `7_eco` and `9_eco`) | `make clock-arrival` |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 167.7 ps (miss), 387.5 ps (met), flat on `7_eco` | `make clock-arrival` |
-| Port registers | within 40 ps of the mean | top 80.7 ps (SS), 75.1 ps (FF); slices 20.9 ps (SS), 15.4 ps (FF), flat | `make clock-arrival` |
+| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 444.1 to 842.7 ps at SS, mean 741.6 ps, skew 398.6 ps (top and slices on `7_eco` and `9_eco`) | `make clock-arrival` |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 169.7 ps (miss), 396.2 ps (met), flat on `7_eco` | `make clock-arrival` |
+| Port registers | within 40 ps of the mean | top 80.9 ps (SS), 74.2 ps (FF); slices 20.9 ps (SS), 15.4 ps (FF), flat | `make clock-arrival` |
+| Flat timing | every mode and corner met | all 6 sessions fail: func SS setup -267.4 ps (slices to `scan_out`), func FF hold -50.6 ps; the rest in `signoff/pending` | `make flat-timing` on `7_eco` and `9_eco` |
 | Top cells | about 18,000, ceiling 36,000 | 55,865 before fill (about 11,200 hold buffers) | top clock tree 6 and route |
 | SLVT share | at most 25% | slice 1.7%, top 4.4%, all 2.3% | `make check-slvt` on `9_eco` and `7_eco` |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and `7_eco` |
