@@ -173,10 +173,9 @@ $(OUT)/eco2.log: $(OUT)/eco2.hash
 # 9_eco.odb, .gds, .v and .spef: nets over the slew limit split by new
 # buffers, and hold mended by threshold flavour swaps (flow/lib/eco3.tcl)
 # ECO3_SPLIT=1 splits the nets over the slew limit and routes them again
-# (flow/lib/eco3.tcl); three of the seven split nets are still left without
-# wires by the incremental route (runs/slice_eco3.rst), so the split is off.
+# after a whole global route (flow/lib/eco3.tcl); ECO3_SPLIT=0 leaves them.
 # The setting is kept in a file of its own that changes only with it.
-ECO3_SPLIT ?= 0
+ECO3_SPLIT ?= 1
 $(OUT)/eco3.settings: FORCE
 	@mkdir -p $(@D)
 	@echo "ECO3_SPLIT=$(ECO3_SPLIT)" > $@.new

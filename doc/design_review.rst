@@ -142,7 +142,8 @@ Verification.
      - A PLL on the die's center line put its keep-out 3 um into slice 1,
        and its 76 um bay had no slack.
      - minor
-     - The PLL is centered in its own bay of 78 um.
+     - The PLL is centered in its own bay, 116 um wide since the lower
+       bay's routing needed more area (Top floorplan, Bays).
      - Floorplan check in CI.
    * - lower-bay
      - The lower row had the same 76 um gap as the upper one, which breaks

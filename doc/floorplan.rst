@@ -34,7 +34,7 @@ Outline
      - 4 um
      - the power grid and, on the north edge, the PCS pins
    * - PLL bay and lower bay
-     - 78 um
+     - 116 um
      - top logic (the PLL and its keep-out in the PLL bay)
    * - spine
      - 48 um
@@ -43,7 +43,7 @@ Outline
 The die is the sum of these gaps and the slice outlines, rounded up to the
 site width (0.054 um) and the row height (0.27 um):
 
-- width = 10 + 4 x 94.824 + 2 x 10 + 78 + 4 = 491.3 um, drawn as 491.454 um
+- width = 10 + 4 x 94.824 + 2 x 10 + 116 + 4 = 529.3 um, drawn as 529.470 um
 - height = 4 + 2 x 187.65 + 48 + 4 = 431.3 um, drawn as 431.46 um
 
 The core ends at the slices' outer edges on the north, east and south sides,
@@ -55,9 +55,14 @@ by at most 0.03 um. Every channel stays under the specification's 12 um.
 Bays
 ----
 
-A bay is 78 um wide: the PLL's 60 um, the 8 um keep-out on each side and
-1 um of slack on each side. The PLL is centered in its bay with its north
-edge on the slices' north edge (218.688, 382.41). The keep-out is the PLL's
+A bay is 116 um wide: the PLL's 60 um, the 8 um keep-out on each side and
+20 um of slack on each side. The PLL is centered in its bay with its north
+edge on the slices' north edge (237.648, 382.41). The bays were 78 um wide,
+with 1 um of slack, up to tree 6. There the lower bay held the FIFOs and
+the merge at 30% of its area in cells, and the detailed route still left
+6,075 of its 6,777 markers in it, nine in ten of them on M2 and M3, where
+the cells' pins are reached (Top clock tree 6). The wider bays give the
+same cells half as much area again. The keep-out is the PLL's
 outline grown by 8 um, clipped to the core. The rows under it are cut, so
 that no tap or cell can be placed there, and a hard placement blockage keeps
 the placer and the repairs out of it. Routing is allowed over the keep-out,
@@ -97,7 +102,7 @@ Pins
 
 The slices obstruct M1 to M6 over their whole outline, and M7 runs north to
 south, so a bus cannot turn above a slice. The PCS buses therefore enter
-over the two 9 um strips between the slices and the PLL (keep-out and
+over the two 28 um strips between the slices and the PLL (keep-out and
 slack) and run down them into the bay below the PLL.
 
 .. list-table::
@@ -200,7 +205,10 @@ east of the VDD bumps. A bump lands on the nearest M9 strap of its rail. It
 is fed at three points 6 um apart along that strap, under a 16 um pad. Bumps
 whose pad would overlap the keep-out are left out. VDD_PLL has four bumps,
 on its second and second-to-last M9 straps at a third and two thirds of
-their length, and they are the net's pins. The power grid stage writes the
+their length, and they are the net's pins. VSS has four more bumps over the
+PLL, placed in the same way on the PLL grid's VSS straps. Without them the
+PLL's VSS current ran through the ring into the core's straps, and the drop
+at the PLL was 3.81% on tree 6, against the top's 2.0%. The power grid stage writes the
 feed points of all three nets to ``build/counter_engine/reports/bumps.toml``
 in the form that the sign-off configuration takes.
 

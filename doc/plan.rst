@@ -582,17 +582,19 @@ to 7 (MX) below it, so both rows face the spine with their pin edges.
    * - between the two slices of a pair (0 and 1, 2 and 3, 4 and 5, 6 and 7)
      - 10 um
    * - PLL bay between slices 1 and 2
-     - 78 um (60 um PLL, 8 um keep-out and 1 um slack on each side)
+     - 116 um (60 um PLL, 8 um keep-out and 20 um slack on each side)
    * - lower bay between slices 5 and 6
-     - 78 um
+     - 116 um
    * - east, north and south edges
      - 4 um
    * - spine
      - 48 um
 
-The width is 10 + 4 x 89 + 10 + 78 + 10 + 4 = 468 um, about 470 um, and the
-height is 4 + 2 x 179 + 48 + 4 = 414 um. With the current slice outline it
-becomes 480 x 424 um. Both bays are top logic regions, not channels, so the
+The width is 10 + 4 x 89 + 10 + 116 + 10 + 4 = 506 um, and the height is
+4 + 2 x 179 + 48 + 4 = 414 um. With the current slice outline it becomes
+529 x 431 um. The bays had 1 um of slack, 78 um in all, until the detailed
+route of tree 6 left most of its markers on M2 and M3 in the lower bay
+(Top floorplan, Bays). Both bays are top logic regions, not channels, so the
 12 um channel limit does not apply to them. The bay below the PLL holds the
 PCS ingress, dispatcher, egress and clock root. The order queue sits at the
 spine center and the response FIFOs and merge in the lower bay. The AXI
@@ -639,11 +641,11 @@ the usable tracks needs H = 1,016 / (0.8 x 27.3) = 46.5 um, so the spine is
 The slices obstruct M1 to M6 over their whole outline, and M7 runs
 vertically, so the top cannot turn a bus above a slice. The PCS buses
 (261 wires on the request side and 260 on the response side) therefore
-enter on the north edge over the two 9 um strips beside the PLL. Each strip
-is the 8 um keep-out and 1 um of slack, and routing is allowed there. Requests use the west
-strip and responses the east strip. The pins use M5 and M7 (327 pin tracks
-per strip), and the buses run down on M3, M5 and M7 (434 usable tracks per
-strip, 60% used) into the bay below the keep-out. They never enter the
+enter on the north edge over the two 28 um strips beside the PLL. Each strip
+is the 8 um keep-out and 20 um of slack, and routing is allowed there. Requests use the west
+strip and responses the east strip. The pins use M5 and M7 (about 1,020 pin tracks
+per strip), and the buses run down on M3, M5 and M7 (about 1,350 usable
+tracks per strip, 19% used) into the bay below the keep-out. They never enter the
 spine. ``pll_ref_clk`` and ``clk_out`` sit beside the keep-out. The AXI
 ports, ``axi_clk_out``, the resets, the test ports and the scan ports are on
 the west edge. The keep-out is a hard placement blockage, and the PLL's LEF

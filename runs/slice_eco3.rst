@@ -124,3 +124,49 @@ round without it, as before: ``BLOCK=counter_slice THREADS=4 ECO3_SPLIT=0
 openroad -no_init -exit flow/lib/eco3.tcl`` on the flow of the commit that
 adds this section. The 22 scan-enable pins stay over the slew limit.
 
+Split after a whole global route
+--------------------------------
+
+The round now runs a whole global route after the split in place of the
+incremental one, and the detailed route keeps the wires of every net that
+still has them (``flow/lib/eco3.tcl``). Three runs on four to six threads,
+all with ``ECO3_SPLIT=1``:
+
+- The first routed every split net (0 markers; the detailed route kept the
+  untouched wires and took about 20 minutes on six threads), then stopped
+  in an assertion of the timer (``TableBlock<Edge>``, signal 6) at the
+  first timing query after the first hold swap. The hold repair read the
+  cells of every endpoint's path from path objects found before a swap,
+  and a swap rebuilds its cell's timing edges. A run resumed on
+  ``9_eco_routed`` in a fresh session stopped in the same place. The repair
+  now reads the cells of all endpoints of a round before the first swap,
+  and a split run does its hold repair in a session of its own on
+  ``9_eco_routed`` (``ECO3_RESUME=routed``).
+- That hold repair then ended, but hold at FF was -8.2 ps at nine shift
+  links between entries of the response queue, against +3.2 ps without the
+  split. The round had routed again the nets of every cell within 2 um of a
+  new buffer, clock nets too, and the rerouted leaf
+  ``clknet_4_2_0_u_response_queue.g_entry[2].entry_clk`` now reached its
+  flops 14 ps later (205.2 ps before, 219.2 ps after, at FF). Clock nets
+  now keep their wires.
+- The third run, from ``8_eco`` on the flow of the commit that adds this
+  section (``BLOCK=counter_slice THREADS=6 ECO3_SPLIT=1 openroad -no_init
+  -exit flow/lib/eco3.tcl``), routed 341 nets again, the whole die in
+  iteration 0 (939 markers, then 321, 284 and on to 0; 55 minutes), and
+  wrote ``9_eco``:
+
+::
+
+   eco3: 37 pins over the slew limit on 1 nets
+   eco3: 7 buffers split the nets
+   eco3: 341 nets to route again
+   eco3: detailed route left 0 markers
+   grid V1: 2 cuts taken out of 2 vias, against 80160 cell cuts and 68211 router cuts
+   eco3_split: FF setup worst 206.3 ps, total 0.0 ps; hold worst -1.5 ps, total -1.5 ps
+   eco3: hold round 1, 1 endpoints under 3.0 ps at FF, 1 cells made slower
+   eco3: 7 split buffers, 1 hold swaps (place3266)
+   eco3: SS setup worst 10.2 ps, total 0.0 ps; hold worst 14.3 ps, total 0.0 ps
+   eco3: FF setup worst 206.3 ps, total 0.0 ps; hold worst 3.4 ps, total 0.0 ps
+
+Each of the seven split nets has its wires and 16 pins. The split is on by
+default again (``ECO3_SPLIT ?= 1``).

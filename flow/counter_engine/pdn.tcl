@@ -135,6 +135,34 @@ proc finish_grid {} {
         }
     }
 
+    # VSS over the pll
+    # The bumps above keep clear of the keep-out, so the pll's VSS current ran
+    # through the ring into the core's straps and dropped 3.81% at the pll on
+    # tree 6 against the top's 2.0%. VSS therefore has four bumps over the
+    # pll as well, on its two outer VSS straps of the pll grid at a third and
+    # two thirds of their length, as VDD_PLL has.
+    set pll_straps {}
+    foreach strap [strap_centers VSS M9] {
+        lassign $strap strap_x strap_y1 strap_y2
+        # the pll grid's straps, which end inside the keep-out; the core's
+        # straps in the bay below it reach far beyond
+        if {$strap_x > [$pll_box xMin] && $strap_x < [$pll_box xMax]
+            && $strap_y1 >= $keepout_y1 && $strap_y2 <= $keepout_y2
+            && $strap_y2 - $strap_y1 > ([$pll_box yMax] - [$pll_box yMin]) / 2} {
+            lappend pll_straps $strap
+        }
+    }
+    if {[llength $pll_straps] < 4} {
+        utl::error FLW 302 "VSS: [llength $pll_straps] M9 straps over the pll, at least 4 expected"
+    }
+    foreach strap [list [lindex $pll_straps 1] [lindex $pll_straps end-1]] {
+        lassign $strap strap_x strap_y1 strap_y2
+        foreach fraction {1 2} {
+            set y [expr {$strap_y1 + ($strap_y2 - $strap_y1) * $fraction / 3}]
+            lappend sources VSS [list M9 [expr {double($strap_x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+
     # source points for the sign-off configuration
     set stream [open $reports/bumps.toml w]
     foreach net {VDD VSS VDD_PLL} {

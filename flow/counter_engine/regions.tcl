@@ -18,5 +18,8 @@ create_placement_region response_bay \
 
 # At the flow's density of 0.60 the members filled the north two thirds of
 # the bay and global route ran at its tracks there even before the tree; at
-# 0.45 they fill the bay (Top placement 4).
-set place_density 0.45
+# 0.45 they filled the 78 um bay (Top placement 4), and the detailed route
+# still failed there on M2 and M3. In the 116 um bay, at 0.45, they kept the
+# same 76 um column and left the rest of the bay empty, since the density,
+# not the region, sets their spread: 0.30 spreads them over the bay.
+set place_density 0.30

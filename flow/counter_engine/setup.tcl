@@ -33,7 +33,13 @@ set edge_channel 4.0
 set track_slack 0.1
 set spine_height 48.0
 set pll_keepout 8.0
-set bay_slack 1.0
+# Each bay is the pll with its keep-out and this slack on both sides. On trees
+# 5 and 6 the lower bay, 78 um wide with 1 um of slack, held the response
+# FIFOs and the merge at 30% of its area in cells and still left 6,075 of the
+# detailed route's 6,777 markers, nine in ten of them on M2 and M3 where the
+# cells' pins are reached (Top clock tree 6). 20 um of slack makes both bays
+# 116 um wide, half as much area again for the same cells.
+set bay_slack 20.0
 set north_pin_layers {M5 M7}
 set west_pin_layers {M4 M6}
 set pin_pitch_tracks 1

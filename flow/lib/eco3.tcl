@@ -12,8 +12,19 @@ source flow/lib/common.tcl
 source flow/lib/via_fix.tcl
 # ECO3_RESUME=1 starts from the detailed route that a run saved before it
 # stopped, 9_eco_detailed, and goes on with the grid cut repair.
-set resume [expr {[info exists ::env(ECO3_RESUME)] && $::env(ECO3_RESUME)}]
-if {$resume} {
+# ECO3_RESUME=routed starts from the routed and extracted 9_eco_routed and
+# does only the hold repair and the outputs; a split run ends that way.
+set resume_mode [expr {[info exists ::env(ECO3_RESUME)] ? $::env(ECO3_RESUME) : 0}]
+set routed [expr {$resume_mode eq "routed"}]
+set resume [expr {!$routed && [string is true -strict $resume_mode]}]
+if {$routed} {
+    foreach file {9_eco_routed.odb 9_eco.spef} {
+        if {![file exists $out/$file]} {
+            utl::error FLW 162 "eco3: ECO3_RESUME=routed without $out/$file"
+        }
+    }
+    load_stage 9_eco_routed
+} elseif {$resume} {
     if {![file exists $out/9_eco_detailed.odb]} {
         utl::error FLW 159 "eco3: ECO3_RESUME=1 without $out/9_eco_detailed.odb"
     }
@@ -21,6 +32,8 @@ if {$resume} {
 } else {
     load_stage 8_eco
 }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc read_wires {} {
     global corners out
@@ -28,27 +41,22 @@ proc read_wires {} {
         read_spef -corner $corner $out/8_eco.spef
     }
 }
-read_wires
 set ::clock_tree_built 1
-read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
-read_wires
-report_figures eco3_start
+if {!$routed} {
+    read_wires
+    read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+    read_wires
+    report_figures eco3_start
+} else {
+    read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
+    set split_buffers [lmap inst [$block getInsts] {
+        if {![string match split_se_* [$inst getName]]} continue
+        $inst getName
+    }]
+}
 
 set eco3_hold_margin 3.0
 
-# The incremental global route takes up only nets that change while it is
-# open: the driver of each net is taken off and put back.
-proc touch_nets {nets} {
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-    }
-}
 set eco3_setup_margin 3.0
 set slower {SL L L R}
 set faster {L SL R SL}
@@ -87,251 +95,262 @@ proc driver_inst {iterm} {
     return NULL
 }
 
-# Slew. The scan-enable pins over the limit hang on nets of about a hundred
-# loads, whose routed wire gave 108 ps of delay and 327 ps of slew at SS
-# behind a BUFx24 that itself slewed at 31 ps; a trial of this round that made
-# the drivers SLVT left 36 of 37 pins over the limit. Each such net is split:
-# its loads are grouped by place, at most split_group to a group, and each
-# group gets a buffer at its centre, fed by the old net. Only the new buffers
-# move in legalization, and only the split nets and the nets of cells within
-# 2 um of a new buffer are routed again.
-set split_group 16
-set split_buffer BUFx4_ASAP7_75t_L
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-unset_case_analysis [get_ports $scan_enable_port]
-tee -variable ::slew_log {report_check_types -max_slew -violators}
-set_case_analysis 0 [get_ports $scan_enable_port]
-set slew_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $::slew_log]]
-set split_nets {}
-foreach pin $slew_pins {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
-        continue
-    }
-    set net [$iterm getNet]
-    if {[lsearch -exact $split_nets $net] < 0} {
-        lappend split_nets $net
-    }
-}
-utl::info FLW 153 "eco3: [llength $slew_pins] pins over the slew limit on [llength $split_nets] nets"
-# ECO3_SPLIT=0 leaves the nets as they are: the split's detailed route takes
-# about 65 minutes on four threads, and its first run crashed in the grid cut
-# repair after the route (signal 11 in dbBox::create), losing the route.
-if {[info exists ::env(ECO3_SPLIT)] && !$::env(ECO3_SPLIT)} {
-    utl::warn FLW 157 "eco3: ECO3_SPLIT=0, the [llength $split_nets] nets over the slew limit are not split"
+# Everything up to the extracted wires of this stage is skipped when the
+# hold repair resumes on the routed database (see the extraction below).
+if {!$routed} {
+    # Slew. The scan-enable pins over the limit hang on nets of about a hundred
+    # loads, whose routed wire gave 108 ps of delay and 327 ps of slew at SS
+    # behind a BUFx24 that itself slewed at 31 ps; a trial of this round that made
+    # the drivers SLVT left 36 of 37 pins over the limit. Each such net is split:
+    # its loads are grouped by place, at most split_group to a group, and each
+    # group gets a buffer at its centre, fed by the old net. Only the new buffers
+    # move in legalization, and only the split nets and the nets of cells within
+    # 2 um of a new buffer are routed again.
+    set split_group 16
+    set split_buffer BUFx4_ASAP7_75t_L
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    unset_case_analysis [get_ports $scan_enable_port]
+    tee -variable ::slew_log {report_check_types -max_slew -violators}
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    set slew_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $::slew_log]]
     set split_nets {}
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set split_buffers {}
-if {$resume} {
-    set split_nets {}
-    foreach inst [$block getInsts] {
-        if {[string match split_se_* [$inst getName]]} {
-            lappend split_buffers [$inst getName]
-        }
-    }
-    utl::info FLW 160 "eco3: resumed on 9_eco_detailed with [llength $split_buffers] split buffers"
-}
-set buffer_master [[ord::get_db] findMaster $split_buffer]
-foreach net $split_nets {
-    set loads [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }]
-    set count [llength $loads]
-    set groups [expr {int(ceil(double($count) / $split_group))}]
-    if {$groups < 2} {
-        continue
-    }
-    # groups by place: the loads in order along the longer side of their
-    # box, then cut into bands of equal count
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set keyed {}
-    foreach iterm $loads x $xs y $ys {
-        lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $iterm $x $y]
-    }
-    set keyed [lsort -real -index 0 $keyed]
-    set size [expr {int(ceil(double($count) / $groups))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        if {![llength $members]} {
+    foreach pin $slew_pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
             continue
         }
-        set sx 0.0
-        set sy 0.0
-        foreach member $members {
-            set sx [expr {$sx + [lindex $member 3]}]
-            set sy [expr {$sy + [lindex $member 4]}]
+        set net [$iterm getNet]
+        if {[lsearch -exact $split_nets $net] < 0} {
+            lappend split_nets $net
         }
-        set name split_se_[llength $split_buffers]
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        $buffer setLocation [expr {round($sx / [llength $members])}] [expr {round($sy / [llength $members])}]
-        $buffer setPlacementStatus PLACED
-        set new_net [odb::dbNet_create $block ${name}_net]
-        foreach member $members {
-            set iterm [lindex $member 2]
-            $iterm disconnect
-            $iterm connect $new_net
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $new_net
-        lappend split_buffers $name
-        lappend split_nets $new_net
     }
-}
-utl::info FLW 154 "eco3: [llength $split_buffers] buffers split the nets"
+    utl::info FLW 153 "eco3: [llength $slew_pins] pins over the slew limit on [llength $split_nets] nets"
+    # ECO3_SPLIT=0 leaves the nets as they are: the split's detailed route takes
+    # about 55 minutes on six threads.
+    if {[info exists ::env(ECO3_SPLIT)] && !$::env(ECO3_SPLIT)} {
+        utl::warn FLW 157 "eco3: ECO3_SPLIT=0, the [llength $split_nets] nets over the slew limit are not split"
+        set split_nets {}
+    }
 
-if {[llength $split_buffers] && !$resume} {
-    source $platform/setRC.tcl
-    set_routing_layers -signal $routing_layers -clock $routing_layers
-    source flow/$::env(BLOCK)/clock.tcl
-    set_dont_use $dont_use
-    remove_fillers
-    global_route -start_incremental
-    # The split nets were made before the incremental route began, so it
-    # takes up only those that change again: each is touched, or a net whose
-    # buffer legalization left in place gets no guides and no wires.
-    touch_nets $split_nets
+    set before [dict create]
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    set fill_masters {}
-    foreach vt $vt_order {
-        lappend fill_masters {*}[lmap cell $fill_cells {string cat $cell _ASAP7_75t_ [vt_tag $vt]}]
-    }
-    filler_placement $fill_masters
-    global_connect
-    check_placement -verbose
-
-    # wires of the split nets, and of every cell within 2 um of a new buffer
-    set reach [expr {2 * $dbu}]
-    set boxes {}
-    foreach name $split_buffers {
-        set box [[$block findInst $name] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set rerouted 0
-    foreach net $split_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set near 0
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-                set near 1
-                break
+    set split_buffers {}
+    if {$resume} {
+        set split_nets {}
+        foreach inst [$block getInsts] {
+            if {[string match split_se_* [$inst getName]]} {
+                lappend split_buffers [$inst getName]
             }
         }
-        if {!$near} {
+        utl::info FLW 160 "eco3: resumed on 9_eco_detailed with [llength $split_buffers] split buffers"
+    }
+    set buffer_master [[ord::get_db] findMaster $split_buffer]
+    foreach net $split_nets {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set count [llength $loads]
+        set groups [expr {int(ceil(double($count) / $split_group))}]
+        if {$groups < 2} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        # groups by place: the loads in order along the longer side of their
+        # box, then cut into bands of equal count
+        set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set keyed {}
+        foreach iterm $loads x $xs y $ys {
+            lappend keyed [list [expr {$wide ? $x : $y}] [expr {$wide ? $y : $x}] $iterm $x $y]
+        }
+        set keyed [lsort -real -index 0 $keyed]
+        set size [expr {int(ceil(double($count) / $groups))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {![llength $members]} {
                 continue
             }
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+            set sx 0.0
+            set sy 0.0
+            foreach member $members {
+                set sx [expr {$sx + [lindex $member 3]}]
+                set sy [expr {$sy + [lindex $member 4]}]
+            }
+            set name split_se_[llength $split_buffers]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            $buffer setLocation [expr {round($sx / [llength $members])}] [expr {round($sy / [llength $members])}]
+            $buffer setPlacementStatus PLACED
+            set new_net [odb::dbNet_create $block ${name}_net]
+            foreach member $members {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $new_net
+            lappend split_buffers $name
+            lappend split_nets $new_net
         }
     }
-    utl::info FLW 155 "eco3: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco3.rpt
-    detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
-    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_drc.rpt]]]]
-    utl::info FLW 156 "eco3: detailed route left $markers markers"
-    # the route is kept before the grid cut repair, which crashed here twice
-    # (see fix_grid_cuts)
-    write_db $out/9_eco_detailed.odb
-}
-# Sign-off of the first routed 9_eco found three of the split nets open: they
-# had no wires at all, since the incremental route had not taken them up (see
-# touch_nets), and the router reports no marker for a net it leaves alone
-# (runs/slice_eco3.rst). A split net without wires is routed here.
-set open_nets {}
-foreach net $split_nets {
-    if {[$net getWire] eq "NULL"} {
-        lappend open_nets $net
+    utl::info FLW 154 "eco3: [llength $split_buffers] buffers split the nets"
+
+    if {[llength $split_buffers] && !$resume} {
+        source $platform/setRC.tcl
+        set_routing_layers -signal $routing_layers -clock $routing_layers
+        source flow/$::env(BLOCK)/clock.tcl
+        set_dont_use $dont_use
+        remove_fillers
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set fill_masters {}
+        foreach vt $vt_order {
+            lappend fill_masters {*}[lmap cell $fill_cells {string cat $cell _ASAP7_75t_ [vt_tag $vt]}]
+        }
+        filler_placement $fill_masters
+        global_connect
+        check_placement -verbose
+
+        # wires of the split nets, and of every cell within 2 um of a new
+        # buffer but its clock: a run that routed the clock nets there again
+        # moved a leaf's arrival by 14 ps and left hold at FF 8.2 ps short
+        # (runs/slice_eco3.rst)
+        set reach [expr {2 * $dbu}]
+        set boxes {}
+        foreach name $split_buffers {
+            set box [[$block findInst $name] getBBox]
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+        set rerouted 0
+        foreach net $split_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set near 0
+            foreach area $boxes {
+                lassign $area x1 y1 x2 y2
+                if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        utl::info FLW 155 "eco3: $rerouted nets to route again"
+        # A whole global route, not an incremental one: the incremental route
+        # takes up only nets that it routed before, and left three of the seven
+        # split nets without guides, and so without wires, even when their
+        # drivers were touched while it was open (runs/slice_eco3.rst). The
+        # detailed route keeps the wires of every net that still has them.
+        global_route -congestion_report_file $reports/congestion_eco3.rpt
+        detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
+        set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_drc.rpt]]]]
+        utl::info FLW 156 "eco3: detailed route left $markers markers"
+        # the route is kept before the grid cut repair, which crashed here twice
+        # (see fix_grid_cuts)
+        write_db $out/9_eco_detailed.odb
     }
-}
-if {$resume} {
-    foreach inst [$block getInsts] {
-        if {[string match split_se_* [$inst getName]]} {
-            set net [[$inst findITerm Y] getNet]
-            if {[$net getWire] eq "NULL"} {
-                lappend open_nets $net
+    # Sign-off of the first routed 9_eco found three of the split nets open: they
+    # had no wires at all, since the incremental route had not taken them up,
+    # and the router reports no marker for a net it leaves alone
+    # (runs/slice_eco3.rst). A split net without wires is routed here.
+    set open_nets {}
+    foreach net $split_nets {
+        if {[$net getWire] eq "NULL"} {
+            lappend open_nets $net
+        }
+    }
+    if {$resume} {
+        foreach inst [$block getInsts] {
+            if {[string match split_se_* [$inst getName]]} {
+                set net [[$inst findITerm Y] getNet]
+                if {[$net getWire] eq "NULL"} {
+                    lappend open_nets $net
+                }
             }
         }
     }
-}
-if {[llength $split_buffers] && [llength $open_nets]} {
-    source $platform/setRC.tcl
-    set_routing_layers -signal $routing_layers -clock $routing_layers
-    source flow/$::env(BLOCK)/clock.tcl
-    set_dont_use $dont_use
-    global_route -start_incremental
-    touch_nets $open_nets
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco3_open.rpt
-    detailed_route -output_drc $reports/eco3_open_drc.rpt -verbose 1
-    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_open_drc.rpt]]]]
-    utl::info FLW 161 "eco3: [llength $open_nets] open nets routed again, $markers markers"
-    write_db $out/9_eco_detailed.odb
-}
-if {[llength $split_buffers]} {
-    # grid V1 cuts that come too close to a cell's or the router's, as in the
-    # second round
-    exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
-        -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
-    fix_grid_cuts $out/cell_cuts_V1.txt V1 30
-}
-
-# Extracted wires of this stage, which the hold repair then reads; flavour
-# swaps change no wire, so they stand for the finished stage too. Extraction
-# rewrites the stored wires of every net and drops the router's patches (a
-# first run of this round wrote its database after extracting in the session,
-# and sign-off then found 7,382 M2 minimum-area and 9,190 V1 enclosure
-# misses), so it runs in a session of its own on the routed database. Without
-# a split the wires are those of 8_eco, whose extraction is taken over.
-if {[llength $split_buffers]} {
-    write_db $out/9_eco_routed.odb
-    file delete $out/9_eco.spef
-    set extraction [join {
-        {source flow/lib/common.tcl}
-        {load_stage 9_eco_routed}
-        {source $platform/setRC.tcl}
-        {define_process_corner -ext_model_index 0 X}
-        {extract_parasitics -ext_model_file $rcx_rules}
-        {write_spef $out/9_eco.spef}
-    } \n]
-    exec openroad -no_init -exit << $extraction >@ stdout 2>@ stderr
-    if {![file exists $out/9_eco.spef]} {
-        utl::error FLW 158 "eco3: extraction of 9_eco_routed wrote no $out/9_eco.spef"
+    if {[llength $split_buffers] && [llength $open_nets]} {
+        source $platform/setRC.tcl
+        set_routing_layers -signal $routing_layers -clock $routing_layers
+        source flow/$::env(BLOCK)/clock.tcl
+        set_dont_use $dont_use
+        global_route -congestion_report_file $reports/congestion_eco3_open.rpt
+        detailed_route -output_drc $reports/eco3_open_drc.rpt -verbose 1
+        set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_open_drc.rpt]]]]
+        utl::info FLW 161 "eco3: [llength $open_nets] open nets routed again, $markers markers"
+        write_db $out/9_eco_detailed.odb
     }
-} else {
-    file copy -force $out/8_eco.spef $out/9_eco.spef
+    if {[llength $split_buffers]} {
+        # grid V1 cuts that come too close to a cell's or the router's, as in the
+        # second round
+        exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
+            -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
+        fix_grid_cuts $out/cell_cuts_V1.txt V1 30
+    }
+
+    # Extracted wires of this stage, which the hold repair then reads; flavour
+    # swaps change no wire, so they stand for the finished stage too. Extraction
+    # rewrites the stored wires of every net and drops the router's patches (a
+    # first run of this round wrote its database after extracting in the session,
+    # and sign-off then found 7,382 M2 minimum-area and 9,190 V1 enclosure
+    # misses), so it runs in a session of its own on the routed database. Without
+    # a split the wires are those of 8_eco, whose extraction is taken over.
+    if {[llength $split_buffers]} {
+        write_db $out/9_eco_routed.odb
+        file delete $out/9_eco.spef
+        set extraction [join {
+            {source flow/lib/common.tcl}
+            {load_stage 9_eco_routed}
+            {source $platform/setRC.tcl}
+            {define_process_corner -ext_model_index 0 X}
+            {extract_parasitics -ext_model_file $rcx_rules}
+            {write_spef $out/9_eco.spef}
+        } \n]
+        exec openroad -no_init -exit << $extraction >@ stdout 2>@ stderr
+        if {![file exists $out/9_eco.spef]} {
+            utl::error FLW 158 "eco3: extraction of 9_eco_routed wrote no $out/9_eco.spef"
+        }
+        # The hold repair runs in a session of its own as well: in this one,
+        # which had read the extracted wires of 8_eco for the split, the
+        # first timing query on the new wires stopped in an assertion of the
+        # timer (runs/slice_eco3.rst), and a fresh session on 9_eco_routed
+        # timed them.
+        exec env ECO3_RESUME=routed openroad -no_init -exit flow/lib/eco3.tcl >@ stdout 2>@ stderr
+        exit
+    } else {
+        file copy -force $out/8_eco.spef $out/9_eco.spef
+    }
 }
 foreach corner $corners {
     read_spef -corner $corner $out/9_eco.spef
@@ -355,9 +374,12 @@ for {set round 1} {$round <= 6} {incr round} {
     if {![llength $ends]} {
         break
     }
-    set swapped 0
+    # data path cells from each endpoint back, without the launching
+    # register, all read before the first swap: a swap rebuilds the timing
+    # graph's edges of its cell, and a path found before it then stopped the
+    # timer in an assertion on the split slice (runs/slice_eco3.rst)
+    set plans {}
     foreach end $ends {
-        # data path cells from the endpoint back, without the launching register
         set cells {}
         foreach pin [[$end path] pins] {
             set iterm [sta::sta_to_db_pin $pin]
@@ -370,6 +392,10 @@ for {set round 1} {$round <= 6} {incr round} {
             }
             lappend cells [list $inst [get_full_name $pin]]
         }
+        lappend plans $cells
+    }
+    set swapped 0
+    foreach cells $plans {
         foreach cell $cells {
             lassign $cell inst output
             lassign [flavour_of [[$inst getMaster] getName]] stem tag
