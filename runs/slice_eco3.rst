@@ -170,3 +170,15 @@ all with ``ECO3_SPLIT=1``:
 
 Each of the seven split nets has its wires and 16 pins. The split is on by
 default again (``ECO3_SPLIT ?= 1``).
+
+``signoff run signoff/counter_slice.toml -j 6 --record`` on that ``9_eco``,
+with the configuration of the commit that adds these lines (the pending row
+of the electrical group removed, since nothing failed under it any more):
+
+::
+
+   SIGNOFF PASS counter_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +10.2 ps at SS, hold +3.4 ps at FF, worst slew at SS 288.7 ps against
+320 ps (``u_hazard_table.g_entry[11].sum[94]$_DFF_P_/SI``), static IR 0.82%,
+the deck on 38 of 190 windows.
