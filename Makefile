@@ -126,10 +126,10 @@ $(OUT)/5_1_grt.odb: $(OUT)/route.hash
 
 # detailed route on the saved global routes; ROUTE_DETAIL_ITERATIONS_BLOCK
 # caps its iterations after the first (empty: until clean or the router's
-# own limit). The top's route takes about 50 minutes an iteration on ten
-# threads, so it stops after its second and leaves the rest of the markers
-# to the report.
-ROUTE_DETAIL_ITERATIONS_counter_engine ?= 1
+# own limit). The top's route took about 50 minutes an iteration on ten
+# threads in the 78 um bays (trees 5 and 6); in the 116 um bays it stops after
+# its fifth iteration and leaves any markers that remain to the report.
+ROUTE_DETAIL_ITERATIONS_counter_engine ?= 4
 ROUTE_DETAIL_ITERATIONS_counter_slice ?=
 # the settings, in a file of their own that changes only with them
 $(OUT)/droute.settings: FORCE

@@ -181,6 +181,26 @@ Liberty with a 10% derate and is an estimate.
      - passes
      - 23,517
      - 94.3%
+   * - slice ECO round 3, split
+     - counter_slice
+     - ECO on the routed block, scan-enable net split
+     - +10.2
+     - 0
+     - +14.3 / +3.4
+     - 0
+     - passes
+     - 23,524
+     - 94.3%
+   * - top clock tree 7 and route
+     - counter_engine
+     - global route (detailed route running)
+     - -168.2
+     - -21,402
+     - -408.3 / -206.2
+     - 0
+     - not run
+     - 56,668
+     - 70.1%
    * - top clock tree 6 and route
      - counter_engine
      - ECO round (7_eco), detailed route capped at two iterations
@@ -241,3 +261,4 @@ Records
    top_placement_4
    top_route_2
    top_clock_tree_6
+   top_clock_tree_7

@@ -59,3 +59,60 @@ The worst placed paths are again those from slices 3 and 7 to the
 ``scan_out`` ports before their port buffers (-719.5 ps on tree 5, -830.1
 ps here on the wider die), which the tree stage mends in part. The wider
 spread nearly doubles the total.
+
+Tree
+----
+
+``make BLOCK=counter_engine THREADS=8 cts``:
+
+::
+
+   free leaves: 866 pads on 127 of 143 leaf nets (core gated mean 793.5 ps)
+   core registers: mean 788.7 ps after 0 pad buffers
+   axi registers: mean 602.9 ps after 0 pad buffers
+   clk_out: 128.5 ps after 1 pad buffers
+   axi_clk_out: 437.5 ps after 0 pad buffers
+   u_slice0/clk: 494.4 ps after 6 pad buffers, target 513.0 ps
+   11 registers on the pll output: 2 beside the lock gate, 9 on a trunk of 4 buffers and 8 of them behind 25 pads
+   tree_repaired: SS setup worst -384.4 ps, total -69698.7 ps; hold worst -427.0 ps, total -110594.4 ps
+   Found 10125 endpoints with hold violations.
+   Inserted 9426 hold buffers.
+   cts: cells 56521, sequential 11749, SLVT 5699 (10.1%)
+   cts: SS setup worst -144.1 ps, total -14567.1 ps; hold worst -391.6 ps, total -9110.6 ps
+   cts: FF setup worst 87.1 ps, total 0.0 ps; hold worst -193.8 ps, total -13960.2 ps
+   cts: SS core_clk insertion mean 882.9 ps, 45.0 to 912.2 ps; port registers (660) within 23.6 ps of the mean
+   cts: FF core_clk insertion mean 590.5 ps, 45.0 to 611.8 ps; port registers (660) within 16.7 ps of the mean
+
+Setup after the tree is 60 ps worse than on tree 6 (-84.2 ps) and hold much
+worse (-89.8 ps at SS and -39.2 ps at FF on tree 6). The worst hold paths
+are 17 shift links from AXI registers (``s_axi_rdata``, the AXI address
+registers and the PLL's holding registers, clocked from the divided clock at
+about 440 to 600 ps at SS) into the event counters on ``core_clk`` (about
+930 ps), -103.9 to -193.8 ps at FF: the chains run in location order and
+cross from one clock to the other without a lockup latch at the west end of
+the spine, where the two sets of registers sit together. Next come the
+PCS request inputs into ``request_lane0`` and ``request_lane1``, about -57
+ps at FF. Hold repair stopped short of its margin (RSZ-0064) with 9,426
+buffers.
+
+Global route
+------------
+
+``make BLOCK=counter_engine THREADS=8 groute``. Its first run stopped before
+routing: the route stage moves the clock pins to the nearest free M7 track
+over the keep-out, and in the wider strips the PCS pins had taken every
+track within 40 pitches (2.6 um) of that place (FLW-0242). The search now
+reaches 30 um (``flow/counter_engine/route.tcl``). Then:
+
+::
+
+   clock pins moved over the PLL keep-out, clear of straps and other pins
+   Global routing runtime = 00:03:00
+   congestion map: 504311 guides, 34 + 1 of 11020 tiles at or over their tracks
+   global_route: SS setup worst -168.2 ps, total -21402.2 ps; hold worst -408.3 ps, total -7151.2 ps
+   global_route: FF setup worst 39.7 ps, total 0.0 ps; hold worst -206.2 ps, total -13382.2 ps
+
+No overflow (M2 25%, M3 29% of their resources). The congestion map has 34
+tiles at their tracks and 1 over, against 372 and 34 on tree 6. Most of
+the lower bay's gcells now use 85 to 100% of the tracks of their fullest
+layer, with a few from 100 to 115%; on tree 6 most used 100 to 115%.

@@ -7,6 +7,10 @@
 # stood 2.9 um above a VDD strap on M7, between PCS pins on M5 and M7, and
 # the detailed router found no path to it (DRT-0255). Each pin takes the
 # track nearest its place that no strap and no other pin uses.
+# In the 116 um bays the PCS pins spread over 17.75 um beside the PLL, the
+# clock pins' place included, and left no free M7 track within 40 pitches
+# (2.6 um) of it; the nearest free track is taken within 30 um.
+set clock_pin_reach 470
 proc free_pin_track {name x} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -42,7 +46,7 @@ proc free_pin_track {name x} {
     set grid [$block findTrackGrid $layer]
     set best ""
     foreach track [$grid getGridX] {
-        if {abs($track - $x) > 40 * $pitch} {
+        if {abs($track - $x) > $::clock_pin_reach * $pitch} {
             continue
         }
         set free 1
@@ -58,7 +62,7 @@ proc free_pin_track {name x} {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 242 "no free [$layer getName] track within 40 pitches of $name"
+        utl::error FLW 242 "no free [$layer getName] track within $::clock_pin_reach pitches of $name"
     }
     return $best
 }

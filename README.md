@@ -12,11 +12,12 @@ ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
 ![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed top of run "top clock tree 6 and route": the
+The picture is the placed top of run "top clock tree 7 and route": the
 eight slices and the PLL in blue, flops in orange, other cells in green,
 SLVT cells in red. The response FIFOs and the merge fill the lower bay, the
 PCS ingress and request buffer sit in the bay below the PLL, the order
-queue at the spine center and the AXI registers at the west end.
+queue at the spine center and the AXI registers at the west end. Both bays
+are 116 um wide.
 
 ![Global-route congestion of counter_engine](doc/images/engine_congestion.png)
 
@@ -27,17 +28,17 @@ under 50%, blue 50 to 85%, orange 85 to 115%, dark red over 115%, slices
 and PLL as outlines. The map does not take the macro and strap blockages
 off; the router, which does, ends with no overflow.
 
-**The design is not signed off.** This is the first full pass. The slice
-is routed, through three ECO rounds, and its whole sign-off run on the
-final database passes every group but electrical, which stays open for 22
-scan-enable pins on one net over the slew limit. The top is placed,
-clocked, globally routed without overflow and detailed routed for two
-iterations, which left 6,777 routing markers, 90% of them in the lower bay
-where the response FIFOs and the merge sit; it has a GDS with the slices'
-own layouts in it and a sign-off run on that layout, with the misses
-listed below. The top's RTL groups of sign-off (bench, coverage, mutants)
-pass. The RTL is frozen at commit 7cc377e (doc/plan.rst, section RTL
-freeze).
+**The top is not signed off; the slice is.** The slice is routed through
+three ECO rounds, and its whole sign-off run on the final database gives
+SIGNOFF PASS (27 groups). The top's last finished layout is that of tree 6
+(78 um bays), whose sign-off run, without the drc group, is open in seven
+groups, listed below; its detailed route left 6,777 markers, 90% of them in
+the lower bay. Tree 7 widens both bays to 116 um and spreads the lower
+bay's cells over them: it is placed, clocked and globally routed, with 35
+congested tiles in its congestion map against 406 on tree 6, and its
+detailed route had not ended when these figures were written. The top's
+RTL groups of sign-off (bench, coverage, mutants) pass. The RTL is frozen
+at commit 7cc377e (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -45,9 +46,10 @@ Figures come from the runs of `runs/index.rst`; SRAM timing rests on a
 typical-only Liberty with a 10% derate. The slice layout was built from the
 slice RTL as it stands since commit 5226b92 and the flow of commit f97a5ad
 through its first ECO round; its second ECO round comes from commit
-ee3a895, and its third round from commit c5a5cc7, rebuilt byte for byte
-with the flow of commit 6cb04ac; its sign-off ran on that `9_eco` with the
-configuration of commit 6cb04ac. The top was synthesized with the RTL of
+ee3a895, and its third round, with the scan-enable net split, from commit
+118b344; its sign-off ran on that `9_eco` with the configuration of commit
+8c002a9, and the slice's own checks of `make final-checks` ran on it with
+the checks of the commit that adds these figures. The top was synthesized with the RTL of
 commit 7cc377e and placed, clocked, routed, finished and put through its
 ECO round with the flow of commit d5efe76 (finish and ECO round with that
 of commit 6cb04ac), whose functional SDC gave `scan_out` the whole period;
@@ -55,8 +57,11 @@ commit a9a8bc4 restored half a period, which sign-off requires, so the
 top's stamps from global placement on are stale against the committed SDC
 (run "top clock tree 6 and route", `7_eco`). Its sign-off run, without the
 drc group, and the project's checks on the final layouts ran with the
-configuration of commit a9a8bc4 (`make final-checks` with the checks of the
-commit that adds these figures). CI (`bash .ci/run`) passed on commit
+configuration of commit a9a8bc4 and with the slice's `9_eco` before the
+split (`make final-checks` with the checks of commit 72ad337). Tree 7 is
+built with the flow of commit 118b344 and the committed SDC through global
+placement, and of the commit that adds these figures (the clock pins'
+track search) from its global route on. CI (`bash .ci/run`) passed on commit
 a9a8bc4 (later commits change only records, docs and the project's final
 checks) in a clean clone with an empty build and an empty HOME (there the
 lock comparison had no locked files to read).
@@ -68,15 +73,15 @@ lock comparison had no locked files to read).
 | Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
-| Slice setup at SS | 0 ps | +10.1 ps, extracted, on `9_eco` | slice ECO round 3 |
-| Slice hold at FF | 0 ps | +3.2 ps, extracted, on `9_eco` | slice ECO round 3 |
+| Slice setup at SS | 0 ps | +10.2 ps, extracted, on `9_eco` | slice ECO round 3 |
+| Slice hold at FF | 0 ps | +3.4 ps, extracted, on `9_eco` | slice ECO round 3 |
 | Slice DRC, LVS, routing | clean | drc (38 windows), lvs and routing groups pass on `9_eco` | slice ECO round 3 |
-| Slice electrical | Liberty and SDC limits | 22 scan-enable pins on one 105-load net slew up to 338.7 ps at SS (limit 320 ps) | slice ECO round 3 |
-| Slice static IR | 1.0% | 0.83% | slice ECO round 3 |
-| Slice cells | about 22,000 | 23,517 placed at sign-off | slice ECO round 3 |
+| Slice electrical | Liberty and SDC limits | met: slew at most 288.7 ps at SS (limit 320 ps) after the scan-enable net's split into seven | slice ECO round 3 |
+| Slice static IR | 1.0% | 0.82% | slice ECO round 3 |
+| Slice cells | about 22,000 | 23,524 placed at sign-off | slice ECO round 3 |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| Top global route | no overflow | no overflow after the tree; 372 tiles of the congestion map at their tracks and 34 over | top clock tree 6 and route |
+| Top global route | no overflow | tree 7: no overflow after the tree; 34 tiles of the congestion map at their tracks and 1 over (tree 6: 372 and 34) | top clock tree 7 and route |
 | Top detailed route | clean | stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay | top clock tree 6 and route |
 | Top setup at SS | 0 ps | -157.6 ps extracted, merge lanes, 257 endpoints; `scan_out` output setup -246.1 ps at 116 ports | top sign-off on `7_eco` |
 | Top hold at FF | 0 ps | -50.6 ps extracted at 198 endpoints after 312 flavour swaps (-59.4 ps before), shift links in the FIFOs | top sign-off on `7_eco` |
@@ -97,16 +102,15 @@ lock comparison had no locked files to read).
 
 - Lower bay. The response FIFOs (7,488 of the top's 11,749 registers) and
   the merge's two 64-way selects fill the lower bay between slices 5 and 6.
-  Global route ends without overflow, but most of the 372 tiles of the
-  congestion map at their tracks and the 34 over them lie there, and the
+  On tree 6, in a 78 um bay, global route ended without overflow, but the
   detailed route, stopped after two iterations (123 minutes on ten
-  threads), left 6,777 markers, 6,075 of them in the bay (576 shorts). The
-  top's routing, drc and lvs groups stay open until the bay is relieved: a
-  wider bay or fewer FIFO entries, or the FIFO storage moved into the
-  slices' response queues. A trial that let the region reach 100 um into
-  the spine on both sides diverged in global placement and left 24 cells
-  that legalization could not place.
-- Top timing. On the extracted top, setup at SS misses at 257 endpoints,
+  threads), left 6,777 markers, 6,075 of them in the bay, nine in ten on M2
+  and M3. Tree 7 makes both bays 116 um wide and places at a density of
+  0.30, so that the bay's cells spread over it (at 0.45 they kept a 76 um
+  column); its congestion map has 35 tiles at or over their tracks, against
+  406. Its detailed route, capped at five iterations, is the next result;
+  the top's routing, drc and lvs groups stay open until it ends clean.
+- Top timing (tree 6). On the extracted top, setup at SS misses at 257 endpoints,
   all merge lanes, to -157.6 ps, stretched across the bay; the `scan_out`
   ports miss their half-period output budget in functional mode by up to
   246.1 ps (the layout was built with the whole period there, see above).
@@ -117,36 +121,45 @@ lock comparison had no locked files to read).
   routed wires would need the detailed route again. In shift mode the AXI
   divider's own toggle path misses setup at SS by 27.0 ps, and
   `core_reset_n` misses removal at the core reset synchronizer by 49.1 ps.
+- Top timing (tree 7, after the tree). Setup at SS -144.1 ps and hold -391.6
+  ps at SS and -193.8 ps at FF. The worst hold paths are 17 shift links
+  from AXI registers, clocked from the divided clock at about 440 to 600 ps,
+  into the event counters on `core_clk` at about 930 ps: the chains follow
+  location and cross between the two clocks with no lockup latch. A lockup
+  latch at each crossing, or chains kept within one clock, is the fix; it is
+  not built. The `scan_out` ports miss their half-period budget in
+  functional mode by up to 830 ps when placed, since the slice's own arc to
+  `scan_out` is 565 ps and the eastern slices start about 430 um from the west edge
+  (-246.1 ps on tree 6 after routing); a top-level retiming flop on each
+  slice chain beside its port, outside the chains' scan flops, is the
+  designed fix, and it is not built either.
 - Top electrical. 1,001 pins slew over 320 ps at SS, the worst at
   repeaters on the `scan_in` wires that cross the die into the lower bay
   (1.131 ns), and one tie output drives 59.9 fF against 46.1 fF.
-- Top IR. VSS drops 3.81% at `u_pll` against the top's 2.0% share.
+- Top IR. VSS dropped 3.81% at `u_pll` on tree 6 against the top's 2.0%
+  share. Tree 7 gives VSS four bumps over the PLL; its drop is measured at
+  its sign-off.
 - Top tree. The registers arrive at 801.3 ps on average at SS on the top's
-  own extracted wires, against 595 +/- 50 ps, and the slices are padded to
+  own extracted wires of tree 6 (882.9 ps on tree 7 after the tree, on
+  placement estimates), against 595 +/- 50 ps, and the slices are padded to
   that mean so that the interface between them holds. The FIFOs' gated
   branches reach across the bay and set the depth. With the chains in
   location order, neighbours in a chain sit on different gated branches,
   and hold repair took about 11,200 buffers, most of them on the FIFOs'
   shift links.
-- Top cells. 55,865 before fill, against the specification's ceiling of
-  36,000 for the top: the FIFO storage and the hold buffers.
+- Top cells. 55,865 before fill on tree 6 and 56,668 at tree 7's global
+  route, against the specification's ceiling of 36,000 for the top: the
+  FIFO storage and the hold buffers.
 - Top sign-off run. The run on `7_eco` left out the drc group, which takes
   over an hour at the top and cannot pass with the routing markers above.
-- Slice electrical. 22 scan-enable pins on one net of 105 loads slew up to
-  338.7 ps at SS (limit 320 ps). The slice's third ECO round can split the
-  net (`ECO3_SPLIT=1`); its split layout passed the electrical group, but
-  the incremental global route gave three of the seven split nets no
-  guides, and they were left without wires (runs/slice_eco3.rst), so the
-  split is off. This is the slice's only open sign-off group.
 - The slice's views for the top (LEF, Liberty, insertion) come from the
   finished slice ahead of its three ECO rounds; the top's GDS holds the
-  slice's `9_eco` layout.
+  slice's `9_eco` layout. The tree-6 GDS holds the `9_eco` before the
+  scan-enable split.
 - The flow's stamps: the slice's placement and later stages were changed
-  after its layout was built, so `make` rebuilds the slice from placement;
-  the top's stages from global placement on are stale against the restored
-  functional SDC. The committed figures come from the builds that `runs/`
-  describes; `make signoff` from an empty build has not been run on this
-  flow.
+  after its layout was built, so `make` rebuilds the slice from placement.
+  The committed figures come from the builds that `runs/` describes; `make
+  signoff` from an empty build has not been run on this flow.
 
 ## Building
 
