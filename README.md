@@ -62,8 +62,7 @@ split (`make final-checks` with the checks of commit 72ad337). Tree 7 is
 built with the flow of commit 118b344 and the committed SDC through global
 placement, and of the commit that adds these figures (the clock pins'
 track search) from its global route on. CI (`bash .ci/run`) passed on commit
-a9a8bc4 (later commits change only records, docs and the project's final
-checks) in a clean clone with an empty build and an empty HOME (there the
+b7281ef in a clean clone with an empty build and an empty HOME (there the
 lock comparison had no locked files to read).
 
 | Target | Specification | Measured | Run |
