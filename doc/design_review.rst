@@ -152,6 +152,14 @@ Verification.
      - Both bays are top logic regions, in the plan and in the channel
        script.
      - Channel-width script.
+   * - lower-bay-routing
+     - In the 78 um lower bay the FIFOs and the merge, at 30% of its area,
+       left the detailed route of tree 6 with 6,075 markers, nine in ten on
+       M2 and M3, though global route had no overflow.
+     - serious
+     - Both bays are 116 um wide and the top places at a density of 0.30,
+       so that the bay's cells spread over its width.
+     - Top route of tree 7 (congestion map and detailed route).
    * - apply-power-up
      - The AXI apply request can power up high. The reference domain then
        loads random holding registers into the PLL, and the clocks never

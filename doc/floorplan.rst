@@ -219,11 +219,11 @@ in the form that the sign-off configuration takes.
      - Bumps
      - Feed points
    * - VDD
-     - 70
-     - 210
+     - 78
+     - 234
    * - VSS
-     - 70
-     - 210
+     - 74 (70, and 4 over the PLL)
+     - 214
    * - VDD_PLL
      - 4
      - 4
