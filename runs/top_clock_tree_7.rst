@@ -116,3 +116,28 @@ No overflow (M2 25%, M3 29% of their resources). The congestion map has 34
 tiles at their tracks and 1 over, against 372 and 34 on tree 6. Most of
 the lower bay's gcells now use 85 to 100% of the tracks of their fullest
 layer, with a few from 100 to 115%; on tree 6 most used 100 to 115%.
+
+Detailed route
+--------------
+
+``make BLOCK=counter_engine THREADS=11 route``, capped at five iterations
+(``ROUTE_DETAIL_ITERATIONS_counter_engine ?= 4``), beside CI for its first
+hour:
+
+::
+
+   iteration 0: 28,559 violations (about 60 minutes)
+   iteration 1: 4,459 violations (about 68 minutes)
+
+After iteration 1 there are 4,459 markers against 6,777 on tree 6 after the
+same two iterations: 3,807 in the lower bay, 313 in the bay below the PLL,
+300 in the spine. By layer: M2 2,427, M3 1,334, M4 299, above M4 fewer than
+200. By kind: end-of-line keep-out 2,004, metal spacing 733, recheck 616,
+end-of-line spacing 494, short 316, cut spacing 290. The wider bay took a
+third of the markers away, but most of those left are still on M2 and M3 in
+the lower bay, where the cells' pins are reached: the bay's cells, now at
+20% of its area, still crowd the pin-access layers there, which points at
+the cells and their pins (flops, clock gates and the merge's AND-OR
+cells), not at the long wires. The route goes on with iterations 2 to 4;
+its end, the finish stage and the sign-off run of tree 7 are not part of
+this record.
