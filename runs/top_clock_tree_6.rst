@@ -216,3 +216,19 @@ capture setup -27.0 ps at SS on the divider). ``make THREADS=4
 clock-arrival``: sinks 444.1 to 842.7 ps at SS (mean 741.6 ps, skew
 398.6 ps), ``clk_out`` 169.7 ps, ``axi_clk_out`` 396.2 ps, the top's port
 registers within 80.9 ps of its mean.
+
+Levels, after the slice's passing run
+-------------------------------------
+
+Once the slice's whole run on its split ``9_eco`` passed (Slice ECO round
+3, Split after a whole global route), ``signoff run
+signoff/counter_engine.toml --only levels`` on this ``7_eco`` failed only on
+its pending row, which nothing failed under any more; with the row removed
+(configuration of the commit that adds this section) the group passes:
+
+::
+
+   PASS  levels       1 of 1 items passed, 12 s
+
+The top's GDS of this run still holds the slice's ``9_eco`` from before the
+split.

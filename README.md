@@ -31,8 +31,9 @@ off; the router, which does, ends with no overflow.
 **The top is not signed off; the slice is.** The slice is routed through
 three ECO rounds, and its whole sign-off run on the final database gives
 SIGNOFF PASS (27 groups). The top's last finished layout is that of tree 6
-(78 um bays), whose sign-off run, without the drc group, is open in seven
-groups, listed below; its detailed route left 6,777 markers, 90% of them in
+(78 um bays), whose sign-off run, without the drc group, is open in six
+groups, listed below (its levels group, open there, passes since the
+slice's run passes); its detailed route left 6,777 markers, 90% of them in
 the lower bay. Tree 7 widens both bays to 116 um and spreads the lower
 bay's cells over them: it is placed, clocked and globally routed, with 35
 congested tiles in its congestion map against 406 on tree 6, and its
