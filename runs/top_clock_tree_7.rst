@@ -128,6 +128,7 @@ hour:
 
    iteration 0: 28,559 violations (about 60 minutes)
    iteration 1: 4,459 violations (about 68 minutes)
+   iteration 2: 2,947 violations (about 56 minutes)
 
 After iteration 1 there are 4,459 markers against 6,777 on tree 6 after the
 same two iterations: 3,807 in the lower bay, 313 in the bay below the PLL,
@@ -138,6 +139,8 @@ third of the markers away, but most of those left are still on M2 and M3 in
 the lower bay, where the cells' pins are reached: the bay's cells, now at
 20% of its area, still crowd the pin-access layers there, which points at
 the cells and their pins (flops, clock gates and the merge's AND-OR
-cells), not at the long wires. The route goes on with iterations 2 to 4;
-its end, the finish stage and the sign-off run of tree 7 are not part of
-this record.
+cells), not at the long wires. After iteration 2 there are 2,947 markers,
+2,644 of them in the lower bay (M2 1,610, M3 839; end-of-line keep-out
+1,299, shorts 238). At about an hour an iteration the route goes on with
+iterations 3 and 4; its end, the finish stage and the sign-off run of tree
+7 are not part of this record.

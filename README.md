@@ -82,7 +82,7 @@ lock comparison had no locked files to read).
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
 | Top global route | no overflow | tree 7: no overflow after the tree; 34 tiles of the congestion map at their tracks and 1 over (tree 6: 372 and 34) | top clock tree 7 and route |
-| Top detailed route | clean | tree 6: stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay; tree 7: 4,459 after two of five iterations, 3,807 in the lower bay | top clock trees 6 and 7 |
+| Top detailed route | clean | tree 6: stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay; tree 7: 4,459 after two of five iterations, 2,947 after three, 2,644 in the lower bay | top clock trees 6 and 7 |
 | Top setup at SS | 0 ps | -157.6 ps extracted, merge lanes, 257 endpoints; `scan_out` output setup -246.1 ps at 116 ports | top sign-off on `7_eco` |
 | Top hold at FF | 0 ps | -50.6 ps extracted at 198 endpoints after 312 flavour swaps (-59.4 ps before), shift links in the FIFOs | top sign-off on `7_eco` |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 444.1 to 842.7 ps at SS, mean 741.6 ps, skew 398.6 ps (top and slices on `7_eco` and `9_eco`) | `make clock-arrival` |
@@ -109,9 +109,10 @@ lock comparison had no locked files to read).
   0.30, so that the bay's cells spread over it (at 0.45 they kept a 76 um
   column); its congestion map has 35 tiles at or over their tracks, against
   406. Its detailed route, capped at five iterations, left 4,459 markers
-  after its second iteration (6,777 on tree 6), still 3,807 of them in the
-  lower bay and nine in ten on M2 and M3: the bay's cells crowd the
-  pin-access layers even at 20% of its area. The route goes on; the top's
+  after its second iteration (6,777 on tree 6) and 2,947 after its third,
+  2,644 of them in the lower bay and eight in ten on M2 and M3: the bay's
+  cells crowd the pin-access layers even at 20% of its area. The route had
+  two iterations to go when these figures were written; the top's
   routing, drc and lvs groups stay open until it ends clean.
 - Top timing (tree 6). On the extracted top, setup at SS misses at 257 endpoints,
   all merge lanes, to -157.6 ps, stretched across the bay; the `scan_out`
