@@ -193,12 +193,12 @@ Liberty with a 10% derate and is an estimate.
      - 94.3%
    * - top clock tree 7 and route
      - counter_engine
-     - detailed route, iteration 2 of 5 (running)
+     - detailed route, three of five iterations (running)
      - -168.2 (global route)
      - -21,402
      - -408.3 / -206.2 (global route)
      - 0
-     - 2,947 routing markers after iteration 2
+     - 2,947 routing markers after three iterations
      - 56,668
      - 70.1%
    * - top clock tree 6 and route
