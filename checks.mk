@@ -56,7 +56,7 @@ define edited
 	CASE_INPUT=$(2) CASE_OUTPUT=$(CASES)/$(1).odb $(CHECK_OPENROAD) tests/cases/$(1).tcl
 endef
 
-SLICE_CASES := slice_sram_flipped slice_routing_layers slice_chain_broken slice_chain_too_long slice_slvt_share
+SLICE_CASES := slice_sram_flipped slice_routing_layers slice_chain_broken slice_chain_too_long slice_chain_gate_bad slice_chain_gate_good slice_slvt_share
 ENGINE_CASES := engine_slice_unflipped engine_cell_near_pll engine_bumps_moved
 .PHONY: $(addprefix case-,$(SLICE_CASES) $(ENGINE_CASES) xcheck_write_flags_unreset)
 
@@ -87,6 +87,18 @@ case-slice_chain_broken:
 case-slice_chain_too_long:
 	$(call edited,slice_chain_too_long,build/counter_slice/3_1_global.odb)
 	$(call caught,slice_chain_too_long,BLOCK=counter_slice CHECK_DB=$(CASES)/slice_chain_too_long.odb $(SCAN_CHECK),CHECK FAIL counter_slice scan chains: .* 1 too long)
+
+# a scan output gate on chain 5: the trace passes it only where its other
+# input is the scan enable
+case-slice_chain_gate_bad:
+	@mkdir -p $(CASES)
+	CASE_KIND=bad CASE_INPUT=build/counter_slice/3_1_global.odb CASE_OUTPUT=$(CASES)/slice_chain_gate_bad.odb $(CHECK_OPENROAD) tests/cases/slice_chain_gate.tcl
+	$(call caught,slice_chain_gate_bad,BLOCK=counter_slice CHECK_DB=$(CASES)/slice_chain_gate_bad.odb $(SCAN_CHECK),chain   5: broken)
+
+case-slice_chain_gate_good:
+	@mkdir -p $(CASES)
+	CASE_KIND=good CASE_INPUT=build/counter_slice/3_1_global.odb CASE_OUTPUT=$(CASES)/slice_chain_gate_good.odb $(CHECK_OPENROAD) tests/cases/slice_chain_gate.tcl
+	BLOCK=counter_slice CHECK_DB=$(CASES)/slice_chain_gate_good.odb $(SCAN_CHECK)
 
 case-slice_slvt_share:
 	$(call edited,slice_slvt_share,build/counter_slice/3_1_global.odb)
@@ -122,7 +134,7 @@ counter_engine_shift_netlists = $(ENGINE_NETLIST) $(SLICE_NETLIST)
 check-scan-shift:
 	$(SCAN_SHIFT) --top $(BLOCK) --out build/scan_shift/$(BLOCK) $($(BLOCK)_shift_netlists)
 
-SCAN_SHIFT_CASES := scan_shift_se_tied scan_shift_si_tied
+SCAN_SHIFT_CASES := scan_shift_se_tied scan_shift_si_tied scan_shift_gate_bad scan_shift_gate_good
 .PHONY: $(addprefix case-,$(SCAN_SHIFT_CASES))
 
 test-checks-scan-shift: $(addprefix case-,$(SCAN_SHIFT_CASES))
@@ -141,6 +153,18 @@ case-scan_shift_se_tied:
 case-scan_shift_si_tied:
 	$(call shift_edited,scan_shift_si_tied)
 	$(call caught,scan_shift_si_tied,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_si_tied $(CASES)/scan_shift_si_tied.v,CHECK FAIL counter_slice scan shift chain   5: cannot be traced)
+
+# a scan output gate on chain 5 whose other input is not the scan enable stops
+# the trace; one on the scan enable passes the chain, and the run passes
+case-scan_shift_gate_bad:
+	@mkdir -p $(CASES)
+	python3 tests/cases/scan_shift_gate.py $(SLICE_NETLIST) $(CASES)/scan_shift_gate_bad.v bad
+	$(call caught,scan_shift_gate_bad,$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_gate_bad $(CASES)/scan_shift_gate_bad.v,CHECK FAIL counter_slice scan shift chain   5: cannot be traced)
+
+case-scan_shift_gate_good:
+	@mkdir -p $(CASES)
+	python3 tests/cases/scan_shift_gate.py $(SLICE_NETLIST) $(CASES)/scan_shift_gate_good.v good
+	$(SCAN_SHIFT) --top counter_slice --out $(CASES)/scan_shift_gate_good $(CASES)/scan_shift_gate_good.v
 
 # proof of the functional-mode setup false path from the scan inputs
 # (counter_engine_func.sdc), on the final netlists of both levels

@@ -54,9 +54,12 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 
 # core and axi resets
 # Both are asserted asynchronously and released through their domain's
-# synchronizer, so they are bounded and have no hold check.
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_reset_n]
-set_input_delay {*}[at_mean_arrival axi_clk] 0 [get_ports axi_reset_n]
+# synchronizer, so they are bounded and have no hold check. The bound is one
+# core period of wire and cells from the port, so the delays count from the
+# clock's ideal edge: counted from the registers' mean arrival, they took that
+# arrival (947.6 ps on tree 7) out of the bound.
+set_input_delay -clock core_clk 0 [get_ports core_reset_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_reset_n]
 set_max_delay 969.697 -ignore_clock_latency -from [get_ports {core_reset_n axi_reset_n}]
 set_false_path -hold -from [get_ports {core_reset_n axi_reset_n}]
 

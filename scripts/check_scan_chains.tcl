@@ -25,6 +25,53 @@ proc is_inverter {master} {
     regexp {^(INV|CKINV)} [$master getName]
 }
 
+# the scan enable's value on a net when the port is high, through repeaters,
+# or "" where the net does not come from the port
+proc enable_value {net depth} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] eq "scan_enable"} {
+            return 1
+        }
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_repeater [$inst getMaster]]} {
+            return ""
+        }
+        set value [enable_value [signal_net $inst INPUT] [expr {$depth - 1}]]
+        if {$value eq ""} {
+            return ""
+        }
+        return [expr {$value ^ [is_inverter [$inst getMaster]]}]
+    }
+    return ""
+}
+
+# A scan output gate passes the chain while the scan enable is high: a
+# two-input AND whose other input comes from the scan enable port.
+proc is_scan_gate {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {$other eq $iterm || [$other getIoType] ne "INPUT" || [[$other getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        return [expr {[enable_value [$other getNet] 32] eq "1"}]
+    }
+    return 0
+}
+
 proc signal_net {inst direction} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] eq $direction && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -54,6 +101,11 @@ proc chain_sinks {net inverted} {
             set output [signal_net $inst OUTPUT]
             if {$output ne "NULL"} {
                 lappend sinks {*}[chain_sinks $output [expr {$inverted ^ [is_inverter $master]}]]
+            }
+        } elseif {[is_scan_gate $iterm]} {
+            set output [signal_net $inst OUTPUT]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[chain_sinks $output $inverted]
             }
         }
     }

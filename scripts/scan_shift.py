@@ -25,6 +25,7 @@ MACRO_MODELS = {
 
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SCAN_ENABLE = "scan_enable"
 CLOCK_PERIOD = 10
 
 
@@ -458,6 +459,48 @@ class Level:
             if module.direction[port] == "output":
                 for bit in module.bits(port):
                     self.outputs[bit] = bit
+        self.enable_values = self.enable_nets()
+
+    # the nets that carry the scan enable through repeaters and assigns, with
+    # their value while the enable port is high
+    def enable_nets(self):
+        values = {}
+        pending = [(SCAN_ENABLE, 1)] if SCAN_ENABLE in self.module.ports else []
+        while pending:
+            net, value = pending.pop()
+            if net in values:
+                continue
+            values[net] = value
+            for instance, pin in self.sinks.get(net, []):
+                if instance is None:
+                    pending.append((pin, value))
+                    continue
+                cell = self.cells.get(instance.master)
+                if cell is not None and cell.repeater_inversion() is not None:
+                    output = self.pin_net(instance, cell.outputs[0])
+                    if output is not None:
+                        pending.append((output, value ^ cell.repeater_inversion()))
+        return values
+
+    # A scan output gate passes the chain while the scan enable is high: a
+    # cell of two inputs and one output, without state, whose other input
+    # carries the enable and which then passes the chain input or its
+    # inverse. Returns that inversion, or None.
+    def gate_inversion(self, instance, cell, pin):
+        if cell.state or cell.gating or len(cell.inputs) != 2 or len(cell.outputs) != 1:
+            return None
+        other = [name for name in cell.inputs if name != pin][0]
+        enable = self.enable_values.get(self.pin_net(instance, other))
+        if enable is None:
+            return None
+        function = cell.functions[cell.outputs[0]]
+        low = function.value({pin: 0, other: enable})
+        high = function.value({pin: 1, other: enable})
+        if (low, high) == (0, 1):
+            return 0
+        if (low, high) == (1, 0):
+            return 1
+        return None
 
     def input_pins(self, master):
         if master in self.cells:
@@ -507,6 +550,10 @@ class Level:
                         output = self.pin_net(instance, cell.outputs[0])
                         if output is not None:
                             pending.append((output, inverted ^ cell.repeater_inversion()))
+                    elif self.gate_inversion(instance, cell, pin) is not None:
+                        output = self.pin_net(instance, cell.outputs[0])
+                        if output is not None:
+                            pending.append((output, inverted ^ self.gate_inversion(instance, cell, pin)))
                     continue
                 match = re.fullmatch(rf"{SCAN_IN}\[(\d+)\]", pin)
                 if instance.master in self.modules and match:

@@ -642,9 +642,10 @@ proc after_tree {} {
 }
 
 # scan chains
-# The chains keep their order by location. In the lower bay the entries of
-# the response FIFOs lie interleaved bit by bit, so a chain grouped by clock
-# leaf jumped across the bay from entry to entry: grouping took the shift
-# wires of the top from 92 to 211 mm, and global route after the tree
-# overflowed by 60,585 gcell tracks there (Top placement 4).
-set scan_leaf_grouping 0
+# Each chain's flops are grouped by clock leaf once the tree stands. In
+# stripes the height of the die, grouping took the shift wires of the top
+# from 92 to 211 mm, and global route after the tree overflowed by 60,585
+# gcell tracks in the lower bay (Top placement 4); the chains are now cut
+# into tiles (scan_tiles in the setup), within which a leaf's flops lie
+# together.
+set scan_leaf_grouping 1

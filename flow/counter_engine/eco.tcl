@@ -69,7 +69,7 @@ proc setup_through {pin} {
 }
 
 set hold_swaps {}
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max [expr {$eco_hold_margin * 1e-12}] -corner $fast_corner]

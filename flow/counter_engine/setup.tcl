@@ -23,6 +23,17 @@ set scan_enable_port scan_enable
 set scan_in_port scan_in
 set scan_out_port scan_out
 set max_chain_length 300
+# The top's chains are cut into tiles of 4 columns by 10 rows, so that each
+# chain meets few clock leaves and the tree stage's grouping by leaf joins
+# them. On the tree of tree 7, 40 tiles grouped by leaf left 3,232 links
+# between leaves against 9,937 in stripes, for 99.7 mm of shift wire against
+# 35.7 mm (Top clock tree 7 and route); the stripes' links between FIFO
+# entries took 7,770 of the 9,426 hold buffers.
+set scan_tiles {4 10}
+# every scan output behind an AND with the scan enable and a port buffer
+# (flow/lib/scan_stitch.tcl)
+set scan_out_gate_cell AND2x2_ASAP7_75t_R
+set scan_out_buffer_cell BUFx4_ASAP7_75t_R
 
 # floorplan
 set core_sizing macros

@@ -53,6 +53,19 @@ proc read_constraints {sdc} {
     }
 }
 
+# The flow repairs with the scan enable free, so that its net gets a buffer
+# tree and the shift paths get hold repair; a constant is skipped by both.
+# The scan output gates (flow/lib/scan_stitch.tcl) stay closed, as in
+# functional mode, so that repair spends nothing on paths to the scan outputs,
+# which sign-off times only in shift mode.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set gates [get_pins -quiet scan_out_gate_*/B]
+    if {[llength $gates]} {
+        set_case_analysis 0 $gates
+    }
+}
+
 proc check_constraints {} {
     global reports
     tee -variable ::setup_log \

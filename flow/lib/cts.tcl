@@ -5,7 +5,7 @@ load_stage 3_place
 # timing, with the scan enable free as in placement
 set ::building_tree 1
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 source flow/$::env(BLOCK)/clock.tcl
@@ -132,7 +132,7 @@ report_figures tree_repaired
 # free, so that the shift paths are mended too, and every scan input needs a
 # buffer or two, hence the larger share of buffers.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent 40
 detailed_placement -max_displacement $legal_reach
 optimize_mirroring

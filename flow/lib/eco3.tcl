@@ -110,7 +110,7 @@ if {!$routed} {
     set split_buffer BUFx4_ASAP7_75t_L
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    unset_case_analysis [get_ports $scan_enable_port]
+    free_scan_enable
     tee -variable ::slew_log {report_check_types -max_slew -violators}
     set_case_analysis 0 [get_ports $scan_enable_port]
     set slew_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $::slew_log]]
@@ -367,7 +367,7 @@ proc setup_through {pin} {
     return $worst
 }
 set hold_swaps {}
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
         -slack_max [expr {$eco3_hold_margin * 1e-12}] -corner $fast_corner]

@@ -5,7 +5,7 @@ load_stage 2_pdn
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
 # The scan enable is left free while the flow repairs, so that its net gets a
 # buffer tree and the shift paths get hold repair; a constant is skipped by both.
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use $dont_use

@@ -5,7 +5,7 @@ load_stage 3_1_global
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
 # The scan enable is left free while the flow repairs, so that its net gets a
 # buffer tree and the shift paths get hold repair; a constant is skipped by both.
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use $dont_use
@@ -23,7 +23,7 @@ report_figures repaired
 # functional path ended at -360 ps instead of -7 ps.
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

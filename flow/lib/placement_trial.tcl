@@ -12,7 +12,7 @@ set trial_out $out/trial_$::env(TRIAL)
 file mkdir $trial_out
 
 read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
-unset_case_analysis [get_ports $scan_enable_port]
+free_scan_enable
 source $platform/setRC.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use $dont_use

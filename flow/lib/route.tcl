@@ -157,7 +157,7 @@ if {![info exists route_hold_margin]} {
 }
 if {$global_hold} {
     global_route -start_incremental
-    unset_case_analysis [get_ports $scan_enable_port]
+    free_scan_enable
     repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
     set_case_analysis 0 [get_ports $scan_enable_port]
     detailed_placement -max_displacement $legal_reach
