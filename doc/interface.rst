@@ -169,7 +169,7 @@ Ports of counter_engine
      - out
      - 184
      - test_clk
-     - chain outputs, numbered as scan_in
+     - chain outputs, numbered as scan_in; low while scan_enable is low
 
 In functional mode ``test_mode`` and ``scan_enable`` are low. The supplies
 are VDD and VSS for the core and the SRAMs, and VDD_PLL, the PLL's quiet
@@ -494,7 +494,9 @@ With ``test_mode`` high the clock root selects ``test_clk``, the AXI
 divider passes every edge, and the internal resets follow the reset ports
 directly. With ``scan_enable`` high every chain shifts by one flop per
 test_clk edge from ``scan_in`` to ``scan_out``. A chain holds at most 300
-flops.
+flops. Each ``scan_out`` bit is its chain's last flop ANDed with
+``scan_enable``, so it holds low while ``scan_enable`` is low, in functional
+and capture mode; the tester unloads a chain with ``scan_enable`` high.
 
 Ports of counter_slice
 ----------------------

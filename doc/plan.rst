@@ -506,6 +506,18 @@ with ``scan_enable`` on its test input. The synchronizer flops have an
 asynchronous reset, have no scan twin in the kit and stay out of the chains.
 Chains hold at most 300 flops.
 
+The chains are stitched by location after global placement. In the slice
+each chain takes a vertical stripe of the scan flops, up its west half and
+down its east half. At the top the scan flops are cut into 40 tiles, four
+columns of equal count and ten rows in each, one chain a tile, and once the
+clock tree stands each chain's flops are grouped by clock leaf. A shift link
+between two gated branches (two FIFO or request-buffer entries) needs hold
+buffers at FF, and in stripes the height of the die nearly every link was
+one. Each scan output of the top passes an AND with ``scan_enable`` and a
+port buffer beside its pin: while scan is off the ports hold low, so they
+carry no functional data, and in functional and capture mode no timing path
+reaches them.
+
 .. list-table::
    :header-rows: 1
 

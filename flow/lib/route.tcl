@@ -136,11 +136,13 @@ report_figures global_route
 # route would fight the same overflow again. ROUTE_GLOBAL_REPAIR=0 leaves it
 # out too.
 set global_repair [expr {!$trial && (![info exists ::env(ROUTE_GLOBAL_REPAIR)] || $::env(ROUTE_GLOBAL_REPAIR))}]
+# The repaired block is routed globally again in whole: the incremental form,
+# on the slice rebuilt from an empty build/, stopped with GRT-0228 (an edge's
+# usage read 65535) as it ended.
 if {$global_repair} {
-    global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     detailed_placement -max_displacement $legal_reach
-    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    global_route -congestion_report_file $reports/congestion_repaired.rpt
     estimate_parasitics -global_routing
     report_figures global_repaired
 }
