@@ -134,6 +134,10 @@ proc leads_to_chain {net depth} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             return 1
         }
+        # a scan output gate's chain input (flow/lib/scan_stitch.tcl)
+        if {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            return 1
+        }
         if {$depth > 0 && [string match BUF* [[[$iterm getInst] getMaster] getName]]
                 && [leads_to_chain [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]} {
             return 1
@@ -151,13 +155,15 @@ proc take_out_of_chains {reached} {
         set previous [$scan_in getNet]
         set output [[$inst findITerm QN] getNet]
 
-        # successors in the chain: a scan input, the scan output port, or a
-        # buffer in front of either
+        # successors in the chain: a scan input, the scan output port or its
+        # gate, or a buffer in front of any of them
         foreach iterm [$output getITerms] {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
             set chain_link 0
             if {[[$iterm getMTerm] getName] eq "SI"} {
+                set chain_link 1
+            } elseif {[string match scan_out_gate_* [$load getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 set chain_link 1
             } elseif {[string match BUF* [[$load getMaster] getName]]} {
                 set chain_link [leads_to_chain [[$load findITerm Y] getNet] 8]

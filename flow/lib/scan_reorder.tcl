@@ -32,7 +32,10 @@ proc next_link {net depth} {
     if {$depth > 0} {
         foreach iterm [chain_loads $net] {
             set master [[$iterm getInst] getMaster]
-            if {![string match BUF* [$master getName]]} {
+            # buffers, and the scan output gates of flow/lib/scan_stitch.tcl
+            # through their chain input
+            set gate [expr {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}]
+            if {![string match BUF* [$master getName]] && !$gate} {
                 continue
             }
             set output [[$iterm getInst] findITerm Y]
