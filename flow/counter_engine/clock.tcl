@@ -166,7 +166,7 @@ proc take_out_of_chains {reached} {
             } elseif {[string match scan_out_gate_* [$load getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 set chain_link 1
             } elseif {[string match BUF* [[$load getMaster] getName]]} {
-                set chain_link [leads_to_chain [[$load findITerm Y] getNet] 8]
+                set chain_link [leads_to_chain [[$load findITerm Y] getNet] 32]
             }
             if {$chain_link} {
                 $iterm disconnect

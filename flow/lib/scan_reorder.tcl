@@ -48,6 +48,10 @@ proc next_link {net depth} {
     return ""
 }
 
+# Repeaters that a link may pass: at the top a chain's last link runs from its
+# tile to the scan output gate at the west edge, through up to a repeater
+# every 50 um.
+set repeater_depth 32
 set reordered 0
 set links_before 0
 set links_after 0
@@ -56,7 +60,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set head_net [$bterm getNet]
-    set found [next_link $head_net 8]
+    set found [next_link $head_net $repeater_depth]
     if {$found eq "" || [lindex $found 2] eq "port"} {
         continue
     }
@@ -69,7 +73,7 @@ foreach bterm [$block getBTerms] {
     while {1} {
         set inst [$link getInst]
         lappend flops $inst
-        set found [next_link [[$inst findITerm QN] getNet] 8]
+        set found [next_link [[$inst findITerm QN] getNet] $repeater_depth]
         if {$found eq ""} {
             utl::error FLW 130 "chain at $scan_in_port\[$bit\] ends at [$inst getName] without a scan output"
         }
