@@ -1,0 +1,107 @@
+Top clock tree 8 and route
+==========================
+
+Tree 7 (Top clock tree 7 and route) took 9,426 hold buffers after its tree,
+7,770 of them on shift links between entries of the response FIFOs and the
+request buffer: its chains ran in stripes the height of the die, so nearly
+every link joined two gated branches. Its ``scan_out`` ports missed the
+half-period output budget of functional mode by up to 830 ps when placed,
+and the bound of one period on ``core_reset_n`` came out at -113.9 ps after
+the tree, since the input delay counted from the registers' mean arrival
+(947.6 ps) and so took that arrival out of the bound. This run changes three
+things and rebuilds the top from synthesis, on the same floorplan, grid and
+slice views as tree 7:
+
+- The top's 40 chains are cut into tiles of four columns by ten rows, and
+  the tree stage groups each chain's flops by clock leaf
+  (``scan_tiles`` in ``flow/counter_engine/setup.tcl``,
+  ``scan_leaf_grouping`` in ``flow/counter_engine/clock.tcl``). A script on
+  tree 7's tree had given 3,232 links between leaves for 99.7 mm of shift
+  wire, against 9,937 links and 35.7 mm in stripes (Top clock tree 7 and
+  route).
+- Each of the 184 scan outputs is driven by an AND of its chain's end and
+  ``scan_enable`` and a port buffer, beside its pin
+  (``flow/lib/scan_stitch.tcl``). In functional and capture mode, where the
+  SDC holds the enable low, no timing path reaches the ports; the flow's
+  own timing keeps the gates closed (``free_scan_enable`` in
+  ``flow/lib/common.tcl``). The chain tracers of the flow and of
+  ``make check-scan`` and ``make check-scan-shift`` pass such a gate only
+  where its other input comes from ``scan_enable`` (cases
+  ``slice_chain_gate_bad`` and ``scan_shift_gate_bad`` fail, their good
+  twins pass).
+- ``core_reset_n`` and ``axi_reset_n`` have their input delay at the clock's
+  ideal edge in the functional SDC, so that the bound of one core period
+  covers the wire and cells from the port.
+
+Flow: ``make BLOCK=counter_engine THREADS=4 groute`` in a checkout of its
+own, beside the detailed route of tree 7. The first tree stage stopped with
+FLW-0130 (a chain without a scan output): the tree stage's chain tracer
+passed eight repeaters at most and did not know the gate, and a tile's last
+link to the west edge has more. It now passes the gate and up to 32
+repeaters.
+
+Placement
+---------
+
+::
+
+   11600 scan flops stitched into 40 chains of at most 290
+   184 scan outputs gated by scan_enable
+   placed: cells 42860, sequential 11749, SLVT 2809 (6.6%)
+   placed: SS setup worst -99.7 ps, total -564.9 ps; hold worst 25.8 ps, total 0.0 ps
+   placed: FF setup worst 144.6 ps, total 0.0 ps; hold worst 10.1 ps, total 0.0 ps
+
+Placed setup at SS is -99.7 ps (total -564.9 ps), against -830.1 ps (total
+-83,699.5 ps) on tree 7, whose worst paths ran to ``scan_out``. The worst
+paths are now the merge's lane 1, from ``head_select0[6]`` to
+``merge_lane1``: lane 1 takes a FIFO's second entry when both lanes read one
+slice, so its entry select passes ``head_select0`` first, and the select
+then crosses the lower bay to the storage and the AND-OR result crosses it
+back, through eight repeaters of 35 to 75 ps each.
+
+Tree
+----
+
+::
+
+   40 chains grouped by clock leaf: links between leaves 10032 before, 3233 after; 42 idle buffers removed
+   tree_repaired: SS setup worst -196.8 ps, total -16053.9 ps; hold worst -436.1 ps, total -99191.4 ps
+   tree_repaired: FF setup worst 144.4 ps, total 0.0 ps; hold worst -214.3 ps, total -68699.3 ps
+   Found 3640 endpoints with hold violations.
+   Inserted 4664 hold buffers.
+   cts: cells 51827, sequential 11749, SLVT 4735 (9.1%)
+   cts: SS setup worst -123.0 ps, total -3457.3 ps; hold worst 13.6 ps, total 0.0 ps
+   cts: FF setup worst 170.5 ps, total 0.0 ps; hold worst 4.9 ps, total 0.0 ps
+   cts: SS core_clk insertion mean 882.9 ps, 45.0 to 912.4 ps; port registers (619) within 31.8 ps of the mean
+   cts: FF core_clk insertion mean 590.5 ps, 45.0 to 611.7 ps; port registers (619) within 18.9 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage
+     - Tree 7
+     - Tree 8
+   * - endpoints with hold misses before repair
+     - 10,125
+     - 3,640
+   * - hold buffers
+     - 9,426
+     - 4,664
+   * - cells
+     - 56,521
+     - 51,827
+   * - setup at SS, worst and total (ps)
+     - -144.1, -14,567.1
+     - -123.0, -3,457.3
+   * - hold at SS and FF (ps)
+     - -391.6, -193.8
+     - +13.6, +4.9
+
+Hold repair ends short of its 8 ps margin (RSZ-0064) but above zero at both
+corners, and the 17 shift links
+from AXI registers into the event counters that missed by up to 193.8 ps at
+FF on tree 7 are gone: in tiles the chains no longer step from the AXI
+registers into the event counters. Setup repair after the tree started from
+354 endpoints (597 on tree 7); the worst paths left are all in the merge's
+lane 1 (-123.0 ps). The tree itself is as on tree 7 (insertion mean 882.9
+ps at SS).
