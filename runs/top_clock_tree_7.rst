@@ -95,6 +95,54 @@ PCS request inputs into ``request_lane0`` and ``request_lane1``, about -57
 ps at FF. Hold repair stopped short of its margin (RSZ-0064) with 9,426
 buffers.
 
+Where the hold buffers went. A script read ``4_cts.odb`` and followed each
+hold buffer to the pins that it drives (``hold*`` cells, loads behind
+further hold buffers counted once):
+
+::
+
+   hold buffers 9426
+   6065 SI  fifo_entries      (response FIFO storage)
+   1705 SI  u_request_buffer  (request buffer storage)
+    238 D   fifo_entries
+    252 D   request_lane0, request_lane1 (PCS request inputs)
+     80 SI  event_counts
+    fewer than 65 each on the other registers
+
+So four buffers in five are on shift links inside the two storage arrays,
+not on functional paths. Of 400 FIFO shift links with a hold buffer, taken
+in name order, all 400 join flops of two different entries (for example
+``storage[5]`` to ``storage[0]`` of ``response_fifo[1]``): the entries of a
+FIFO lie interleaved bit by bit, so a chain in location order steps from
+entry to entry, and each entry has its own clock gate, so each link
+crosses between two gated branches. With one buffer those links keep 12
+to 21 ps of hold slack at FF. Grouping the chains by clock leaf would keep
+the links within a branch, but on tree 3 it took the top's shift wires from
+92 to 211 mm and overflowed the lower bay (Top placement 4), so the top
+keeps location order. The hold buffers are about a sixth of the top's
+cells (56,521 after the tree, against a ceiling of 36,000).
+
+A second script took the 40 top chains of ``4_cts.odb`` as they stand and
+regrouped each window of consecutive flops by clock leaf, or by clock gate,
+keeping each group's order, to see whether a bounded regrouping keeps the
+links inside a branch without the wire of a whole regrouping. The link
+lengths are Manhattan distances between the flops:
+
+::
+
+   window      1 (as stitched): chain wire  35.7 mm, links across leaves 9937, across gates 9881
+   window     16 by leaf:       chain wire  53.6 mm, links across leaves 8121, across gates 8072
+   window     64 by leaf:       chain wire  83.1 mm, links across leaves 7032, across gates 6985
+   window     64 by gate:       chain wire 211.1 mm, links across leaves 7120, across gates 4353
+   whole chain by leaf:         chain wire 316.6 mm, links across leaves 5392, across gates 5297
+   whole chain by gate:         chain wire 410.2 mm, links across leaves 6480, across gates 1880
+
+A chain is a stripe about 13 um wide and the height of the die, and the
+tree's leaves are clusters of about 20 flops within 40 um, so a chain meets
+each leaf for one or two flops at a time: no grouping halves the links
+across leaves without several times the wire. The top therefore keeps its
+location order, and the hold buffers on the storage arrays stay.
+
 Global route
 ------------
 
