@@ -191,9 +191,29 @@ Liberty with a 10% derate and is an estimate.
      - passes
      - 23,524
      - 94.3%
+   * - slice rebuild
+     - counter_slice
+     - detailed route, ended for memory in its second iteration
+     - -14.5 (global route)
+     - -538
+     - +18.3 / -1.9 (global route)
+     - 0
+     - 8,446 routing markers after one iteration
+     - 23,438
+     - 54.8%
+   * - top clock tree 8 and route
+     - counter_engine
+     - detailed route, capped at two iterations (running)
+     - -85.0 (global route)
+     - -4,618
+     - -3.3 / -61.4 (global route)
+     - 0
+     - not yet counted
+     - 51,972
+     - 69.9%
    * - top clock tree 7 and route
      - counter_engine
-     - detailed route, three of five iterations (running)
+     - detailed route, stopped in its fourth of five iterations
      - -168.2 (global route)
      - -21,402
      - -408.3 / -206.2 (global route)
@@ -262,3 +282,5 @@ Records
    top_route_2
    top_clock_tree_6
    top_clock_tree_7
+   top_clock_tree_8
+   slice_rebuild

@@ -12,7 +12,7 @@ ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
 ![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed top of run "top clock tree 7 and route": the
+The picture is the placed top of run "top clock tree 8 and route": the
 eight slices and the PLL in blue, flops in orange, other cells in green,
 SLVT cells in red. The response FIFOs and the merge fill the lower bay, the
 PCS ingress and request buffer sit in the bay below the PLL, the order
@@ -34,12 +34,17 @@ SIGNOFF PASS (27 groups). The top's last finished layout is that of tree 6
 (78 um bays), whose sign-off run, without the drc group, is open in six
 groups, listed below (its levels group, open there, passes since the
 slice's run passes); its detailed route left 6,777 markers, 90% of them in
-the lower bay. Tree 7 widens both bays to 116 um and spreads the lower
-bay's cells over them: it is placed, clocked and globally routed, with 35
-congested tiles in its congestion map against 406 on tree 6, and its
-detailed route had not ended when these figures were written. The top's
-RTL groups of sign-off (bench, coverage, mutants) pass. The RTL is frozen
-at commit 7cc377e (doc/plan.rst, section RTL freeze).
+the lower bay. Tree 7 widened both bays to 116 um; its detailed route left
+2,947 markers after three iterations, 2,644 in the lower bay, and was
+stopped in its fourth for tree 8. Tree 8 cuts the top's scan chains into
+tiles grouped by clock leaf, which halves the hold buffers (4,664 against
+9,426), gates every scan output with the scan enable, which takes the
+scan outputs out of functional timing, and bounds the reset inputs from the
+clock's ideal edge: it is placed, clocked and globally routed with no
+overflow, setup at SS -85.0 ps on the global routes (tree 7: -168.2 ps),
+and its detailed route had not ended when these figures were written. The
+top's RTL groups of sign-off (bench, coverage, mutants) pass. The RTL is
+frozen at commit 7cc377e (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -59,12 +64,14 @@ top's stamps from global placement on are stale against the committed SDC
 (run "top clock tree 6 and route", `7_eco`). Its sign-off run, without the
 drc group, and the project's checks on the final layouts ran with the
 configuration of commit a9a8bc4 and with the slice's `9_eco` before the
-split (`make final-checks` with the checks of commit 72ad337). Tree 7 is
-built with the flow of commit 118b344 and the committed SDC through global
-placement, and of the commit that adds these figures (the clock pins'
-track search) from its global route on. CI (`bash .ci/run`) passed on commit
-b7281ef in a clean clone with an empty build and an empty HOME (there the
-lock comparison had no locked files to read).
+split (`make final-checks` with the checks of commit 72ad337). Tree 7 was
+built with the flow of commit 118b344 and the SDC of that time through
+global placement, and of commit fdcd58e from its global route on. Tree 8 is
+built from synthesis with the flow, SDC and scripts of commit 9574aca, whose
+stage stamps match every stage through the detailed route's start, on the
+slice views of tree 7. CI (`bash .ci/run`) passed on commit b7281ef in a
+clean clone with an empty build and an empty HOME (there the lock
+comparison had no locked files to read).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,15 +88,17 @@ lock comparison had no locked files to read).
 | Slice cells | about 22,000 | 23,524 placed at sign-off | slice ECO round 3 |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| Top global route | no overflow | tree 7: no overflow after the tree; 34 tiles of the congestion map at their tracks and 1 over (tree 6: 372 and 34) | top clock tree 7 and route |
-| Top detailed route | clean | tree 6: stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay; tree 7: 4,459 after two of five iterations, 2,947 after three, 2,644 in the lower bay | top clock trees 6 and 7 |
+| Top placed setup at SS | within about 5% of the period (-48 ps) | tree 8: -99.7 ps, merge lane 1 (tree 7: -830.1 ps, paths to `scan_out`) | top clock tree 8 and route |
+| Top global route | no overflow | tree 8: no overflow; 72 tiles of the congestion map at their tracks and 3 over (tree 7: 34 and 1; tree 6: 372 and 34) | top clock trees 7 and 8 |
+| Top detailed route | clean | tree 6: stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay; tree 7: 4,459 after two iterations, 2,947 after three, 2,644 in the lower bay, stopped in its fourth; tree 8: running | top clock trees 6, 7 and 8 |
+| Top timing on global routes | 0 ps | tree 8: setup at SS -85.0 ps, hold at FF -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7 and 8 |
 | Top setup at SS | 0 ps | -157.6 ps extracted, merge lanes, 257 endpoints; `scan_out` output setup -246.1 ps at 116 ports | top sign-off on `7_eco` |
 | Top hold at FF | 0 ps | -50.6 ps extracted at 198 endpoints after 312 flavour swaps (-59.4 ps before), shift links in the FIFOs | top sign-off on `7_eco` |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 444.1 to 842.7 ps at SS, mean 741.6 ps, skew 398.6 ps (top and slices on `7_eco` and `9_eco`) | `make clock-arrival` |
 | clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 169.7 ps (miss), 396.2 ps (met), flat on `7_eco` | `make clock-arrival` |
 | Port registers | within 40 ps of the mean | top 80.9 ps (SS), 74.2 ps (FF); slices 20.9 ps (SS), 15.4 ps (FF), flat | `make clock-arrival` |
 | Flat timing | every mode and corner met | all 6 sessions fail: func SS setup -267.4 ps (slices to `scan_out`), func FF hold -50.6 ps; the rest in `signoff/pending` | `make flat-timing` on `7_eco` and `9_eco` |
-| Top cells | about 18,000, ceiling 36,000 | 55,865 before fill (about 11,200 hold buffers) | top clock tree 6 and route |
+| Top cells | about 18,000, ceiling 36,000 | tree 6: 55,865 before fill (about 11,200 hold buffers); tree 8: 51,972 at global route (4,664 hold buffers after the tree, against 9,426 on tree 7) | top clock trees 6 and 8 |
 | SLVT share | at most 25% | slice 1.7%, top 4.4%, all 2.3% | `make check-slvt` on `9_eco` and `7_eco` |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and `7_eco` |
 | Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on `7_eco` with the slices' `9_eco` (54,230 flops, 602 cycles) | `make check-scan-shift` |
@@ -108,12 +117,15 @@ lock comparison had no locked files to read).
   and M3. Tree 7 makes both bays 116 um wide and places at a density of
   0.30, so that the bay's cells spread over it (at 0.45 they kept a 76 um
   column); its congestion map has 35 tiles at or over their tracks, against
-  406. Its detailed route, capped at five iterations, left 4,459 markers
-  after its second iteration (6,777 on tree 6) and 2,947 after its third,
-  2,644 of them in the lower bay and eight in ten on M2 and M3: the bay's
-  cells crowd the pin-access layers even at 20% of its area. The route had
-  two iterations to go when these figures were written; the top's
-  routing, drc and lvs groups stay open until it ends clean.
+  406. Its detailed route left 4,459 markers after its second iteration
+  (6,777 on tree 6) and 2,947 after its third, 2,644 of them in the lower
+  bay and eight in ten on M2 and M3: the bay's cells crowd the pin-access
+  layers even at 20% of its area. It was stopped in its fourth iteration
+  for tree 8, which has half the hold buffers, most of them in the bay, and
+  more shift wire there (72 tiles at or over their tracks). Tree 8's
+  detailed route, capped at two iterations, was running when these figures
+  were written; the top's routing, drc and lvs groups stay open until a
+  route ends clean.
 - Top timing (tree 6). On the extracted top, setup at SS misses at 257 endpoints,
   all merge lanes, to -157.6 ps, stretched across the bay; the `scan_out`
   ports miss their half-period output budget in functional mode by up to
@@ -125,18 +137,24 @@ lock comparison had no locked files to read).
   routed wires would need the detailed route again. In shift mode the AXI
   divider's own toggle path misses setup at SS by 27.0 ps, and
   `core_reset_n` misses removal at the core reset synchronizer by 49.1 ps.
-- Top timing (tree 7, after the tree). Setup at SS -144.1 ps and hold -391.6
-  ps at SS and -193.8 ps at FF. The worst hold paths are 17 shift links
-  from AXI registers, clocked from the divided clock at about 440 to 600 ps,
-  into the event counters on `core_clk` at about 930 ps: the chains follow
-  location and cross between the two clocks with no lockup latch. A lockup
-  latch at each crossing, or chains kept within one clock, is the fix; it is
-  not built. The `scan_out` ports miss their half-period budget in
-  functional mode by up to 830 ps when placed, since the slice's own arc to
-  `scan_out` is 565 ps and the eastern slices start about 430 um from the west edge
-  (-246.1 ps on tree 6 after routing); a top-level retiming flop on each
-  slice chain beside its port, outside the chains' scan flops, is the
-  designed fix, and it is not built either.
+- Top timing (trees 7 and 8). On tree 7 after the tree, setup at SS was
+  -144.1 ps and hold -391.6 ps at SS and -193.8 ps at FF, the worst hold
+  paths 17 shift links from AXI registers into the event counters, and the
+  `scan_out` ports missed their half-period budget in functional mode by up
+  to 830 ps when placed. Tree 8 gates every scan output with the scan
+  enable, so functional and capture mode have no path to them, and its
+  tiled chains no longer step from the AXI registers into the event
+  counters: after its tree, hold is met at both corners (+13.6 ps at SS,
+  +4.9 ps at FF) and setup at SS is -123.0 ps; on its global routes setup
+  is -85.0 ps and hold at FF -61.4 ps (total -339.8 ps), before any repair
+  on routed wires. The setup misses are all in the merge's lane 1, whose
+  entry select for a FIFO's second entry passes `head_select0` and then
+  crosses the lower bay and back (eight repeaters); a select registered a
+  cycle earlier, or copies of the head selects beside the storage, is the
+  RTL fix, and it is not built. A lockup latch at each shift link between
+  the two clocks is not built either: after tree 8's tree no shift link
+  misses hold in the flow's timing (functional clocks, scan enable free),
+  and tree 8 has not been timed in shift mode.
 - Top electrical. 1,001 pins slew over 320 ps at SS, the worst at
   repeaters on the `scan_in` wires that cross the die into the lower bay
   (1.131 ns), and one tie output drives 59.9 fF against 46.1 fF.
@@ -148,12 +166,14 @@ lock comparison had no locked files to read).
   placement estimates), against 595 +/- 50 ps, and the slices are padded to
   that mean so that the interface between them holds. The FIFOs' gated
   branches reach across the bay and set the depth. With the chains in
-  location order, neighbours in a chain sit on different gated branches,
-  and hold repair took about 11,200 buffers, most of them on the FIFOs'
-  shift links.
-- Top cells. 55,865 before fill on tree 6 and 56,668 at tree 7's global
-  route, against the specification's ceiling of 36,000 for the top: the
-  FIFO storage and the hold buffers.
+  stripes, neighbours in a chain sat on different gated branches, and hold
+  repair took 9,426 buffers on tree 7, 7,770 of them on shift links between
+  FIFO and request-buffer entries; tree 8's tiles grouped by leaf took
+  4,664.
+- Top cells. 55,865 before fill on tree 6, 56,668 at tree 7's global route
+  and 51,972 at tree 8's, against the specification's ceiling of 36,000 for
+  the top: the FIFO storage, the repeaters on the bay's long wires and the
+  hold buffers.
 - Top sign-off run. The run on `7_eco` left out the drc group, which takes
   over an hour at the top and cannot pass with the routing markers above.
 - The slice's views for the top (LEF, Liberty, insertion) come from the
@@ -163,7 +183,15 @@ lock comparison had no locked files to read).
 - The flow's stamps: the slice's placement and later stages were changed
   after its layout was built, so `make` rebuilds the slice from placement.
   The committed figures come from the builds that `runs/` describes; `make
-  signoff` from an empty build has not been run on this flow.
+  signoff` from an empty build has not been run on this flow. A rebuild of
+  the slice alone in a clean clone (run "slice rebuild") gave a global
+  placement equal to the signed-off one byte for byte, then stopped in
+  global route with GRT-0228 in the incremental route after setup repair;
+  the repaired block is now routed globally in whole, and the rebuild's
+  global route then passed (setup at SS -14.5 ps after repair, -14.7 ps in
+  the signed-off build). Its detailed route was ended by the memory that
+  the top's detailed route beside it took, so the rebuilt slice has not
+  reached its ECO rounds or sign-off.
 
 ## Building
 
