@@ -295,3 +295,35 @@ Verification.
      - The slice clock pins are padded to the registers' mean as built,
        and the tree is estimated on M5, nearer the global routes.
      - Top clock tree 5 and its global route.
+   * - scan-output-function
+     - In functional mode each scan output carried its chain's last flop,
+       and the chains of the eastern slices reached the west edge with
+       up to 830 ps of the half-period output budget missing when placed
+       (246 ps after routing, tree 6).
+     - serious
+     - Every scan output of the top is its chain's end ANDed with
+       ``scan_enable``, through a port buffer beside its pin: the ports hold
+       low while scan is off, and functional and capture mode time no path
+       to them.
+     - Top clock tree 8 (placed setup -99.7 ps, none to ``scan_out``);
+       ``make check-scan`` and ``make check-scan-shift`` trace and shift
+       through the gates, with the cases ``slice_chain_gate_bad`` and
+       ``scan_shift_gate_bad``.
+   * - shift-link-hold
+     - Chains in stripes the height of the die stepped between the gated
+       branches of FIFO and request-buffer entries at nearly every link,
+       and 7,770 of the top's 9,426 hold buffers sat on those links (tree
+       7).
+     - serious
+     - The top's chains are cut into 40 tiles and grouped by clock leaf
+       once the tree stands.
+     - Top clock tree 8: 4,664 hold buffers, links between leaves 10,032
+       before grouping and 3,233 after.
+   * - reset-input-bound
+     - The one-period bound on ``core_reset_n`` and ``axi_reset_n`` counted
+       from the registers' mean arrival, so a deeper tree took the bound
+       away (-113.9 ps after tree 7's tree).
+     - minor
+     - Their input delay is at the clock's ideal edge, so the bound covers
+       only the wire and cells from the port.
+     - Top clock tree 8, no reset path among the misses after the tree.
