@@ -69,9 +69,10 @@ built with the flow of commit 118b344 and the SDC of that time through
 global placement, and of commit fdcd58e from its global route on. Tree 8 is
 built from synthesis with the flow, SDC and scripts of commit 9574aca, whose
 stage stamps match every stage through the detailed route's start, on the
-slice views of tree 7. CI (`bash .ci/run`) passed on commit b7281ef in a
-clean clone with an empty build and an empty HOME (there the lock
-comparison had no locked files to read).
+slice views of tree 7. CI (`bash .ci/run`) passed on commit 9574aca in a
+clean clone with an empty build and an empty HOME, in 24 minutes beside
+tree 8's detailed route (there the lock comparison had no locked files to
+read); the later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
