@@ -105,3 +105,51 @@ registers into the event counters. Setup repair after the tree started from
 354 endpoints (597 on tree 7); the worst paths left are all in the merge's
 lane 1 (-123.0 ps). The tree itself is as on tree 7 (insertion mean 882.9
 ps at SS).
+
+Global route
+------------
+
+``make BLOCK=counter_engine THREADS=4 groute``:
+
+::
+
+   congestion map: 515558 guides, 72 + 3 of 11020 tiles at or over their tracks
+   global_route: cells 51972, sequential 11749, SLVT 4735 (9.1%)
+   global_route: SS setup worst -85.0 ps, total -4617.8 ps; hold worst -3.3 ps, total -6.5 ps
+   global_route: FF setup worst 176.2 ps, total 0.0 ps; hold worst -61.4 ps, total -339.8 ps
+
+No overflow (M2 26.8%, M3 29.2% of their resources). Setup at SS is -85.0
+ps against -168.2 ps on tree 7's global routes, and hold at FF -61.4 ps
+(total -339.8 ps) against -206.2 ps (total -13,382.2 ps). The congestion map
+has 72 tiles at their tracks and 3 over, against 34 and 1 on tree 7: the
+lower bay is mostly at 85 to 115% of the tracks of its fullest layer, with
+more tiles over 100% than on tree 7, where the tiled chains add their shift
+wire; the hold buffers there are half as many.
+
+Test modes on the global routes. A session of its own read ``5_1_grt.odb``
+with the global routes' parasitics and the shift SDC (the capture SDC gave
+the same worst paths):
+
+::
+
+   shift SS hold: 2 endpoints under 0, 0 of them SI
+     -73.3 u_clock_reset.u_core_reset.u_release.stage[0]$_DFF_PN0_/RESETN
+   shift SS setup: 1 endpoints under 0
+     -76.4 u_clock_reset.divider$_SDFF_PN0_/D
+   shift FF hold: 257 endpoints under 0, 2 of them SI, worst SI -7.9 ps
+     -67.1 u_clock_reset.u_core_reset.u_release.stage[0]$_DFF_PN0_/RESETN
+     -16.8 request_lane0[38]$_DFF_P_/D
+   shift FF setup: 0 endpoints under 0
+
+The shift links meet hold but for two at -7.9 ps at FF; the misses are the
+core reset synchronizer's removal from ``core_reset_n`` (-49.1 ps on tree
+6), the AXI divider's own toggle on ``core_clk`` (-27.0 ps on tree 6), and
+the PCS request inputs' hold against the test clock. None of them is
+repaired by the flow, which repairs hold in functional mode only.
+
+Detailed route
+--------------
+
+``make BLOCK=counter_engine THREADS=12 ROUTE_DETAIL_ITERATIONS_counter_engine=1
+route``, two iterations, started when tree 7's route was stopped in its
+fourth iteration.

@@ -153,9 +153,12 @@ read); the later commits change documents only.
   crosses the lower bay and back (eight repeaters); a select registered a
   cycle earlier, or copies of the head selects beside the storage, is the
   RTL fix, and it is not built. A lockup latch at each shift link between
-  the two clocks is not built either: after tree 8's tree no shift link
-  misses hold in the flow's timing (functional clocks, scan enable free),
-  and tree 8 has not been timed in shift mode.
+  the two clocks is not built either: on tree 8's global routes in shift
+  mode, two shift links miss hold at FF by 7.9 ps; there the core reset
+  synchronizer misses removal from `core_reset_n` by 73.3 ps at SS, the
+  AXI divider's toggle misses setup by 76.4 ps at SS, and the PCS request
+  inputs miss hold against the test clock by up to 16.8 ps at FF, none of
+  which the flow repairs (runs/top_clock_tree_8.rst).
 - Top electrical. 1,001 pins slew over 320 ps at SS, the worst at
   repeaters on the `scan_in` wires that cross the die into the lower bay
   (1.131 ns), and one tie output drives 59.9 fF against 46.1 fF.
