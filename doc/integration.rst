@@ -10,6 +10,12 @@ and all eight slices timed together with extracted parasitics, by
 each neighbour needs behind its clock port follows from these figures as
 derived in Plan, section Clocks.
 
+The 184 ``scan_out`` ports hold low while ``scan_enable`` is low: each is
+its chain's last flop ANDed with ``scan_enable`` beside its pin. A chip
+that shares them with functional pins therefore sees constant zeros there
+in functional and capture mode, and the engine's SDC times them in shift
+mode only, against the 10 ns test clock.
+
 Clock arrival
 -------------
 
