@@ -203,12 +203,12 @@ Liberty with a 10% derate and is an estimate.
      - 54.8%
    * - top clock tree 8 and route
      - counter_engine
-     - detailed route, capped at two iterations (running)
+     - detailed route, capped at two iterations
      - -85.0 (global route)
      - -4,618
      - -3.3 / -61.4 (global route)
      - 0
-     - not yet counted
+     - 5,714 routing markers after two iterations
      - 51,972
      - 69.9%
    * - top clock tree 7 and route

@@ -152,4 +152,47 @@ Detailed route
 
 ``make BLOCK=counter_engine THREADS=12 ROUTE_DETAIL_ITERATIONS_counter_engine=1
 route``, two iterations, started when tree 7's route was stopped in its
-fourth iteration.
+fourth iteration:
+
+::
+
+   iteration 0: 31,085 violations
+   iteration 1: 5,714 violations
+   detailed route: 5714 markers
+   counter_engine: detailed_route took 6863 s
+
+The markers by place, layer and kind, counted by a script from the
+router's report with the lower bay taken as x from 205 to 325 um below
+y = 195 um, and tree 7's report after the same two iterations counted the
+same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After two iterations
+     - Tree 7
+     - Tree 8
+   * - markers
+     - 4,459
+     - 5,714
+   * - in the lower bay
+     - 3,840
+     - 4,942
+   * - on M2, M3
+     - 2,427, 1,334
+     - 3,091, 1,763
+   * - end-of-line keep-out, metal spacing, shorts
+     - 2,004, 733, 316
+     - 2,673, 1,004, 480
+
+Tree 8 routes worse than tree 7 by about a quarter, and the difference is
+in the lower bay, on M2 and M3, where the pins are reached. Its tiled
+chains add shift wire in the bay (99.7 mm against 35.7 mm on tree 7's
+tree, most of it in the storage), and that outweighs the 4,762 hold buffers
+and their pins that the tiles take away. The gated scan outputs and the
+reset inputs' bound add no wire there. So the next tree keeps the gates and
+the bound, and the chains have to spare both the hold buffers and the
+bay's wire: chains in location order within the bay's storage, where a
+leaf's flops lie apart, or pin access in the bay eased another way (cell
+padding for the storage flops, fewer FIFO entries). The route stopped here
+with 5,714 markers; finish, ECO round and sign-off of tree 8 did not run.

@@ -41,8 +41,11 @@ tiles grouped by clock leaf, which halves the hold buffers (4,664 against
 9,426), gates every scan output with the scan enable, which takes the
 scan outputs out of functional timing, and bounds the reset inputs from the
 clock's ideal edge: it is placed, clocked and globally routed with no
-overflow, setup at SS -85.0 ps on the global routes (tree 7: -168.2 ps),
-and its detailed route had not ended when these figures were written. The
+overflow, setup at SS -85.0 ps on the global routes (tree 7: -168.2 ps).
+Its detailed route, capped at two iterations, left 5,714 markers, 4,942 in
+the lower bay, against 4,459 and 3,840 on tree 7 after the same two: the
+tiled chains' shift wire in the bay costs more than the hold buffers that
+they save, so the routing of the lower bay is still open. The
 top's RTL groups of sign-off (bench, coverage, mutants) pass. The RTL is
 frozen at commit 7cc377e (doc/plan.rst, section RTL freeze).
 
@@ -91,7 +94,7 @@ read); the later commits change documents only.
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
 | Top placed setup at SS | within about 5% of the period (-48 ps) | tree 8: -99.7 ps, merge lane 1 (tree 7: -830.1 ps, paths to `scan_out`) | top clock tree 8 and route |
 | Top global route | no overflow | tree 8: no overflow; 72 tiles of the congestion map at their tracks and 3 over (tree 7: 34 and 1; tree 6: 372 and 34) | top clock trees 7 and 8 |
-| Top detailed route | clean | tree 6: stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay; tree 7: 4,459 after two iterations, 2,947 after three, 2,644 in the lower bay, stopped in its fourth; tree 8: running | top clock trees 6, 7 and 8 |
+| Top detailed route | clean | tree 6: stopped after two iterations with 6,777 markers, 6,075 of them in the lower bay; tree 7: 4,459 after two iterations, 2,947 after three, 2,644 in the lower bay, stopped in its fourth; tree 8: 5,714 after two, 4,942 in the lower bay | top clock trees 6, 7 and 8 |
 | Top timing on global routes | 0 ps | tree 8: setup at SS -85.0 ps, hold at FF -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7 and 8 |
 | Top setup at SS | 0 ps | -157.6 ps extracted, merge lanes, 257 endpoints; `scan_out` output setup -246.1 ps at 116 ports | top sign-off on `7_eco` |
 | Top hold at FF | 0 ps | -50.6 ps extracted at 198 endpoints after 312 flavour swaps (-59.4 ps before), shift links in the FIFOs | top sign-off on `7_eco` |
@@ -124,9 +127,12 @@ read); the later commits change documents only.
   layers even at 20% of its area. It was stopped in its fourth iteration
   for tree 8, which has half the hold buffers, most of them in the bay, and
   more shift wire there (72 tiles at or over their tracks). Tree 8's
-  detailed route, capped at two iterations, was running when these figures
-  were written; the top's routing, drc and lvs groups stay open until a
-  route ends clean.
+  detailed route, capped at two iterations, left 5,714 markers, 4,942 in
+  the lower bay, a quarter more than tree 7 after two: the tiled chains'
+  wire in the bay outweighs the hold buffers that they save. The next tree
+  keeps tree 8's gated scan outputs and reset bound and needs chains, or
+  pin access in the bay, that spare both (runs/top_clock_tree_8.rst); the
+  top's routing, drc and lvs groups stay open until a route ends clean.
 - Top timing (tree 6). On the extracted top, setup at SS misses at 257 endpoints,
   all merge lanes, to -157.6 ps, stretched across the bay; the `scan_out`
   ports miss their half-period output budget in functional mode by up to
