@@ -189,6 +189,10 @@ the lower bay, where the cells' pins are reached: the bay's cells, now at
 the cells and their pins (flops, clock gates and the merge's AND-OR
 cells), not at the long wires. After iteration 2 there are 2,947 markers,
 2,644 of them in the lower bay (M2 1,610, M3 839; end-of-line keep-out
-1,299, shorts 238). At about an hour an iteration the route goes on with
-iterations 3 and 4; its end, the finish stage and the sign-off run of tree
-7 are not part of this record.
+1,299, shorts 238).
+
+The route was run again from its global routes at the same eleven threads,
+and it repeated the counts of iterations 0 to 2 exactly (28,559, 4,459,
+2,947). It was stopped in iteration 3, 60% through with 1,404 violations
+counted there, when tree 8 (Top clock tree 8 and route) reached its global
+route, so tree 7 has no finished layout and no sign-off run.
