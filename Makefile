@@ -17,7 +17,7 @@ COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan pdn global place cts groute route finish eco eco2 eco3 abstract ci ci-place clean FORCE
+.PHONY: all synth floorplan pdn global place cts groute route route-more finish eco eco2 eco3 abstract ci ci-place clean FORCE
 .DELETE_ON_ERROR:
 
 all: slice-abstract engine-place
@@ -30,6 +30,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 groute: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
+route-more: $(OUT)/5_2_route.odb
 finish: $(OUT)/6_final.gds
 eco: $(OUT)/eco.log
 eco2: $(OUT)/eco2.log
@@ -143,12 +144,34 @@ $(OUT)/droute.hash: $(OUT)/5_1_grt.odb $(OUT)/droute.settings FORCE
 $(OUT)/5_route.odb: $(OUT)/droute.hash
 	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_DETAIL_ITERATIONS=$(ROUTE_DETAIL_ITERATIONS_$(BLOCK)) $(OPENROAD) $(LIB)/detailed_route.tcl,$(OUT)/detailed_route.log)
 
+# More iterations of the detailed route in a session of their own, on the
+# routed database (flow/lib/detailed_route_more.tcl), into 5_2_route.odb,
+# which the finish stage then reads; 0 leaves the stage out. On tree 8's
+# two-iteration route the router's first iteration in such a session ripped
+# up and routed every net again (5,714 markers before, 5,990 after, in
+# 57 minutes), and the second changed none of them in 34 minutes, so both
+# levels leave it out (runs/top_clock_tree_8.rst).
+ROUTE_MORE_ITERATIONS_counter_engine ?= 0
+ROUTE_MORE_ITERATIONS_counter_slice ?= 0
+ROUTE_STAGE := $(if $(filter-out 0,$(ROUTE_MORE_ITERATIONS_$(BLOCK))),5_2_route,5_route)
+
+$(OUT)/droute_more.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "ROUTE_MORE_ITERATIONS=$(ROUTE_MORE_ITERATIONS_$(BLOCK))" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/droute_more.hash: $(OUT)/5_route.odb $(OUT)/droute_more.settings FORCE
+	$(call stamp,$(LIB)/detailed_route_more.tcl $(COMMON) flow/$(BLOCK)/clock.tcl $(OUT)/droute_more.settings $(OUT)/5_route.odb)
+
+$(OUT)/5_2_route.odb: $(OUT)/droute_more.hash
+	$(call run,env ROUTE_MORE_ITERATIONS=$(ROUTE_MORE_ITERATIONS_$(BLOCK)) $(OPENROAD) $(LIB)/detailed_route_more.tcl,$(OUT)/detailed_route_more.log)
+
 # the database, DEF, netlist and GDS of the finished block
-$(OUT)/finish.hash: $(OUT)/5_route.odb FORCE
-	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(SDC) $(OUT)/5_route.odb)
+$(OUT)/finish.hash: $(OUT)/$(ROUTE_STAGE).odb FORCE
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(SDC) $(OUT)/$(ROUTE_STAGE).odb)
 
 $(OUT)/6_final.gds: $(OUT)/finish.hash
-	$(call run,$(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)
+	$(call run,env ROUTE_STAGE=$(ROUTE_STAGE) $(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)
 
 # last repairs on the finished block, from its hook, into 7_eco.odb and .gds;
 # a hook with nothing to do leaves only the log

@@ -195,4 +195,29 @@ the bound, and the chains have to spare both the hold buffers and the
 bay's wire: chains in location order within the bay's storage, where a
 leaf's flops lie apart, or pin access in the bay eased another way (cell
 padding for the storage flops, fewer FIFO entries). The route stopped here
-with 5,714 markers; finish, ECO round and sign-off of tree 8 did not run.
+with 5,714 markers.
+
+Route continued in a session of its own
+---------------------------------------
+
+``env BLOCK=counter_engine THREADS=12 ROUTE_MORE_ITERATIONS=3 openroad
+-no_init -exit flow/lib/detailed_route_more.tcl`` read ``5_route.odb`` and ran
+the detailed route again, for three more iterations, on its wires. The
+router took the wires as they stood (37 violations at the first tenth,
+against 239 in the first session), but its first iteration ripped up and
+routed every net again, as a first iteration does, and its second changed
+nothing:
+
+::
+
+   iteration 0: 5,990 violations, 57 minutes
+   iteration 1: 5,990 violations at every tenth up to 60%, 34 minutes
+
+The session was stopped there, and nothing was written. A session that
+goes on from a routed database repeats the first iteration's full pass and
+gains nothing after it here, so the flow keeps the stage
+(``make route-more``) with no iterations at either level, and tree 8 is
+finished from its two-iteration route. The stage's log carries the message
+numbers FLW-0139 to FLW-0141 of its first draft, since renumbered to
+FLW-0171 to FLW-0173 (FLW-0140 and FLW-0141 belong to the placement
+regions).

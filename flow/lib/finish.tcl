@@ -1,7 +1,13 @@
 source flow/lib/common.tcl
 source flow/lib/macro_gds.tcl
 source flow/lib/port_registers.tcl
-load_stage 5_route
+# the routed database: 5_route, or 5_2_route where the detailed route went on
+# in a stage of its own (ROUTE_STAGE, from make)
+set route_stage 5_route
+if {[info exists ::env(ROUTE_STAGE)] && $::env(ROUTE_STAGE) ne ""} {
+    set route_stage $::env(ROUTE_STAGE)
+}
+load_stage $route_stage
 
 # final checks
 check_placement -verbose
