@@ -69,6 +69,20 @@ test-checks-engine: $(addprefix case-,$(ENGINE_CASES))
 $(addprefix case-,$(SLICE_CASES)): slice-global
 $(addprefix case-,$(ENGINE_CASES)): engine-floorplan
 
+# the tree stage's chain restitch on the placed top: moving each chain's
+# last link from its first pin, which can be a buffer with functional loads,
+# must stop it (FLW-0174); its own choice must pass
+.PHONY: case-scan_reorder_first_tail case-scan_reorder_dedicated_tail
+REORDER_CASE := env BLOCK=counter_engine CORNER=SS THREADS=1 CASE_INPUT=build/counter_engine/3_place.odb $(CHECK_OPENROAD) tests/cases/scan_reorder.tcl
+
+case-scan_reorder_first_tail:
+	$(call caught,scan_reorder_first_tail,env SCAN_REORDER_FIRST_TAIL=1 $(REORDER_CASE),FLW-0174)
+
+case-scan_reorder_dedicated_tail:
+	@mkdir -p $(CASES)
+	$(REORDER_CASE) > $(CASES)/scan_reorder_dedicated_tail.log 2>&1
+	@grep -m 1 "FLW-0131" $(CASES)/scan_reorder_dedicated_tail.log
+
 FLOORPLAN_CHECK := $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 SCAN_CHECK := $(CHECK_OPENROAD) scripts/check_scan_chains.tcl
 SLVT_CHECK := $(CHECK_OPENROAD) scripts/check_slvt.tcl
