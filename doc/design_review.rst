@@ -327,3 +327,21 @@ Verification.
      - Their input delay is at the clock's ideal edge, so the bound covers
        only the wire and cells from the port.
      - Top clock tree 8, no reset path among the misses after the tree.
+   * - chain-restitch-tail
+     - The tree stage's chain restitch (grouping by clock leaf) moved each
+       chain's last link from the first pin on the way to the scan output.
+       Where that pin was a repair buffer that also drove the last flop's
+       functional loads, the buffer and its loads moved to the chain's new
+       last flop: on tree 8's final netlist 23 registers' next states and 8
+       slice inputs differ from the synthesized netlist, and 11 of the 22
+       gate-level runs fail, all on the final netlist (top sign-off on tree
+       8's ``7_eco``, equiv and gatesim groups).
+     - critical
+     - The last link moves from the first pin after which the way to the
+       scan output carries the chain alone, and the restitch stops
+       (FLW-0174) if the source of any other pin, traced back through
+       buffers, has changed. Tree 8's layout keeps the fault; tree 9 is
+       clocked again with the fix.
+     - ``make case-scan_reorder_first_tail`` (the old choice on tree 8's
+       placed top: FLW-0174, seven pins) and
+       ``make case-scan_reorder_dedicated_tail`` (passes); top clock tree 9.

@@ -221,3 +221,83 @@ finished from its two-iteration route. The stage's log carries the message
 numbers FLW-0139 to FLW-0141 of its first draft, since renumbered to
 FLW-0171 to FLW-0173 (FLW-0140 and FLW-0141 belong to the placement
 regions).
+
+Finish and ECO round
+--------------------
+
+``make BLOCK=counter_engine THREADS=12 ROUTE_DETAIL_ITERATIONS_counter_engine=1
+eco``, from the two-iteration ``5_route.odb``, with the stamps of every
+earlier stage matching the committed files (finish 23 minutes, ECO round
+10 minutes):
+
+::
+
+   final: cells 238944, sequential 11749, SLVT 14212 (5.9%)
+   final: SS setup worst -114.8 ps, total -9345.2 ps; hold worst -6.1 ps, total -12.4 ps
+   final: FF setup worst 208.7 ps, total 0.0 ps; hold worst -9.5 ps, total -97.0 ps
+   final: SS core_clk insertion mean 799.2 ps, 47.2 to 879.5 ps; port registers (619) within 77.4 ps of the mean
+   final: FF core_clk insertion mean 524.8 ps, 47.5 to 561.7 ps; port registers (619) within 47.5 ps of the mean
+   final: clock pin slew at most 86.8 ps at the slowest corner
+   eco: 38 hold swaps
+   eco: SS setup worst -114.8 ps, total -9430.0 ps; hold worst -3.5 ps, total -6.3 ps
+   eco: FF setup worst 208.7 ps, total 0.0 ps; hold worst 0.0 ps, total 0.0 ps
+
+The cell counts of the stage reports take in fill and decaps; ``7_eco.v``
+holds 51,972 cells besides them and the taps, as at global route. On the
+extracted wires setup at SS is -114.8 ps (tree 6: -157.6 ps), and hold at
+FF, -9.5 ps (total -97.0 ps) before the ECO round (tree 6: -59.4 ps), is met
+after 38 threshold-flavour swaps.
+
+Sign-off
+--------
+
+``signoff run signoff/counter_engine.toml -j 10 --out
+build/signoff/counter_engine``, the whole run with the drc group, on
+``7_eco`` and the slice's ``9_eco`` GDS and views, with the configuration,
+pending list and RTL of commit 67d4e52 (81 minutes; the drc group took 81
+of them, beside the rest):
+
+::
+
+   SIGNOFF FAIL counter_engine (not signed off): 19 passed; failed: gatesim, equiv, rtl, record;
+     open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  equiv   fail registers: 23 of 11669 registers' next states differ from the synthesised netlist:
+                 merge_lane0[101], merge_lane0[20], merge_lane0[84], merge_lane0[89], merge_lane1[20] and 18 more
+                 fail macros: 8 of 2192 macro inputs differ from the synthesised netlist: u_slice7/req_lane0[70], ...
+   FAIL  gatesim 11 of 22 items passed (every run on the final netlist fails, every run on the synthesized one passes)
+   OPEN  routing 4,803 markers in 27 rules, 423 shorts
+   OPEN  drc     352 markers in 9 rules (243,103 more in 19 rules that stock blocks break too, not judged)
+   OPEN  lvs     361 shorts, 0 of 52923 nets open
+   OPEN  ir      drop/VSS: 2.2229 % (at most 2), 15.6 mV at u_slice0
+   OPEN  slack   setup/func/SS: -0.11476 ns, head_select0[6]$_DFF_P_/QN to merge_lane1[70]$_DFF_P_/D; 255 of 25306 endpoints
+                 hold/func/SS: -0.003702 ns, scan_in[160] to fifo_entries[1391]$_DFF_P_/SI; 2 endpoints
+                 output_hold/shift/SS: -0.19279 ns, s_axi_rdata[7]$_SDFFE_PN0P_/QN to s_axi_rdata[7]; 39 of 462
+   OPEN  clocks  port_skew/func/SS/core_clk: 0.05356 ns (at most 0.048485); slew/func/TT: 81.64 ps (at most 60)
+   OPEN  electrical slew/func/SS: 409 pins over, worst u_clock_reset.u_lock_gate.u_icg/SE 1.054 ns;
+                 port_buffers: 11 ports meet logic with no buffer or pad between
+   PASS  lock, size, design, structure, bench, coverage, placement, mutants, crossings, parasitics,
+         corners, power, grid, macros, exceptions, constrained, sdc, levels, goals
+
+This is the top's first whole sign-off run on a routed database, drc
+included. The structure group passes with the gated scan outputs (24
+constant outputs and 28 unread inputs listed, as configured).
+
+The equivalence groups and the final netlist's gate-level runs fail, and
+the cause is the flow's: after the tree, the chain restitch that groups
+each chain by clock leaf moved a chain's last link from the first pin on
+its way to the scan output. Where that pin was a repair buffer that also
+drove the old last flop's functional loads, the buffer and those loads
+moved to the chain's new last flop. On tree 8's placed database,
+``wire9138`` is driven by ``request_lane1[78]``; on its tree database by
+``request_lane0[77]``, and it drives ``_42568_`` and ``_44601_``, whose
+cone writes bit 78 of every request-buffer entry. The fix
+(``flow/lib/scan_reorder.tcl``) moves the last link from the first pin
+after which the way to the scan output carries the chain alone, and stops
+the stage (FLW-0174) if any other input pin's source, traced back through
+buffers, has changed: ``make case-scan_reorder_first_tail``, the old choice
+on tree 8's placed top, stops with FLW-0174 on seven pins, and
+``make case-scan_reorder_dedicated_tail`` passes. Tree 8's layout keeps the
+fault; tree 9 is clocked again with the fix (Top clock tree 9).
+
+The record group fails because ``runs/signoff.csv`` holds the figures of an
+earlier run and this one was made without ``--record``.
