@@ -327,3 +327,19 @@ Verification.
      - Their input delay is at the clock's ideal edge, so the bound covers
        only the wire and cells from the port.
      - Top clock tree 8, no reset path among the misses after the tree.
+   * - merge-select
+     - The merge's entry selects were decoded from ``head_select0`` and
+       ``head_select1`` at the top of the lower bay, and each select bit
+       reached every entry of its slice's FIFO, spread over the bay's
+       185 um, before the AND-OR result crossed the bay back to the lane
+       registers: placed setup at SS -99.7 ps, from ``head_select0[6]`` to
+       ``merge_lane1`` (Top clock tree 8, placement report). RTL change
+       after freeze, for this report.
+     - serious
+     - The selects are registers, one for each entry and lane
+       (``engine_response_merge``), loaded from the next values of the
+       FIFOs' read pointers and of the head registers, which the order
+       queue now gives as ``head_select0_next`` and ``head_select1_next``.
+       The cycle behaviour is unchanged.
+     - Top clock tree 9: placed setup at SS +1.0 ps; the top's bench,
+       coverage and mutants groups on the changed RTL.

@@ -195,7 +195,11 @@ n + 14, inside the 16 cycles of Interface, Request and response flow.
 The top uses all 6 of its stages and the slice 8 of its 10, which leaves
 2 cycles of the budget unused. The merge registers its lanes beside the
 response FIFOs, so that the select and the wire to the egress in the bay
-below the PLL fall in different cycles.
+below the PLL fall in different cycles. The merge's entry selects are
+registers too, one for each FIFO entry and lane, loaded at the edge at
+which the FIFOs' read pointers and the order queue's head registers move,
+from the values that those take: the select that reaches an entry's gates
+is then a register beside the entry, and no cycle is added.
 
 Credit loops and queues
 -----------------------

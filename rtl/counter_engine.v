@@ -173,21 +173,25 @@ module counter_engine (
     // order queue
     wire [7:0] head_select0;
     wire [7:0] head_select1;
+    wire [7:0] head_select0_next;
+    wire [7:0] head_select1_next;
     wire [1:0] head_valid;
     wire [1:0] take;
 
     engine_order_queue u_order_queue (
-        .clk          (core_clk),
-        .reset_n      (core_domain_reset_n),
-        .write        (queue_write),
-        .write_slice0 (queue_slice0),
-        .write_slice1 (queue_slice1),
-        .pop          (take),
-        .head_select0 (head_select0),
-        .head_select1 (head_select1),
-        .head_valid   (head_valid),
-        .space_one    (queue_space_one),
-        .space_two    (queue_space_two)
+        .clk               (core_clk),
+        .reset_n           (core_domain_reset_n),
+        .write             (queue_write),
+        .write_slice0      (queue_slice0),
+        .write_slice1      (queue_slice1),
+        .pop               (take),
+        .head_select0      (head_select0),
+        .head_select1      (head_select1),
+        .head_select0_next (head_select0_next),
+        .head_select1_next (head_select1_next),
+        .head_valid        (head_valid),
+        .space_one         (queue_space_one),
+        .space_two         (queue_space_two)
     );
 
     // response fifos
@@ -237,6 +241,8 @@ module counter_engine (
         .pcs_rsp_credit     (pcs_rsp_credit),
         .head_select0       (head_select0),
         .head_select1       (head_select1),
+        .head_select0_next  (head_select0_next),
+        .head_select1_next  (head_select1_next),
         .head_valid         (head_valid),
         .fifo_entries       (fifo_entries),
         .fifo_read_selects  (fifo_read_selects),

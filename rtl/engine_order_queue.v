@@ -7,6 +7,8 @@ module engine_order_queue (
     input  wire [1:0] pop,
     output reg  [7:0] head_select0,
     output reg  [7:0] head_select1,
+    output reg  [7:0] head_select0_next,
+    output reg  [7:0] head_select1_next,
     output wire [1:0] head_valid,
     output wire       space_one,
     output wire       space_two
@@ -61,21 +63,28 @@ module engine_order_queue (
         end
     endgenerate
 
-    always @(posedge clk) begin
+    // The values that the head registers take at the next edge are outputs
+    // too: the response merge registers its entry selects from them.
+    always @(*) begin
         case (pop_count)
             2'd0: begin
-                head_select0 <= oldest[7:0];
-                head_select1 <= oldest[15:8];
+                head_select0_next = oldest[7:0];
+                head_select1_next = oldest[15:8];
             end
             2'd1: begin
-                head_select0 <= oldest[15:8];
-                head_select1 <= oldest[23:16];
+                head_select0_next = oldest[15:8];
+                head_select1_next = oldest[23:16];
             end
             default: begin
-                head_select0 <= oldest[23:16];
-                head_select1 <= oldest[31:24];
+                head_select0_next = oldest[23:16];
+                head_select1_next = oldest[31:24];
             end
         endcase
+    end
+
+    always @(posedge clk) begin
+        head_select0 <= head_select0_next;
+        head_select1 <= head_select1_next;
     end
 
     assign head_valid[0] = count != 7'd0;

@@ -7,6 +7,8 @@ module engine_response_merge #(
     input  wire [1:0]                pcs_rsp_credit,
     input  wire [7:0]                head_select0,
     input  wire [7:0]                head_select1,
+    input  wire [7:0]                head_select0_next,
+    input  wire [7:0]                head_select1_next,
     input  wire [1:0]                head_valid,
     input  wire [8*DEPTH*117-1:0]    fifo_entries,
     input  wire [8*DEPTH-1:0]        fifo_read_selects,
@@ -58,20 +60,48 @@ module engine_response_merge #(
     assign take[1] = take[0] & head_valid[1] & lane1_ready & (credits > 6'd1);
 
     // entry selects
-    wire [SLICES*DEPTH-1:0] select0;
-    wire [SLICES*DEPTH-1:0] select1;
+    // The selects of both lanes are registered, one bit an entry, from the
+    // values that the fifos' read pointers and the order queue's head
+    // registers take at the same edge. Each register then drives only its
+    // own entry's 117 gates, beside the entry, in place of one head register
+    // at the top of the bay driving every entry of its slice.
+    // From the first edge on, select0 equals each fifo's read_select gated
+    // by head_select0, and select1 the next entry of the same fifo when both
+    // heads name that slice, gated by head_select1, since each is loaded from
+    // the next values of the registers that it stands for.
+    reg [SLICES*DEPTH-1:0] select0;
+    reg [SLICES*DEPTH-1:0] select1;
 
     genvar slice;
     generate
         for (slice = 0; slice < SLICES; slice = slice + 1) begin : fifo_select
             wire [DEPTH-1:0] first;
-            wire [DEPTH-1:0] second;
+            wire [1:0]       pop;
+            reg  [DEPTH-1:0] first_next;
+            wire [DEPTH-1:0] second_next;
 
             assign first = fifo_read_selects[DEPTH*slice +: DEPTH];
-            assign second = head_select0[slice] ? {first[DEPTH-2:0], first[DEPTH-1]} : first;
+            assign pop = fifo_pop_counts[2*slice +: 2];
             assign fifo_pop_counts[2*slice +: 2] = {1'b0, take[0] & head_select0[slice]} + {1'b0, take[1] & head_select1[slice]};
-            assign select0[DEPTH*slice +: DEPTH] = first & {DEPTH{head_select0[slice]}};
-            assign select1[DEPTH*slice +: DEPTH] = second & {DEPTH{head_select1[slice]}};
+
+            // the fifo's read pointer after this edge, as engine_response_fifo moves it
+            always @(*) begin
+                if (!reset_n)
+                    first_next = {{(DEPTH-1){1'b0}}, 1'b1};
+                else if (pop == 2'd1)
+                    first_next = {first[DEPTH-2:0], first[DEPTH-1]};
+                else if (pop == 2'd2)
+                    first_next = {first[DEPTH-3:0], first[DEPTH-1:DEPTH-2]};
+                else
+                    first_next = first;
+            end
+
+            assign second_next = head_select0_next[slice] ? {first_next[DEPTH-2:0], first_next[DEPTH-1]} : first_next;
+
+            always @(posedge clk) begin
+                select0[DEPTH*slice +: DEPTH] <= first_next & {DEPTH{head_select0_next[slice]}};
+                select1[DEPTH*slice +: DEPTH] <= second_next & {DEPTH{head_select1_next[slice]}};
+            end
         end
     endgenerate
 

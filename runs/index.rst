@@ -201,6 +201,16 @@ Liberty with a 10% derate and is an estimate.
      - 8,446 routing markers after one iteration
      - 23,438
      - 54.8%
+   * - top clock tree 9
+     - counter_engine
+     - placement (merge selects registered)
+     - +1.0
+     - 0
+     - 25.6 / 10.0
+     -
+     -
+     - 46,164
+     - 69.6%
    * - top clock tree 8 and route
      - counter_engine
      - detailed route, capped at two iterations
@@ -283,4 +293,5 @@ Records
    top_clock_tree_6
    top_clock_tree_7
    top_clock_tree_8
+   top_clock_tree_9
    slice_rebuild
