@@ -810,9 +810,24 @@ estimates until the flow's own counts replace them.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7cc377e: ``rtl/`` has not changed since, and
-both levels were carried from it through routing in the first full pass.
-The slice's files have not changed since commit 5226b92, whose RTL the
-slice's layout was built from. A later change to ``rtl/`` names its reason, a report, a review
-finding or a failing test, in the commit that makes it and in
-doc/design_review.rst.
+The RTL was frozen at commit 7cc377e, and both levels were carried from it
+through routing in the first full pass. The slice's files have not changed
+since commit 5226b92, whose RTL the slice's layout was built from. A later
+change to ``rtl/`` names its reason, a report, a review finding or a failing
+test, in the commit that makes it and in doc/design_review.rst.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - a30eb0c
+     - the response merge's entry selects are registers, loaded from the
+       next values of the FIFOs' read pointers and of the order queue's head
+       registers (``engine_response_merge``, ``engine_order_queue``,
+       ``counter_engine``)
+     - tree 8's placement report: setup at SS -99.7 ps on ``merge_lane1``
+       against the bar of about -48 ps (design review, row merge-select)
