@@ -53,3 +53,44 @@ of them the select flops, and the bay region holds 3,494 more cells: the
 region takes each named register's input cone, and the select flops' cones
 reach back through the order queue's read to its storage. Placement has
 3,304 more cells than tree 8 (42,860).
+
+Tree
+----
+
+``make BLOCK=counter_engine THREADS=2 cts`` (74 minutes), with the chain
+restitch of the flow before commit b2cbf4b:
+
+::
+
+   40 chains grouped by clock leaf: links between leaves 10168 before, 4160 after; 50 idle buffers removed
+   core registers: mean 808.3 ps after 0 pad buffers
+   clk_out: 128.5 ps after 1 pad buffers
+   axi_clk_out: 437.2 ps after 0 pad buffers
+   u_slice0/clk .. u_slice7/clk: 518.1 to 535.0 ps after 7 or 8 pad buffers, target 532.6 ps
+   tree_repaired: SS setup worst -241.0 ps, total -19384.8 ps; hold worst -490.4 ps
+   cts: cells 56250, sequential 11877, SLVT 598 (1.1%)
+   cts: SS setup worst -7.2 ps, total -9.7 ps; hold worst 7.1 ps, total 0.0 ps
+   cts: FF setup worst 124.6 ps, total 0.0 ps; hold worst 0.5 ps, total 0.0 ps
+   cts: SS core_clk insertion mean 903.0 ps, 45.0 to 928.6 ps; port registers (619) within 104.0 ps of the mean
+
+After the tree and its repairs, setup at SS is -7.2 ps (tree 8: -123.0 ps)
+and hold is met at both corners. Hold repair added 5,875 cells (tree 8:
+4,752). The insertion and the port registers' spread are those of tree 8
+(903.0 ps against 595 +/- 50 ps; 104.0 ps against 40 ps): the tree is the
+same.
+
+That tree was built with the chain restitch that broke tree 8's function
+(Top clock tree 8 and route, section Sign-off), and its global route was
+stopped in its 40th extra iteration. The tree stage ran again with the
+fixed restitch (``make BLOCK=counter_engine THREADS=4 cts``, 55 minutes):
+
+::
+
+   40 chains grouped by clock leaf: links between leaves 10168 before, 4160 after; 50 idle buffers removed
+   cts: cells 56254, sequential 11877, SLVT 598 (1.1%)
+   cts: SS setup worst -7.2 ps, total -9.7 ps; hold worst 7.1 ps, total 0.0 ps
+   cts: FF setup worst 124.4 ps, total 0.0 ps; hold worst 0.5 ps, total 0.0 ps
+
+The restitch's own check found no input pin whose source had changed
+besides the chains, and the figures are those of the first tree but for
+four cells.
