@@ -207,7 +207,8 @@ Verification.
        the AXI master.
      - Clock-arrival script on the routed top with the slices (run "top
        clock tree 5 and route"): 387.5 ps at SS against 400 +/- 25 ps,
-       quoted in Integration.
+       quoted in Integration. On tree 8's ``7_eco`` it is 369.4 ps, 5.6 ps
+       early, which is open (``signoff/pending``, row insertion).
    * - model-distance-one
      - An operation one cycle behind a result on the same counter reads the
        hazard entry in the correction stage, before that result is written,
