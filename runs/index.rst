@@ -213,12 +213,12 @@ Liberty with a 10% derate and is an estimate.
      - 69.6%
    * - top clock tree 8 and route
      - counter_engine
-     - detailed route, capped at two iterations
-     - -85.0 (global route)
-     - -4,618
-     - -3.3 / -61.4 (global route)
+     - sign-off on ``7_eco`` (route of two iterations)
+     - -114.8 (extracted)
+     - -9,430
+     - -3.5 / 0.0 (extracted)
      - 0
-     - 5,714 routing markers after two iterations
+     - 5,714 routing markers; sign-off drc 352, lvs 361 shorts
      - 51,972
      - 69.9%
    * - top clock tree 7 and route

@@ -301,3 +301,38 @@ fault; tree 9 is clocked again with the fix (Top clock tree 9).
 
 The record group fails because ``runs/signoff.csv`` holds the figures of an
 earlier run and this one was made without ``--record``.
+
+Project checks
+--------------
+
+``make -k THREADS=6 final-checks`` on ``7_eco`` with the slices' ``9_eco``
+(the recipe stops at its failing flat timing, so ``make clock-arrival`` ran
+after it on its own):
+
+::
+
+   CHECK PASS counter_engine channels: widest 10.03 um (at most 12, planned 10 and 4 within 0.5)
+   CHECK PASS counter_engine PLL keep-out: no standard cell within 8 um of u_pll, hard placement blockage over the keep-out
+   CHECK PASS counter_engine scan chains: 184 of 184 chains stitched, longest 297 flops (at most 300), all 11582 scan flops of the level chained, 18 with the scan enable tied low
+   CHECK PASS counter_engine SLVT: 4735 of 51972 cells (9.1%, at most 25%)
+   CHECK PASS all levels (8 x counter_slice and counter_engine) SLVT: 7903 of 240164 cells (3.3%, at most 25%)
+   CHECK PASS reset xcheck: no control output unknown over 340 core cycles after the resets
+   CHECK PASS counter_engine scan shift: 184 chains, 54230 flops, longest 297, 602 cycles (build 246 s, simulation 0 s, 260 s in all)
+   CHECK PASS scan inputs counter_engine: 184 scan_in bits reach only SI pins (40 flops, SI ignored with SE low, SE from scan_enable or a tie) and scan_in pins of 8 partitions
+   CHECK FAIL flat SS func setup: WNS -114.8 ps, TNS -8775.1 ps, 241 endpoints violating; into the slices 77.4 ps, out of them -57.6 ps
+   CHECK FAIL flat SS func hold: WNS -17.0 ps, TNS -33.3 ps, 2 endpoints violating; into the slices 52.1 ps, out of them 83.1 ps
+   CHECK FAIL flat FF func hold: WNS -14.6 ps, TNS -31.6 ps, 3 endpoints violating; into the slices 13.7 ps, out of them -4.1 ps
+   CHECK FAIL flat FF capture hold: WNS -84.5 ps, TNS -1441.5 ps, 236 endpoints violating; into the slices -9.8 ps, out of them -3.9 ps
+   CHECK FAIL flat timing: 6 of 6 sessions failed
+   CHECK FAIL clock arrival SS func insertion at every sink: 417.3 to 798.5 ps, mean 742.1 ps (54309 sinks, 54309 outside), target 545 to 645 ps
+   CHECK FAIL clock arrival SS func clk_out port: 157.8 ps, target 110 to 130 ps
+   CHECK FAIL clock arrival SS func axi_clk_out port: 369.4 ps, target 375 to 425 ps
+   CHECK FAIL clock arrival SS func port registers of the top: 77.5 ps from the top's mean (611 registers), target within 40 ps of the mean
+   CHECK PASS clock arrival SS func port registers of the slices: 20.8 ps from its copy's mean (3176 registers), target within 40 ps of the mean
+
+The chains shift on the final netlist: the restitch fault moved functional
+loads, not links. The floorplan, SLVT, reset and scan-input checks pass as
+on tree 6. Flat hold in functional mode misses by 17.0 ps at SS and 14.6 ps
+at FF where sign-off, on the slice's views, found 3.7 ps at SS and none at
+FF. ``axi_clk_out`` came out 26.8 ps earlier than on tree 6 and misses its
+window by 5.6 ps.
