@@ -203,14 +203,14 @@ Liberty with a 10% derate and is an estimate.
      - 54.8%
    * - top clock tree 9
      - counter_engine
-     - placement (merge selects registered)
-     - +1.0
-     - 0
-     - 25.6 / 10.0
+     - global route stopped with overflow after 67 extra iterations (merge selects registered)
+     - +1.0 placed, -7.2 after the tree
+     - 0 placed, -9.7 after the tree
+     - 7.1 / 0.5 (after the tree)
+     - not cleared
      -
-     -
-     - 46,164
-     - 69.6%
+     - 56,254
+     - 70.2%
    * - top clock tree 8 and route
      - counter_engine
      - sign-off on ``7_eco`` (route of two iterations)

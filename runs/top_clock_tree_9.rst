@@ -94,3 +94,27 @@ fixed restitch (``make BLOCK=counter_engine THREADS=4 cts``, 55 minutes):
 The restitch's own check found no input pin whose source had changed
 besides the chains, and the figures are those of the first tree but for
 four cells.
+
+Global route
+------------
+
+``make BLOCK=counter_engine THREADS=4 groute`` on the second tree. The
+global router did not clear its overflow: after its 50 extra iterations it
+took the non-default rule off 21 of the FIFO entries' gated clock nets
+(GRT-0273) and started 50 more, and it was stopped in the 17th of those,
+after 34 minutes, with no database written. Tree 8's global route, on the
+same floorplan, needed 5 extra iterations and ended without overflow.
+
+The difference lies in the lower bay. The bay's placement region takes
+each named register's input cone, and the 128 select flops bring in the
+next-value logic of the FIFOs' read pointers and of the order queue's head
+registers, which reaches back through the queue's 64-entry read: the
+region holds 22,211 cells against 18,717 on tree 8, and placement has
+3,304 more cells in all, on top of the 7,488 FIFO storage flops that
+already set the bay's routing. The next tree keeps the registered selects
+and leaves their input cones out of the region (the order queue and the
+take logic at the top of the bay, as on tree 8), so that only the select
+flops themselves stand beside the entries.
+
+Tree 9 therefore has placement and tree figures only; it has not been
+routed.
