@@ -517,7 +517,10 @@ columns of equal count and ten rows in each, one chain a tile, and once the
 clock tree stands each chain's flops are grouped by clock leaf. A shift link
 between two gated branches (two FIFO or request-buffer entries) needs hold
 buffers at FF, and in stripes the height of the die nearly every link was
-one. Each scan output of the top passes an AND with ``scan_enable`` and a
+one. The regrouping moves only scan inputs and, on each chain's last link,
+the pins that carry the chain alone; a repeater that also drives
+functional loads stays on its flop, and the stage stops if any other pin's
+source changes. Each scan output of the top passes an AND with ``scan_enable`` and a
 port buffer beside its pin: while scan is off the ports hold low, so they
 carry no functional data, and in functional and capture mode no timing path
 reaches them.
