@@ -118,3 +118,34 @@ flops themselves stand beside the entries.
 
 Tree 9 therefore has placement and tree figures only; it has not been
 routed.
+
+Placement trials: the select flops with and without their cones
+---------------------------------------------------------------
+
+Two placement trials on tree 9's power-grid database, each judged at global
+route with three congestion iterations (``BLOCK=counter_engine THREADS=7
+TRIAL_DENSITY=0.30 TRIAL_PAD=1 TRIAL_REGIONS=1 openroad -no_init -exit
+flow/lib/placement_trial.tcl``, side by side), the first with the bay's
+region as tree 9 built it, the second with the select flops in the region
+without their input cones (``flow/lib/regions.tcl``, bare patterns) and the
+merge's credit registers left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Region
+     - Congestion map, tiles at or over their tracks
+     - Router's overflow
+   * - cones (tree 9)
+     - 8,082 registers, 22,211 cells
+     - 111 + 13
+     - 10,158 (M2 106), ended with congestion (GRT-0115)
+   * - bare
+     - 8,074 registers, 20,646 cells
+     - 10 + 0
+     - 0
+
+The select flops' cones are what crowded tree 9's bay. The flow now places
+them bare (``flow/counter_engine/regions.tcl``), which changes the stages
+from global placement on; tree 10 is built from there.

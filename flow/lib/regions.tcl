@@ -12,8 +12,9 @@ proc sequential_master {master} {
 }
 
 # the registers whose names match one of the patterns, and the combinational
-# cells of their input cones
-proc region_members {block patterns} {
+# cells of their input cones; registers that match one of the bare patterns
+# join without their cones
+proc region_members {block patterns {bare_patterns {}}} {
     set members [dict create]
     set frontier {}
     foreach inst [$block getInsts] {
@@ -22,6 +23,13 @@ proc region_members {block patterns} {
             if {[regexp $pattern $name]} {
                 dict set members $name 1
                 lappend frontier $inst
+                break
+            }
+        }
+        # registers that join the region without their input cones
+        foreach pattern $bare_patterns {
+            if {![dict exists $members $name] && [regexp $pattern $name]} {
+                dict set members $name 1
                 break
             }
         }
@@ -62,11 +70,11 @@ proc region_members {block patterns} {
     return [list $seeds [dict keys $members]]
 }
 
-# create_placement_region name {x1 y1 x2 y2} patterns, box in microns
-proc create_placement_region {name box patterns} {
+# create_placement_region name {x1 y1 x2 y2} patterns ?bare_patterns?, box in microns
+proc create_placement_region {name box patterns {bare_patterns {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    lassign [region_members $block $patterns] seeds members
+    lassign [region_members $block $patterns $bare_patterns] seeds members
     if {$seeds == 0} {
         utl::error FLW 140 "placement region $name: no register matches $patterns"
     }
