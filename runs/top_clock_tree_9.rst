@@ -148,4 +148,4 @@ merge's credit registers left out:
 
 The select flops' cones are what crowded tree 9's bay. The flow now places
 them bare (``flow/counter_engine/regions.tcl``), which changes the stages
-from global placement on; tree 10 is built from there.
+from global placement on; the next tree starts there.

@@ -54,7 +54,10 @@ at both corners. It is clocked with the fixed chain restitch. Its global
 route did not clear its overflow in 67 extra iterations and was stopped:
 the bay's placement region takes in the select flops' input cones, 3,494
 cells more than tree 8's (runs/top_clock_tree_9.rst), so tree 9 has no
-routed database. The RTL was frozen at commit
+routed database. In a placement trial's global route, the select flops
+placed in the bay without their cones left no overflow (10,158 with them);
+the committed flow places them so, and its stages from global placement on
+have not run. The RTL was frozen at commit
 7cc377e; its one change since is listed in doc/plan.rst, section RTL
 freeze.
 
