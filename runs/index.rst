@@ -201,6 +201,16 @@ Liberty with a 10% derate and is an estimate.
      - 8,446 routing markers after one iteration
      - 23,438
      - 54.8%
+   * - top clock tree 10 (in Top clock tree 9)
+     - counter_engine
+     - placement (select flops bare in the bay's region)
+     - +2.1
+     - 0
+     - 25.7 / 9.7
+     -
+     -
+     - 46,261
+     - 69.6%
    * - top clock tree 9
      - counter_engine
      - global route stopped with overflow after 67 extra iterations (merge selects registered)

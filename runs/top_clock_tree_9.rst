@@ -149,3 +149,21 @@ merge's credit registers left out:
 The select flops' cones are what crowded tree 9's bay. The flow now places
 them bare (``flow/counter_engine/regions.tcl``), which changes the stages
 from global placement on; the next tree starts there.
+
+Tree 10 placement
+-----------------
+
+``make BLOCK=counter_engine THREADS=8 place`` with the committed flow of
+commit 3932f5f (select flops bare in the bay's region), from tree 9's
+synthesis, floorplan and grid, whose stamps matched:
+
+::
+
+   placement region response_bay: 8074 registers named, 20646 cells, 4494 um2 of cells in 21361 um2 (21%)
+   placed: cells 46261, sequential 11877, SLVT 368 (0.8%)
+   placed: SS setup worst 2.1 ps, total 0.0 ps; hold worst 25.7 ps, total 0.0 ps
+   placed: FF setup worst 159.8 ps, total 0.0 ps; hold worst 9.7 ps, total 0.0 ps
+
+Placed setup at SS is +2.1 ps with the select flops' cones outside the
+region (tree 9: +1.0 ps). The tree, global and detailed route of tree 10
+have not run.

@@ -56,8 +56,8 @@ the bay's placement region takes in the select flops' input cones, 3,494
 cells more than tree 8's (runs/top_clock_tree_9.rst), so tree 9 has no
 routed database. In a placement trial's global route, the select flops
 placed in the bay without their cones left no overflow (10,158 with them);
-the committed flow places them so, and its stages from global placement on
-have not run. The RTL was frozen at commit
+the committed flow places them so, and tree 10, built with it, is placed
+with setup at SS of +2.1 ps; its tree and routes have not run. The RTL was frozen at commit
 7cc377e; its one change since is listed in doc/plan.rst, section RTL
 freeze.
 
@@ -87,8 +87,9 @@ and the flow of commit 9574aca, and clocked and routed globally with the
 flow of commit b2cbf4b (run "top clock tree 9"). CI (`bash .ci/run`)
 passed on commit 9574aca in a clean clone with an empty build and an empty
 HOME, in 24 minutes, and on commit 3bf9ca4 (tree 9's RTL and the fixed
-restitch) in 30 minutes, beside tree 9's global route (there the lock
-comparison had no locked files to read).
+restitch) in 30 minutes, beside tree 9's global route, and on commit
+3932f5f (the bare select flops) in 30 minutes (there the lock comparison
+had no locked files to read); the later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -105,7 +106,7 @@ comparison had no locked files to read).
 | Slice cells | about 22,000 | 23,524 placed at sign-off | slice ECO round 3 |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
-| Top placed setup at SS | within about 5% of the period (-48 ps) | tree 9: +1.0 ps, with SLVT 0.5% (tree 8: -99.7 ps, merge lane 1) | top clock tree 9 |
+| Top placed setup at SS | within about 5% of the period (-48 ps) | tree 9: +1.0 ps, with SLVT 0.5%; tree 10: +2.1 ps, SLVT 0.8% (tree 8: -99.7 ps, merge lane 1) | top clock tree 9 |
 | Top global route | no overflow | tree 9: overflow not cleared after 67 extra iterations, stopped; tree 8: no overflow; 72 tiles of the congestion map at their tracks and 3 over (tree 7: 34 and 1; tree 6: 372 and 34) | top clock trees 7, 8 and 9 |
 | Top detailed route | clean | tree 8: 5,714 router markers after two iterations, 4,942 in the lower bay; sign-off's routing group 4,803 markers and 423 shorts on `7_eco`; a third iteration from the routed database rerouted every net (5,990); tree 7: 2,947 after three iterations | top clock trees 7 and 8 |
 | Top timing on global routes | 0 ps | tree 8: setup at SS -85.0 ps, hold at FF -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7 and 8 |
