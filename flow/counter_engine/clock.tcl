@@ -398,6 +398,65 @@ proc balance_free_leaves {} {
     utl::info FLW 218 "free leaves: $added pads on $padded of [dict size $leaves] leaf nets ([join $summary {, }])"
 }
 
+# Each signal port that meets a cell other than a buffer or an inverter gets a
+# buffer beside its pin, ahead of the tree stage's own port repair
+# (flow/lib/cts.tcl), which buffers only output ports behind registers and
+# slices: sign-off's electrical group found 11 ports of tree 8 meeting logic
+# straight (axi_reset_n, pll_reset_n, pcs_req_valid[0], s_axi_arready,
+# s_axi_arvalid and 6 more). The forwarded clock ports have drivers of their
+# own (after_tree) and carry the clock signal type, so they are left out. The
+# buffers are legalized with the tree stage's reach after the repair.
+proc port_buffer_free {master} {
+    return [expr {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]}]
+}
+
+proc buffer_signal_ports {} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set added [dict create OUTPUT 0 INPUT 0]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set direction [$bterm getIoType]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $direction ni {INPUT OUTPUT}} continue
+        set driver NULL
+        set straight 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![port_buffer_free [[$iterm getInst] getMaster]]} {
+                set straight 1
+            }
+        }
+        if {$direction eq "OUTPUT"} {
+            if {$driver eq "NULL" || [port_buffer_free [[$driver getInst] getMaster]]} continue
+        } elseif {!$straight} {
+            continue
+        }
+        set tag [expr {$direction eq "OUTPUT" ? "out" : "in"}]
+        set buffer [odb::dbInst_create $block $cell port_buffer_${tag}_[dict get $added $direction]]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        # the port's net keeps the port's name, the other net takes core_PORT
+        set port_name [$bterm getName]
+        if {[$net getName] eq $port_name} {
+            $net rename core_$port_name
+        }
+        set port_net [odb::dbNet_create $block $port_name]
+        $bterm disconnect
+        $bterm connect $port_net
+        if {$direction eq "OUTPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        } else {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        }
+        dict incr added $direction
+    }
+    utl::info FLW 247 "[dict get $added OUTPUT] output ports and [dict get $added INPUT] input ports buffered"
+}
+
 proc after_tree {} {
     global clock_root divider_gate slice_clock_pins
     set block [ord::get_db_block]
@@ -465,7 +524,7 @@ proc after_tree {} {
         set bterm [$block findBTerm $port]
         set old_net [$bterm getNet]
         $bterm disconnect
-        # the port's net takes the port's name (see buffer_output_ports)
+        # the port's net takes the port's name (see buffer_signal_ports, flow/lib/cts.tcl)
         if {[$old_net getName] eq $port} {
             $old_net rename core_$port
         }
@@ -644,6 +703,7 @@ proc after_tree {} {
     foreach name $root_cells {
         [$block findInst $name] setPlacementStatus PLACED
     }
+    buffer_signal_ports
     update_clock_timing
 }
 
