@@ -39,8 +39,8 @@ copy. ``scan_enable`` is left out at both levels. A level's mean is the mean
 arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
-The figures below come from ``make clock-arrival`` on tree 8's ``7_eco``
-with the slices' ``9_eco`` (run "top clock tree 8 and route"; tree 6's
+The figures below come from ``make clock-arrival`` on tree 10's ``7_eco``
+with the slices' ``9_eco`` (run "top clock tree 10 and route"; tree 8's
 figures in brackets).
 
 .. list-table::
@@ -54,49 +54,49 @@ figures in brackets).
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - 417.3 to 798.5 ps, mean 742.1 ps (54,309 sinks, all outside)
-       (444.1 to 842.7 ps, mean 741.6 ps)
+     - 446.6 to 856.3 ps, mean 770.1 ps (54,437 sinks, all outside)
+       (417.3 to 798.5 ps, mean 742.1 ps)
      - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - 381.2 ps (398.6 ps)
+     - 409.7 ps (381.2 ps)
      - miss
    * - ``clk_out`` port
      - SS
      - 120 ps +/- 10 ps
-     - 157.8 ps (169.7 ps)
+     - 163.7 ps (157.8 ps)
      - miss
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - 369.4 ps (396.2 ps)
-     - miss
+     - 398.7 ps (369.4 ps)
+     - met
    * - port registers of the top
      - SS
      - within 40 ps of the top's mean
-     - 77.5 ps (611 registers) (80.9 ps)
+     - 102.4 ps (612 registers) (77.5 ps)
      - miss
    * - port registers of the slices
      - SS
      - within 40 ps of the copy's mean
-     - 20.8 ps (3,176 registers) (20.9 ps)
+     - 20.8 ps (3,176 registers) (20.8 ps)
      - met
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - 47.5 ps (74.2 ps)
+     - 63.9 ps (47.5 ps)
      - miss
    * - port registers of the slices
      - FF
      - within 40 ps of the copy's mean
-     - 15.5 ps (15.4 ps)
+     - 15.5 ps (15.5 ps)
      - met
 
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet
-sit at 595 ps, ``clk_out`` leaves 37.8 ps later than its 120 ps, and
-``axi_clk_out`` 30.6 ps earlier than its 400 ps (5.6 ps beyond its window).
+sit at 595 ps, and ``clk_out`` leaves 43.7 ps later than its 120 ps;
+``axi_clk_out``, 1.3 ps earlier than its 400 ps, lies within its window.
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest

@@ -201,7 +201,17 @@ Liberty with a 10% derate and is an estimate.
      - 8,446 routing markers after one iteration
      - 23,438
      - 54.8%
-   * - top clock tree 10 (in Top clock tree 9)
+   * - top clock tree 10 and route
+     - counter_engine
+     - sign-off on ``7_eco`` (route of two iterations, from the trial global route)
+     - -109.2 (extracted)
+     - -6,527
+     - 2.9 / -5.2 (extracted; sign-off -2.9 at FF)
+     - 0 (trial)
+     - 4,080 routing markers; sign-off drc 205 markers in 8 rules, lvs 227 shorts
+     - 55,836
+     - 70.2%
+   * - top clock tree 10 placement (in Top clock tree 9)
      - counter_engine
      - placement (select flops bare in the bay's region)
      - +2.1
@@ -304,4 +314,5 @@ Records
    top_clock_tree_7
    top_clock_tree_8
    top_clock_tree_9
+   top_clock_tree_10
    slice_rebuild

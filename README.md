@@ -12,7 +12,7 @@ ASAP7 at 1.03125 GHz (969.697 ps) at SS, 0.63 V, 100 C.
 
 ![Placed counter_engine](doc/images/engine_placed.png)
 
-The picture is the placed top of run "top clock tree 8 and route": the
+The picture is the placed top of run "top clock tree 10 and route": the
 eight slices and the PLL in blue, flops in orange, other cells in green,
 SLVT cells in red. The response FIFOs and the merge fill the lower bay, the
 PCS ingress and request buffer sit in the bay below the PLL, the order
@@ -21,7 +21,8 @@ are 116 um wide.
 
 ![Global-route congestion of counter_engine](doc/images/engine_congestion.png)
 
-The second picture is the global-route congestion map of the same run,
+The second picture is the global-route congestion map of the same run (its
+trial global route, with the clock nets' non-default rules off),
 drawn by `flow/lib/congestion_map.tcl` from the routing guides: demand
 against tracks on the fullest layer of each tile of 8 x 8 gcells, grey
 under 50%, blue 50 to 85%, orange 85 to 115%, dark red over 115%, slices
@@ -30,34 +31,31 @@ off; the router, which does, ends with no overflow.
 
 **The top is not signed off; the slice is.** The slice is routed through
 three ECO rounds, and its whole sign-off run on the final database gives
-SIGNOFF PASS (27 groups). The top's last finished layout is tree 8's
-(116 um bays, scan chains in tiles grouped by clock leaf, scan outputs
-gated by the scan enable): detailed route of two iterations, finish and
-ECO round, and the top's first whole sign-off run, drc included, which
-ends SIGNOFF FAIL. Nineteen groups pass (structure, crossings, power, grid,
-macros, sdc, constrained, exceptions, corners, parasitics, placement, the
-RTL groups and more). Seven are open on the unfinished route and its
-timing: routing (4,803 markers, 423 shorts), drc (352 markers), lvs (361
-shorts), ir (VSS 2.22% against 2.0%), slack (setup at SS -114.8 ps on the
-merge lanes), clocks and electrical. Four fail: equiv, rtl and gatesim,
-since the tree stage's chain restitch moved repair buffers that also drove
-functional loads (23 registers and 8 slice inputs differ from the
-synthesized netlist; the flow now moves only pins that carry the chain
-alone and stops on any other change), and record, since this run was not
-recorded. All are listed in `signoff/pending`.
+SIGNOFF PASS (27 groups). The top's last layout is tree 10's, built from
+the RTL as it stands (tree 9's registered merge selects) with the flow of
+commit 2aff61e: tree, a global route without overflow, a detailed route of
+two iterations (4,080 router markers, 266 of them shorts; tree 8: 5,714),
+finish and ECO round. Its whole sign-off run, drc included and recorded
+(`--record`), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predates the top's RTL change. The equivalence groups and the gate-level
+runs on the final netlist pass in substance (tree 8's chain restitch fault
+is gone). Open on the unfinished route and its timing:
+routing (3,407 markers, 256 shorts), drc (205 markers in 8 rules), lvs (227 shorts; tree 8: 361), ir (VSS 2.22% at `u_slice0` against 2.0%, as on tree 8),
+slack (setup at SS -109.2 ps from the merge's select flops to the lane
+registers; shift-mode output hold -218.2 ps at 39 AXI ports), clocks
+(129 of 496 port registers up to 75.5 ps from the mean at SS against 48.5 ps; clock-pin slew 67.7 ps at TT) and electrical (836 pins over the slew limit at SS, the worst the
+reference clock's root buffer at 557.9 ps; every port now meets a buffer).
+All are listed in `signoff/pending`.
 
-Tree 9 changes the RTL once after the freeze, for tree 8's placement
-report: the response merge registers its entry selects beside the FIFO
-entries. Placed setup at SS is +1.0 ps (tree 8: -99.7 ps), within the bar
-of about -48 ps at both levels, and -7.2 ps after the tree with hold met
-at both corners. It is clocked with the fixed chain restitch. Its global
-route did not clear its overflow in 67 extra iterations and was stopped:
-the bay's placement region takes in the select flops' input cones, 3,494
-cells more than tree 8's (runs/top_clock_tree_9.rst), so tree 9 has no
-routed database. In a placement trial's global route, the select flops
-placed in the bay without their cones left no overflow (10,158 with them);
-the committed flow places them so, and tree 10, built with it, is placed
-with setup at SS of +2.1 ps; its tree and routes have not run. The RTL was frozen at commit
+Tree 10 needed three changes to the top's flow on its way: the tree stage
+gives each port that meets logic a buffer; the route stage repairs the
+nets that functional mode holds constant (the test clock multiplexer's
+select had 1,343 ps of slew) and takes out port buffers that a hold buffer
+shadows; and five PCS response port inverters east of the PLL move beside
+their registers west of it, whose nets the global router had left over
+the PLL. The global route that the detailed route took up is the stage's
+trial (two congestion rounds, the clock nets' non-default rules off): the
+full stage, with the rules on, had not ended after 18 extra iterations and
+was stopped (runs/top_clock_tree_10.rst). The RTL was frozen at commit
 7cc377e; its one change since is listed in doc/plan.rst, section RTL
 freeze.
 
@@ -84,17 +82,27 @@ commit b2cbf4b on, the tree stage's restitch differs, so tree 8's stamps
 are stale from the tree on; with tree 9's RTL they are stale from
 synthesis. Tree 9 was synthesized and placed with the RTL of commit a30eb0c
 and the flow of commit 9574aca, and clocked and routed globally with the
-flow of commit b2cbf4b (run "top clock tree 9"). CI (`bash .ci/run`)
+flow of commit b2cbf4b (run "top clock tree 9"). Tree 10 was placed with
+the flow of commit 3932f5f on tree 9's synthesis, clocked with the flow of
+commit 07d85f5, and routed, finished and put through its ECO round with the
+flow of commit 2aff61e; the stamps of every stage matched the committed
+files when each ran, and its global routes come from the stage's trial run
+with the same files in a folder of its own (run "top clock tree 10 and
+route"). Its sign-off run used the configuration and pending list of
+commit 2aff61e, and `make final-checks` the checks of that commit, with the
+slice's `9_eco` layout, views and sign-off. CI (`bash .ci/run`)
 passed on commit 9574aca in a clean clone with an empty build and an empty
 HOME, in 24 minutes, and on commit 3bf9ca4 (tree 9's RTL and the fixed
 restitch) in 30 minutes, beside tree 9's global route, and on commit
-3932f5f (the bare select flops) in 30 minutes (there the lock comparison
-had no locked files to read); the later commits change documents only.
+3932f5f (the bare select flops) in 30 minutes, and on commit 07d85f5 (the
+port buffers) in 29 minutes (there the lock comparison had no locked files
+to read); commit 2aff61e changes only the top's route stage, which CI does
+not run, and the later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 updates per cycle | 2.0 (`bench_updates_per_cycle`) | top sign-off, bench group |
-| Testbench | every run passes | 15 of 15 bench items pass at the top; slice bench and 22 gate-level runs pass; top gate-level 11 of 22: every run on tree 8's final netlist fails (chain restitch fault) | top sign-off (RTL groups, tree 9's RTL for the bench; gatesim on tree 8), slice sign-off |
+| Testbench | every run passes | 15 of 15 bench items pass at the top; slice bench and 22 gate-level runs pass; top gate-level 22 of 22 on tree 10's final and synthesized netlists (tree 8: every run on the final netlist failed, chain restitch fault) | top sign-off on tree 10's `7_eco`, slice sign-off |
 | Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
@@ -107,25 +115,25 @@ had no locked files to read); the later commits change documents only.
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
 | Top placed setup at SS | within about 5% of the period (-48 ps) | tree 9: +1.0 ps, with SLVT 0.5%; tree 10: +2.1 ps, SLVT 0.8% (tree 8: -99.7 ps, merge lane 1) | top clock tree 9 |
-| Top global route | no overflow | tree 9: overflow not cleared after 67 extra iterations, stopped; tree 8: no overflow; 72 tiles of the congestion map at their tracks and 3 over (tree 7: 34 and 1; tree 6: 372 and 34) | top clock trees 7, 8 and 9 |
-| Top detailed route | clean | tree 8: 5,714 router markers after two iterations, 4,942 in the lower bay; sign-off's routing group 4,803 markers and 423 shorts on `7_eco`; a third iteration from the routed database rerouted every net (5,990); tree 7: 2,947 after three iterations | top clock trees 7 and 8 |
-| Top timing on global routes | 0 ps | tree 8: setup at SS -85.0 ps, hold at FF -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7 and 8 |
-| Top setup at SS | 0 ps | tree 8: -114.8 ps extracted at 255 endpoints, merge lanes (tree 6: -157.6 ps); tree 9 after its tree: -7.2 ps | top sign-off on tree 8's `7_eco`; top clock tree 9 |
-| Top hold at FF | 0 ps | tree 8: met (0.0 ps) after 38 flavour swaps (-9.5 ps before); at SS -3.7 ps on two `scan_in` links; in shift and capture mode -38.2 ps on `scan_in` links and -192.8 ps output hold at 39 `s_axi_rdata` ports | top sign-off on tree 8's `7_eco` |
-| Top DRC, LVS, routing | clean | tree 8: drc 352 markers in 9 rules, lvs 361 shorts, routing group 4,803 markers and 423 shorts, from the unfinished route in the lower bay | top sign-off on tree 8's `7_eco` |
-| Top static IR | 2.0% | tree 8: VSS 2.22% (15.6 mV) at `u_slice0` (tree 6: 3.81% at `u_pll`); VDD and VDD_PLL within | top sign-off on tree 8's `7_eco` |
-| Top equivalence | final netlist equal to the RTL | tree 8: 23 registers and 8 slice inputs differ (chain restitch fault, fixed in the flow; tree 9 clocked with the fix) | top sign-off on tree 8's `7_eco`, equiv and rtl groups |
-| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 8: 417.3 to 798.5 ps at SS, mean 742.1 ps, skew 381.2 ps (top and slices on `7_eco` and `9_eco`) | `make clock-arrival` |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 8: 157.8 ps (miss), 369.4 ps (miss by 5.6 ps; tree 6: 396.2 ps), flat on `7_eco` | `make clock-arrival` |
-| Port registers | within 40 ps of the mean | tree 8: top 77.5 ps (SS), 47.5 ps (FF); slices 20.8 ps (SS), 15.5 ps (FF), flat | `make clock-arrival` |
-| Flat timing | every mode and corner met | tree 8 with the slices' `9_eco`, all 6 sessions fail: func SS setup -114.8 ps (241 endpoints, out of the slices -57.6 ps), func hold -17.0 ps (SS) and -14.6 ps (FF), shift and capture hold to -84.5 ps at FF; the rest in `signoff/pending` | `make flat-timing` on tree 8's `7_eco` |
-| Top cells | about 18,000, ceiling 36,000 | tree 8: 51,972 on `7_eco` without fill and taps (4,664 hold buffers after the tree); tree 9: 56,254 after its tree (5,875 hold buffers; 3,304 more placed cells than tree 8) | top clock trees 8 and 9 |
-| SLVT share | at most 25% | slice 1.7%, top 9.1% (tree 8), all 3.3% | `make check-slvt` on `9_eco` and tree 8's `7_eco` |
-| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and tree 8's `7_eco` |
-| Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on tree 8's `7_eco` with the slices' `9_eco` (54,230 flops, 602 cycles) | `make check-scan-shift` |
-| Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs` on tree 8's `7_eco` and `9_eco` |
-| Top channels | at most 12 um | widest 10.03 um | `make check-floorplan` on tree 8's `7_eco` |
-| PLL keep-out | nothing within 8 um | no standard cell within 8 um, hard blockage | `make check-floorplan` on tree 8's `7_eco` |
+| Top global route | no overflow | tree 10: no overflow in the stage's trial (clock nets' non-default rules off), 199 tiles of the congestion map at their tracks and 4 over; the full stage stopped after 18 extra iterations; tree 9: overflow not cleared after 67, stopped; tree 8: no overflow (72 and 3 tiles) | top clock trees 8, 9 and 10 |
+| Top detailed route | clean | tree 10: 4,080 router markers after two iterations (266 shorts), 3,324 in the lower bay; sign-off's routing group 3,407 markers, 256 shorts on `7_eco`; tree 8: 5,714 after two, a third from the routed database rerouted every net (5,990); tree 7: 2,947 after three | top clock trees 7, 8 and 10 |
+| Top timing on global routes | 0 ps | tree 10: setup at SS -103.0 ps, hold at FF -40.4 ps; tree 8: -85.0 ps and -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7, 8 and 10 |
+| Top setup at SS | 0 ps | tree 10: -109.2 ps extracted at 199 endpoints, the merge's select flops to the lane registers (-4.9 ps after its tree); tree 8: -114.8 ps at 255 | top sign-off on tree 10's `7_eco` |
+| Top hold at FF | 0 ps | tree 10: -2.9 ps at one endpoint after 43 flavour swaps (-22.9 ps before), met at SS; in shift and capture mode -40.6 ps on `scan_in` links at SS and -218.2 ps output hold at 39 AXI ports | top sign-off on tree 10's `7_eco` |
+| Top DRC, LVS, routing | clean | tree 10: drc 205 markers in 8 rules, lvs 227 shorts, routing group 3,407 markers, 256 shorts, from the unfinished route, most in the lower bay (tree 8: 352, 361 and 4,803 with 423 shorts) | top sign-off on tree 10's `7_eco` |
+| Top static IR | 2.0% | tree 10: VSS 2.22% (15.6 mV) at `u_slice0`, as on tree 8; VDD and VDD_PLL within | top sign-off on tree 10's `7_eco` |
+| Top equivalence | final netlist equal to the RTL | tree 10: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `7_eco`, equiv and rtl groups |
+| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 446.6 to 856.3 ps at SS, mean 770.1 ps, skew 409.7 ps (top and slices on `7_eco` and `9_eco`; tree 8: mean 742.1 ps, skew 381.2 ps) | `make clock-arrival` |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 398.7 ps (met; tree 8: 369.4 ps), flat on `7_eco` | `make clock-arrival` |
+| Port registers | within 40 ps of the mean | tree 10: top 102.4 ps (SS), 63.9 ps (FF) (tree 8: 77.5 and 47.5 ps); slices 20.8 ps (SS), 15.5 ps (FF), flat | `make clock-arrival` |
+| Flat timing | every mode and corner met | tree 10 with the slices' `9_eco`, all 6 sessions fail: func SS setup -109.2 ps (190 endpoints; into the slices +37.5 ps, out of them +16.5 ps), func hold -30.4 ps (SS) and -41.1 ps (FF, 250 endpoints), shift setup -61.3 ps (the divider), shift and capture hold to -131.9 ps (SS); the rest in `signoff/pending` | `make flat-timing` on tree 10's `7_eco` |
+| Top cells | about 18,000, ceiling 36,000 | tree 10: 55,836 on `7_eco` without fill and taps (the tree stage's timing repair added 5,193 cells, most of them hold buffers); tree 8: 51,972 | top clock trees 8 and 10 |
+| SLVT share | at most 25% | slice 1.7%, top 1.1% (tree 10; tree 8: 9.1%), all 1.5% | `make check-slvt` on `9_eco` and tree 10's `7_eco` |
+| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and tree 10's `7_eco` |
+| Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on tree 10's `7_eco` with the slices' `9_eco` (54,358 flops, 602 cycles) | `make check-scan-shift` |
+| Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs` on tree 10's `7_eco` and `9_eco` |
+| Top channels | at most 12 um | widest 10.03 um | `make check-floorplan` on tree 10's `7_eco` |
+| PLL keep-out | nothing within 8 um | no standard cell within 8 um, hard blockage | `make check-floorplan` on tree 10's `7_eco` |
 | Reset | no control output unknown after reset | none over 340 core cycles | `make check-reset` |
 
 ## Open items
@@ -154,8 +162,9 @@ had no locked files to read); the later commits change documents only.
   does not help: its first iteration routes every net again (5,990 markers
   after 57 minutes, from 5,714), and the next changed none. Tree 9's
   registered selects brought their input cones into the bay's region, and
-  its global route did not clear its overflow; the next tree leaves those
-  cones out of the region.
+  its global route did not clear its overflow; tree 10 leaves those cones
+  out, and its two-iteration route left 4,080 markers, 3,324 of them in the
+  lower bay (266 shorts).
 - Chain restitch fault (tree 8). The tree stage regroups each chain by
   clock leaf; it moved a chain's last link from the first pin on its way to
   the scan output, and where that pin was a repair buffer that also drove
@@ -165,25 +174,30 @@ had no locked files to read); the later commits change documents only.
   netlist fails. The restitch now moves only pins that carry the chain
   alone and stops the stage (FLW-0174) on any other change of source
   (`make case-scan_reorder_first_tail` shows the check failing on the old
-  choice); tree 9 is clocked with it. Tree 8's layout keeps the fault.
-- Top timing (tree 8, extracted). Setup at SS misses at 255 endpoints,
-  all merge lanes, to -114.8 ps; tree 9's registered selects take these
-  paths away (placed +1.0 ps, -7.2 ps after its tree, where the order
-  queue's head pointer through its 64-entry read now binds). Hold in
-  functional mode is met at FF after 38 flavour swaps and misses by 3.7 ps
-  at SS on two `scan_in` links; flat, with the slices' wires, it misses by
-  17.0 ps (SS) and 14.6 ps (FF). In shift and capture mode the AXI
-  divider's own toggle misses setup by 39.8 ps, `core_reset_n` misses
-  removal at the core reset synchronizer by 64.4 ps, `scan_in` links miss
-  hold by up to 38.2 ps, and 39 `s_axi_rdata` ports miss output hold by up
-  to 192.8 ps: the flow repairs hold in functional mode only, and no
-  lockup latch stands at a shift link between the clocks.
-- Top electrical (tree 8). 409 pins slew over 320 ps at SS, the worst the
-  lock gate's SE pin (1.054 ns); no repair ran on the routed wires. Eleven
-  ports meet logic with no buffer between (`axi_reset_n`, `pll_reset_n`,
-  `pcs_req_valid[0]`, `s_axi_arready`, `s_axi_arvalid` and six more).
-- Top IR. VSS drops 2.22% at `u_slice0` on tree 8 against the top's 2.0%
-  share (3.81% at `u_pll` on tree 6, before the four VSS bumps over the
+  choice); trees 9 and 10 are clocked with it. Tree 8's layout keeps the
+  fault; on tree 10's `7_eco` the equiv and rtl groups and all 22
+  gate-level runs pass.
+- Top timing (tree 10, extracted). Setup at SS misses at 199 endpoints, to
+  -109.2 ps, all from the merge's select flops to the lane registers: each
+  select flop stands beside its entries, and the 64-way AND-OR crosses the
+  bay to the lane registers at its top on congested, detoured wires (the
+  same paths were met when placed and -4.9 ps after the tree);
+  `pcs_ready` to `s_axi_rdata[1]` misses by 33.9 ps. Hold in functional
+  mode misses by 2.9 ps at FF at one endpoint after 43 flavour swaps; flat,
+  with the slices' wires, it misses by 30.4 ps (SS) and 41.1 ps (FF, 250
+  endpoints). In shift and capture mode the AXI divider's own toggle misses
+  setup by 61.3 ps, `core_reset_n` misses removal at the core reset
+  synchronizer by 98.5 ps, `scan_in` links miss hold by up to 40.6 ps, and
+  39 AXI output ports miss output hold by up to 218.2 ps: the flow repairs
+  hold in functional mode only, and no lockup latch stands at a shift link
+  between the clocks.
+- Top electrical (tree 10). 836 pins slew over 320 ps at SS (tree 8: 409),
+  the worst the reference clock's root buffer at the west end, fed by an
+  unrepeated wire from its pin beside the PLL (557.9 ps); no repair ran on
+  the routed wires, and the clock nets lie outside the stage repairs. Every
+  port now meets a buffer or an inverter (tree 8: 11 ports met logic).
+- Top IR. VSS drops 2.22% at `u_slice0` on trees 8 and 10 against the
+  top's 2.0% share (3.81% at `u_pll` on tree 6, before the four VSS bumps over the
   PLL); VDD and VDD_PLL are within theirs.
 - Top tree. The registers arrive at 801.3 ps on average at SS on the top's
   own extracted wires of tree 6 (882.9 ps on tree 7 after the tree, on
@@ -193,15 +207,28 @@ had no locked files to read); the later commits change documents only.
   stripes, neighbours in a chain sat on different gated branches, and hold
   repair took 9,426 buffers on tree 7, 7,770 of them on shift links between
   FIFO and request-buffer entries; tree 8's tiles grouped by leaf took
-  4,664.
+  4,664. Flat on tree 10's `7_eco` the sinks arrive at 770.1 ps on average
+  at SS, the skew is 409.7 ps, `clk_out` leaves at 163.7 ps, and the top's
+  port registers spread 102.4 ps from its mean (59.3 ps after the tree, on
+  placement estimates; the routed clock nets carry no non-default rule on
+  this run); `axi_clk_out` arrives within its window (398.7 ps). The
+  reference clock's tree starts at a root buffer at the west end, fed from
+  its pin beside the PLL by an unrepeated wire.
 - Top cells. 55,865 before fill on tree 6, 51,972 on tree 8's `7_eco`
-  and 56,254 after tree 9's tree, against the specification's ceiling of
+  and 55,836 on tree 10's, against the specification's ceiling of
   36,000 for the top: the FIFO storage, the repeaters on the bay's long
-  wires and the hold buffers (5,875 on tree 9).
-- Top sign-off run. Tree 8's whole run, drc included (81 minutes on ten
-  cores), ends SIGNOFF FAIL: the four failed groups are the restitch fault
-  above and record (the run was not made with `--record`); seven are
-  open. It has not run on a tree 9 layout, which is not detailed-routed.
+  wires and the hold buffers (5,193 cells from the tree stage's repair on
+  tree 10).
+- Top sign-off run. Tree 10's whole run, drc included and recorded
+  (101 minutes on ten cores), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predates the top's RTL change; see the first
+  section. Tree 8's run ended SIGNOFF FAIL with the restitch fault above.
+- Top global route. The stage's full global route, with the tree's
+  non-default rules on the clock nets, did not end on tree 10 within 18
+  extra iterations and was stopped; the detailed route took up the
+  stage's trial, which takes those rules off 296 clock nets and ended
+  without overflow. The PCS request pins fill the M5 tracks over 15 um at
+  the top edge west of the PLL, and the strip below them stands at 85 to
+  115% of its tracks on the congestion map.
 - The slice's views for the top (LEF, Liberty, insertion) come from the
   finished slice ahead of its three ECO rounds; the top's GDS holds the
   slice's `9_eco` layout. The tree-6 GDS holds the `9_eco` before the
