@@ -315,4 +315,5 @@ Records
    top_clock_tree_8
    top_clock_tree_9
    top_clock_tree_10
+   top_clock_tree_10_closure
    slice_rebuild

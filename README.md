@@ -36,7 +36,7 @@ the RTL as it stands (tree 9's registered merge selects) with the flow of
 commit 2aff61e: tree, a global route without overflow, a detailed route of
 two iterations (4,080 router markers, 266 of them shorts; tree 8: 5,714),
 finish and ECO round. Its whole sign-off run, drc included and recorded
-(`--record`), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predates the top's RTL change. The equivalence groups and the gate-level
+(`--record`), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predates the top's RTL change (the slice's whole run has since been repeated on the current RTL, SIGNOFF PASS, and levels then passes: run "top clock tree 10, longer route and flavour swaps"). The equivalence groups and the gate-level
 runs on the final netlist pass in substance (tree 8's chain restitch fault
 is gone). Open on the unfinished route and its timing:
 routing (3,407 markers, 256 shorts), drc (205 markers in 8 rules), lvs (227 shorts; tree 8: 361), ir (VSS 2.22% at `u_slice0` against 2.0%, as on tree 8),
@@ -220,7 +220,7 @@ not run, and the later commits change documents only.
   wires and the hold buffers (5,193 cells from the tree stage's repair on
   tree 10).
 - Top sign-off run. Tree 10's whole run, drc included and recorded
-  (101 minutes on ten cores), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predates the top's RTL change; see the first
+  (101 minutes on ten cores), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predated the top's RTL change (it passes on the slice's repeated run); see the first
   section. Tree 8's run ended SIGNOFF FAIL with the restitch fault above.
 - Top global route. The stage's full global route, with the tree's
   non-default rules on the clock nets, did not end on tree 10 within 18
