@@ -122,8 +122,22 @@ ROUTE_GLOBAL_REPAIR_counter_slice ?= 1
 ROUTE_GLOBAL_HOLD_counter_engine ?= 0
 ROUTE_GLOBAL_HOLD_counter_slice ?= 0
 
+# The top's global route runs in the stage's trial form (flow/lib/route.tcl):
+# the clock nets' non-default rules off and two rounds against overflow. In
+# full, with the rules on, it had not ended after 18 extra iterations on
+# tree 10; in this form it ended without overflow, and the detailed route on
+# it ended clean after five iterations (run "top clock tree 10, longer route
+# and flavour swaps"). The trial only warns of overflow (FLW-0135), so the
+# stage fails on that warning here unless the whole route is a trial
+# (ROUTE_TRIAL). Like ROUTE_TRIAL, the setting is not in the stamp.
+ROUTE_GLOBAL_TRIAL_counter_engine ?= 1
+ROUTE_GLOBAL_TRIAL_counter_slice ?= 0
+global_trial = $(if $(filter 1,$(ROUTE_TRIAL_$(BLOCK)) $(ROUTE_GLOBAL_TRIAL_$(BLOCK))),1,0)
+
 $(OUT)/5_1_grt.odb: $(OUT)/route.hash
-	$(call run,env ROUTE_TRIAL=$(ROUTE_TRIAL_$(BLOCK)) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) ROUTE_GLOBAL_HOLD=$(ROUTE_GLOBAL_HOLD_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+	$(call run,env ROUTE_TRIAL=$(global_trial) ROUTE_GLOBAL_REPAIR=$(ROUTE_GLOBAL_REPAIR_$(BLOCK)) ROUTE_GLOBAL_HOLD=$(ROUTE_GLOBAL_HOLD_$(BLOCK)) $(OPENROAD) $(LIB)/route.tcl,$(OUT)/route.log)
+	@if [ "$(ROUTE_TRIAL_$(BLOCK))" != 1 ] && grep -q "FLW-0135" $(OUT)/route.log; then \
+		echo "$(BLOCK): global route left overflow (FLW-0135 in $(OUT)/route.log)"; rm -f $@; exit 1; fi
 
 # detailed route on the saved global routes; ROUTE_DETAIL_ITERATIONS_BLOCK
 # caps its iterations after the first (empty: until clean or the router's
