@@ -201,6 +201,26 @@ Liberty with a 10% derate and is an estimate.
      - 8,446 routing markers after one iteration
      - 23,438
      - 54.8%
+   * - top clock tree 10, longer route and flavour swaps
+     - counter_engine
+     - sign-off on ``7_eco`` (route of five iterations, from the trial global route; setup, slew and hold flavour swaps)
+     - +2.0 (extracted)
+     - 0
+     - +4.1 / +0.1 (extracted, functional mode; test modes -217.8)
+     - 0 (trial)
+     - 0 routing markers; sign-off routing, drc and lvs pass
+     - 55,836
+     - 70.2%
+   * - slice sign-off on the current RTL (in Top clock tree 10, longer route and flavour swaps)
+     - counter_slice
+     - sign-off on ``9_eco``
+     - +10.2
+     - 0
+     - +14.3 / +3.4
+     - 0
+     - passes
+     - 23,524
+     - 94.3%
    * - top clock tree 10 and route
      - counter_engine
      - sign-off on ``7_eco`` (route of two iterations, from the trial global route)

@@ -161,7 +161,10 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
     set_case_analysis 0 [get_ports $scan_enable_port]
     set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
         -slack_max [expr {$eco_setup_margin * 1e-12}] -corner $slow_corner]
-    set worst [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 0.0}]
+    set worst 0.0
+    foreach end $ends {
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
     set cells {}
     foreach end $ends {
         foreach cell [path_cells $end] {

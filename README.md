@@ -29,22 +29,34 @@ under 50%, blue 50 to 85%, orange 85 to 115%, dark red over 115%, slices
 and PLL as outlines. The map does not take the macro and strap blockages
 off; the router, which does, ends with no overflow.
 
+![Routed counter_engine](doc/images/engine_routed.png)
+
+The third picture is the finished top of run "top clock tree 10, longer
+route and flavour swaps", drawn from its GDS by `flow/lib/layout_picture.py`:
+the top's own wires and power grid on M2 (blue), M3 (green), M4 (yellow),
+M5 (orange), M6 (red) and M7 (purple) over the slices' outlines in grey; the
+slices' insides and the standard cells are not drawn.
+
 **The top is not signed off; the slice is.** The slice is routed through
-three ECO rounds, and its whole sign-off run on the final database gives
-SIGNOFF PASS (27 groups). The top's last layout is tree 10's, built from
-the RTL as it stands (tree 9's registered merge selects) with the flow of
-commit 2aff61e: tree, a global route without overflow, a detailed route of
-two iterations (4,080 router markers, 266 of them shorts; tree 8: 5,714),
-finish and ECO round. Its whole sign-off run, drc included and recorded
-(`--record`), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predates the top's RTL change (the slice's whole run has since been repeated on the current RTL, SIGNOFF PASS, and levels then passes: run "top clock tree 10, longer route and flavour swaps"). The equivalence groups and the gate-level
-runs on the final netlist pass in substance (tree 8's chain restitch fault
-is gone). Open on the unfinished route and its timing:
-routing (3,407 markers, 256 shorts), drc (205 markers in 8 rules), lvs (227 shorts; tree 8: 361), ir (VSS 2.22% at `u_slice0` against 2.0%, as on tree 8),
-slack (setup at SS -109.2 ps from the merge's select flops to the lane
-registers; shift-mode output hold -218.2 ps at 39 AXI ports), clocks
-(129 of 496 port registers up to 75.5 ps from the mean at SS against 48.5 ps; clock-pin slew 67.7 ps at TT) and electrical (836 pins over the slew limit at SS, the worst the
-reference clock's root buffer at 557.9 ps; every port now meets a buffer).
-All are listed in `signoff/pending`.
+three ECO rounds, and its whole sign-off run on the final database, repeated
+on the RTL as it stands, gives SIGNOFF PASS (27 groups). The top's last
+layout is tree 10's, built from the RTL as it stands (tree 9's registered
+merge selects): tree, a global route without overflow, a detailed route
+that ended clean after five iterations, finish, and an ECO round that makes
+cells one threshold flavour faster on the paths that miss setup and on the
+drivers of nets over the slew limit, then slower where hold misses. Its
+whole sign-off run, drc included and recorded (`--record`), ends SIGNOFF
+OPEN: 25 groups pass, routing, drc, lvs, levels, equiv, rtl and gatesim
+among them, and every group that fails is on the pending list. Functional
+mode meets setup and hold at every corner (setup at SS +2.0 ps, hold at FF
++0.1 ps). Open: slack in the test modes (core_reset_n removal -97.1 ps,
+hold -42.4 ps on scan_in and PCS input links, output hold -217.8 ps at 39
+AXI ports), electrical (227 pins over the slew limit at SS, the worst the
+reference clock's root buffer at 566.4 ps), clocks (126 of 496 port
+registers up to 75.3 ps from the mean at SS against 48.5 ps; clock-pin
+slew 67.1 ps at TT) and ir (VSS 2.22% at `u_slice0` against 2.0%). All are
+listed in `signoff/pending` (run "top clock tree 10, longer route and
+flavour swaps").
 
 Tree 10 needed three changes to the top's flow on its way: the tree stage
 gives each port that meets logic a buffer; the route stage repairs the
@@ -55,7 +67,11 @@ their registers west of it, whose nets the global router had left over
 the PLL. The global route that the detailed route took up is the stage's
 trial (two congestion rounds, the clock nets' non-default rules off): the
 full stage, with the rules on, had not ended after 18 extra iterations and
-was stopped (runs/top_clock_tree_10.rst). The RTL was frozen at commit
+was stopped (runs/top_clock_tree_10.rst). The top's global route now runs
+in that form by default (`ROUTE_GLOBAL_TRIAL_counter_engine`), and fails
+on overflow. The detailed route of two iterations left 4,080 markers; the
+same route with the committed cap of five ended with none (iterations 2 to
+4: 2,288, 28, 0). The RTL was frozen at commit
 7cc377e; its one change since is listed in doc/plan.rst, section RTL
 freeze.
 
@@ -84,20 +100,27 @@ synthesis. Tree 9 was synthesized and placed with the RTL of commit a30eb0c
 and the flow of commit 9574aca, and clocked and routed globally with the
 flow of commit b2cbf4b (run "top clock tree 9"). Tree 10 was placed with
 the flow of commit 3932f5f on tree 9's synthesis, clocked with the flow of
-commit 07d85f5, and routed, finished and put through its ECO round with the
-flow of commit 2aff61e; the stamps of every stage matched the committed
-files when each ran, and its global routes come from the stage's trial run
-with the same files in a folder of its own (run "top clock tree 10 and
-route"). Its sign-off run used the configuration and pending list of
-commit 2aff61e, and `make final-checks` the checks of that commit, with the
-slice's `9_eco` layout, views and sign-off. CI (`bash .ci/run`)
+commit 07d85f5, and routed globally with the flow of commit 2aff61e, in
+the stage's trial form in a folder of its own with the same files (run
+"top clock tree 10 and route"); its detailed route of five iterations ran
+with the flow of commit 2aff61e, and its finish and ECO round with the flow
+of commit 35e186a (run "top clock tree 10, longer route and flavour
+swaps"). The stamps of every stage matched the committed files when each
+ran; the ECO round's script has since changed in one message only (see
+that run). Its sign-off run used the configuration and pending list of
+commit 8d51077, and `make final-checks` the checks of that commit, with
+the slice's `9_eco` layout, views and its sign-off repeated on the RTL of
+commit a312621. Figures of tree 10 in the table below are from this last
+run unless marked "two iterations". CI (`bash .ci/run`)
 passed on commit 9574aca in a clean clone with an empty build and an empty
 HOME, in 24 minutes, and on commit 3bf9ca4 (tree 9's RTL and the fixed
 restitch) in 30 minutes, beside tree 9's global route, and on commit
 3932f5f (the bare select flops) in 30 minutes, and on commit 07d85f5 (the
 port buffers) in 29 minutes (there the lock comparison had no locked files
-to read); commit 2aff61e changes only the top's route stage, which CI does
-not run, and the later commits change documents only.
+to read), and on commit b4f2226 (the ECO round's flavour swaps, the top's
+global route in trial form by default and the routed picture) in 23
+minutes; the later commits change documents, the pending list and one
+message of the ECO round, which CI does not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,19 +139,19 @@ not run, and the later commits change documents only.
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
 | Top placed setup at SS | within about 5% of the period (-48 ps) | tree 9: +1.0 ps, with SLVT 0.5%; tree 10: +2.1 ps, SLVT 0.8% (tree 8: -99.7 ps, merge lane 1) | top clock tree 9 |
 | Top global route | no overflow | tree 10: no overflow in the stage's trial (clock nets' non-default rules off), 199 tiles of the congestion map at their tracks and 4 over; the full stage stopped after 18 extra iterations; tree 9: overflow not cleared after 67, stopped; tree 8: no overflow (72 and 3 tiles) | top clock trees 8, 9 and 10 |
-| Top detailed route | clean | tree 10: 4,080 router markers after two iterations (266 shorts), 3,324 in the lower bay; sign-off's routing group 3,407 markers, 256 shorts on `7_eco`; tree 8: 5,714 after two, a third from the routed database rerouted every net (5,990); tree 7: 2,947 after three | top clock trees 7, 8 and 10 |
+| Top detailed route | clean | tree 10: 0 router markers after five iterations (24,978, 4,080, 2,288, 28, 0; 108 minutes on 12 threads); after two, 4,080 (tree 8: 5,714; tree 7: 2,947 after three) | top clock tree 10, longer route and flavour swaps |
 | Top timing on global routes | 0 ps | tree 10: setup at SS -103.0 ps, hold at FF -40.4 ps; tree 8: -85.0 ps and -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7, 8 and 10 |
-| Top setup at SS | 0 ps | tree 10: -109.2 ps extracted at 199 endpoints, the merge's select flops to the lane registers (-4.9 ps after its tree); tree 8: -114.8 ps at 255 | top sign-off on tree 10's `7_eco` |
-| Top hold at FF | 0 ps | tree 10: -2.9 ps at one endpoint after 43 flavour swaps (-22.9 ps before), met at SS; in shift and capture mode -40.6 ps on `scan_in` links at SS and -218.2 ps output hold at 39 AXI ports | top sign-off on tree 10's `7_eco` |
-| Top DRC, LVS, routing | clean | tree 10: drc 205 markers in 8 rules, lvs 227 shorts, routing group 3,407 markers, 256 shorts, from the unfinished route, most in the lower bay (tree 8: 352, 361 and 4,803 with 423 shorts) | top sign-off on tree 10's `7_eco` |
-| Top static IR | 2.0% | tree 10: VSS 2.22% (15.6 mV) at `u_slice0`, as on tree 8; VDD and VDD_PLL within | top sign-off on tree 10's `7_eco` |
+| Top setup at SS | 0 ps | tree 10: +2.0 ps extracted, functional mode, after 1,605 setup flavour swaps in the ECO round (-109.2 ps at 199 endpoints without them, on two iterations); shift and capture setup +76.6 ps (the divider toggle: -61.3 ps before) | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
+| Top hold at FF | 0 ps | tree 10: functional mode +0.1 ps at FF, +4.1 ps at SS after 37 hold swaps; shift and capture mode: output hold -217.8 ps at 39 AXI ports, hold -42.4 ps at SS on `scan_in` and PCS input links (9 endpoints), core_reset_n removal -97.1 ps | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
+| Top DRC, LVS, routing | clean | tree 10: routing (no open, no short), lvs (7 of 7) and drc (3 of 3, on the deck's 467 of 2,332 windows) pass; on two iterations drc 205 markers, lvs 227 shorts, routing 3,407 markers | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
+| Top static IR | 2.0% | tree 10: VSS 2.22% (15.6 mV) at `u_slice0`, as on tree 8; VDD 1.96%, VDD_PLL 0.45% | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
 | Top equivalence | final netlist equal to the RTL | tree 10: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `7_eco`, equiv and rtl groups |
-| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 446.6 to 856.3 ps at SS, mean 770.1 ps, skew 409.7 ps (top and slices on `7_eco` and `9_eco`; tree 8: mean 742.1 ps, skew 381.2 ps) | `make clock-arrival` |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 398.7 ps (met; tree 8: 369.4 ps), flat on `7_eco` | `make clock-arrival` |
-| Port registers | within 40 ps of the mean | tree 10: top 102.4 ps (SS), 63.9 ps (FF) (tree 8: 77.5 and 47.5 ps); slices 20.8 ps (SS), 15.5 ps (FF), flat | `make clock-arrival` |
-| Flat timing | every mode and corner met | tree 10 with the slices' `9_eco`, all 6 sessions fail: func SS setup -109.2 ps (190 endpoints; into the slices +37.5 ps, out of them +16.5 ps), func hold -30.4 ps (SS) and -41.1 ps (FF, 250 endpoints), shift setup -61.3 ps (the divider), shift and capture hold to -131.9 ps (SS); the rest in `signoff/pending` | `make flat-timing` on tree 10's `7_eco` |
+| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 446.9 to 857.9 ps at SS, mean 770.1 ps, skew 411.0 ps (top and slices on `7_eco` and `9_eco`; tree 8: mean 742.1 ps, skew 381.2 ps) | `make clock-arrival` (top clock tree 10, longer route and flavour swaps) |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 399.1 ps (met; tree 8: 369.4 ps), flat on `7_eco` | `make clock-arrival` (top clock tree 10, longer route and flavour swaps) |
+| Port registers | within 40 ps of the mean | tree 10: top 102.4 ps (SS), 64.1 ps (FF) flat; sign-off 75.3 ps at SS (126 of 496 over 48.5 ps); slices 20.8 ps (SS), 15.5 ps (FF), flat | `make clock-arrival`, top sign-off (top clock tree 10, longer route and flavour swaps) |
+| Flat timing | every mode and corner met | tree 10 with the slices' `9_eco`, all 6 sessions fail: functional setup met (+2.0 ps at SS; into the slices +37.1 ps, out of them +44.2 ps), functional hold -31.6 ps at SS (5 endpoints) and -41.3 ps at FF (294 endpoints), shift and capture hold to -130.8 ps; the rest in `signoff/pending` | `make flat-timing` on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
 | Top cells | about 18,000, ceiling 36,000 | tree 10: 55,836 on `7_eco` without fill and taps (the tree stage's timing repair added 5,193 cells, most of them hold buffers); tree 8: 51,972 | top clock trees 8 and 10 |
-| SLVT share | at most 25% | slice 1.7%, top 1.1% (tree 10; tree 8: 9.1%), all 1.5% | `make check-slvt` on `9_eco` and tree 10's `7_eco` |
+| SLVT share | at most 25% | slice 1.7%, top 2.8% (tree 10 after the ECO round's swaps; 1.1% before), all 1.9% | `make check-slvt` on `9_eco` and tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and tree 10's `7_eco` |
 | Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on tree 10's `7_eco` with the slices' `9_eco` (54,358 flops, 602 cycles) | `make check-scan-shift` |
 | Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs` on tree 10's `7_eco` and `9_eco` |
@@ -164,7 +187,11 @@ not run, and the later commits change documents only.
   registered selects brought their input cones into the bay's region, and
   its global route did not clear its overflow; tree 10 leaves those cones
   out, and its two-iteration route left 4,080 markers, 3,324 of them in the
-  lower bay (266 shorts).
+  lower bay (266 shorts). The same route with the committed cap of five
+  iterations ended clean (2,288 markers after the third, 28 after the
+  fourth, none after the fifth), and sign-off's routing, drc and lvs groups
+  pass on it: two iterations had been too few to judge the bay by. The bay
+  stays the top's slowest part to route (108 minutes on twelve threads).
 - Chain restitch fault (tree 8). The tree stage regroups each chain by
   clock leaf; it moved a chain's last link from the first pin on its way to
   the scan output, and where that pin was a repair buffer that also drove
@@ -177,25 +204,29 @@ not run, and the later commits change documents only.
   choice); trees 9 and 10 are clocked with it. Tree 8's layout keeps the
   fault; on tree 10's `7_eco` the equiv and rtl groups and all 22
   gate-level runs pass.
-- Top timing (tree 10, extracted). Setup at SS misses at 199 endpoints, to
-  -109.2 ps, all from the merge's select flops to the lane registers: each
-  select flop stands beside its entries, and the 64-way AND-OR crosses the
-  bay to the lane registers at its top on congested, detoured wires (the
-  same paths were met when placed and -4.9 ps after the tree);
-  `pcs_ready` to `s_axi_rdata[1]` misses by 33.9 ps. Hold in functional
-  mode misses by 2.9 ps at FF at one endpoint after 43 flavour swaps; flat,
-  with the slices' wires, it misses by 30.4 ps (SS) and 41.1 ps (FF, 250
-  endpoints). In shift and capture mode the AXI divider's own toggle misses
-  setup by 61.3 ps, `core_reset_n` misses removal at the core reset
-  synchronizer by 98.5 ps, `scan_in` links miss hold by up to 40.6 ps, and
-  39 AXI output ports miss output hold by up to 218.2 ps: the flow repairs
-  hold in functional mode only, and no lockup latch stands at a shift link
-  between the clocks.
-- Top electrical (tree 10). 836 pins slew over 320 ps at SS (tree 8: 409),
-  the worst the reference clock's root buffer at the west end, fed by an
-  unrepeated wire from its pin beside the PLL (557.9 ps); no repair ran on
-  the routed wires, and the clock nets lie outside the stage repairs. Every
-  port now meets a buffer or an inverter (tree 8: 11 ports met logic).
+- Top timing (tree 10, extracted). Functional mode is met at every corner
+  after the ECO round's flavour swaps: on the two-iteration route setup
+  at SS missed at 199 endpoints, to -109.2 ps, all from the merge's select
+  flops to the lane registers across the bay (and the AXI divider's own
+  toggle by 61.3 ps), and 1,605 swaps to faster flavours took setup to
+  +2.0 ps at sign-off; hold is +0.1 ps at FF. Flat, with the slices'
+  wires, functional hold misses by 31.6 ps (SS, 5 endpoints) and 41.3 ps
+  (FF, 294 endpoints, most on paths out of the slices), which sign-off on
+  the slices' views does not see. In shift and capture mode `core_reset_n`
+  misses removal at the core reset synchronizer by 97.1 ps, `scan_in` and
+  PCS input links miss hold by up to 42.4 ps, and 39 AXI output ports miss
+  output hold by up to 217.8 ps: the test modes time every port against
+  the test clock's mean arrival, and the AXI registers, on the axi branch,
+  are clocked about 330 ps before it. The flow repairs hold in functional
+  mode only, a flavour swap cannot add that much delay, and no lockup latch
+  stands at a shift link between the clocks.
+- Top electrical (tree 10). 227 pins slew over 320 ps at SS after the ECO
+  round's slew swaps (836 before them), 65 at TT and 43 at FF, the worst
+  the reference clock's root buffer at the west end, fed by an unrepeated
+  wire from its pin beside the PLL (566.4 ps); no buffer is added on the
+  routed wires, and the clock nets lie outside the stage repairs and the
+  swaps. Every port meets a buffer or an inverter (tree 8: 11 ports met
+  logic).
 - Top IR. VSS drops 2.22% at `u_slice0` on trees 8 and 10 against the
   top's 2.0% share (3.81% at `u_pll` on tree 6, before the four VSS bumps over the
   PLL); VDD and VDD_PLL are within theirs.
@@ -208,10 +239,10 @@ not run, and the later commits change documents only.
   repair took 9,426 buffers on tree 7, 7,770 of them on shift links between
   FIFO and request-buffer entries; tree 8's tiles grouped by leaf took
   4,664. Flat on tree 10's `7_eco` the sinks arrive at 770.1 ps on average
-  at SS, the skew is 409.7 ps, `clk_out` leaves at 163.7 ps, and the top's
+  at SS, the skew is 411.0 ps, `clk_out` leaves at 163.7 ps, and the top's
   port registers spread 102.4 ps from its mean (59.3 ps after the tree, on
   placement estimates; the routed clock nets carry no non-default rule on
-  this run); `axi_clk_out` arrives within its window (398.7 ps). The
+  this run); `axi_clk_out` arrives within its window (399.1 ps). The
   reference clock's tree starts at a root buffer at the west end, fed from
   its pin beside the PLL by an unrepeated wire.
 - Top cells. 55,865 before fill on tree 6, 51,972 on tree 8's `7_eco`
@@ -219,14 +250,17 @@ not run, and the later commits change documents only.
   36,000 for the top: the FIFO storage, the repeaters on the bay's long
   wires and the hold buffers (5,193 cells from the tree stage's repair on
   tree 10).
-- Top sign-off run. Tree 10's whole run, drc included and recorded
-  (101 minutes on ten cores), ends SIGNOFF FAIL: 18 groups pass; equiv, rtl, gatesim and record fail only on pending rows that nothing fails under any more (the rows are removed, and equiv, rtl and gatesim pass in a run of their own with the new list), and levels fails since the slice's whole run predated the top's RTL change (it passes on the slice's repeated run); see the first
-  section. Tree 8's run ended SIGNOFF FAIL with the restitch fault above.
+- Top sign-off run. Tree 10's whole run on its five-iteration route, drc
+  included and recorded (59 minutes on ten cores), ends SIGNOFF OPEN: 25
+  groups pass and ir, slack, clocks and electrical fail on their pending
+  rows; see the first section. The run on the two-iteration route ended
+  SIGNOFF FAIL with routing, drc and lvs open, and tree 8's with the
+  restitch fault above.
 - Top global route. The stage's full global route, with the tree's
   non-default rules on the clock nets, did not end on tree 10 within 18
   extra iterations and was stopped; the detailed route took up the
   stage's trial, which takes those rules off 296 clock nets and ended
-  without overflow. The PCS request pins fill the M5 tracks over 15 um at
+  without overflow, and the trial is now the top's default. The PCS request pins fill the M5 tracks over 15 um at
   the top edge west of the PLL, and the strip below them stands at 85 to
   115% of its tracks on the congestion map.
 - The slice's views for the top (LEF, Liberty, insertion) come from the
