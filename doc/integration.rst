@@ -40,8 +40,10 @@ arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
 The figures below come from ``make clock-arrival`` on tree 10's ``7_eco``
-with the slices' ``9_eco`` (run "top clock tree 10 and route"; tree 8's
-figures in brackets).
+of its five-iteration route with the slices' ``9_eco`` (run "top clock
+tree 10, longer route and flavour swaps"; tree 8's figures in brackets).
+The tree is that of the two-iteration route; its ECO round swaps no clock
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -54,13 +56,13 @@ figures in brackets).
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - 446.6 to 856.3 ps, mean 770.1 ps (54,437 sinks, all outside)
+     - 446.9 to 857.9 ps, mean 770.1 ps (54,437 sinks, all outside)
        (417.3 to 798.5 ps, mean 742.1 ps)
      - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - 409.7 ps (381.2 ps)
+     - 411.0 ps (381.2 ps)
      - miss
    * - ``clk_out`` port
      - SS
@@ -70,7 +72,7 @@ figures in brackets).
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - 398.7 ps (369.4 ps)
+     - 399.1 ps (369.4 ps)
      - met
    * - port registers of the top
      - SS
@@ -85,7 +87,7 @@ figures in brackets).
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - 63.9 ps (47.5 ps)
+     - 64.1 ps (47.5 ps)
      - miss
    * - port registers of the slices
      - FF
@@ -96,7 +98,7 @@ figures in brackets).
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet
 sit at 595 ps, and ``clk_out`` leaves 43.7 ps later than its 120 ps;
-``axi_clk_out``, 1.3 ps earlier than its 400 ps, lies within its window.
+``axi_clk_out``, 0.9 ps earlier than its 400 ps, lies within its window.
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest
