@@ -46,11 +46,10 @@ peak 36.5 GB, beside the slice's sign-off for its first hour):
    check_antennas: 0 net violations, 0 pin violations
 
 The first two iterations repeat the run of Top clock tree 10 and route
-exactly; that run stopped there, at its cap of two. The third iteration,
-with the router's next offset of its work windows, took away more than
-half of what was left, most of it on M2 in the lower bay (eolKeepOut 693,
-Recheck 157, Short 92 on M2 before it), and the fourth and fifth ended the
-route clean. The total wire length is 1,652,051 um after the fourth
+exactly; that run stopped there, at its cap of two. The third iteration
+took the markers from 4,080 to 2,288, most of those left on M2 (eolKeepOut
+693, Recheck 157, Short 92 there), the fourth to 28, and the fifth ended
+the route clean. The total wire length is 1,652,051 um after the fourth
 iteration. The tree 7 route, which stood at 2,947 markers after three
 iterations and 1,404 in its fourth, was stopped for tree 8 and never
 reached this point: two iterations (trees 8 and 10) were too few to judge
@@ -63,8 +62,8 @@ Finish and ECO round
 round makes cells one threshold flavour faster on every path that misses
 setup at SS (functional mode) and on the driver of every net over the
 slew limit, ahead of its hold swaps (``flow/counter_engine/eco.tcl``). A
-swap changes the implant alone, so no wire moves and the extraction of
-``6_final`` stands. Each batch of swaps is made at once and then taken
+swap changes the implant alone, so no wire moves; the round extracts the
+wires again only because it renames the port nets, as before. Each batch of swaps is made at once and then taken
 back, cell by cell, where hold through the cell falls under 3 ps at any
 corner with the scan enable free. Finish 15 minutes, ECO round 10 minutes:
 
@@ -86,8 +85,7 @@ corner with the scan enable free. Finish 15 minutes, ECO round 10 minutes:
    eco: FF setup worst 211.4 ps, total 0.0 ps; hold worst -5.2 ps, total -9.8 ps
 
 The "worst" of each setup round in this run's log is the slack of the
-first path found, not the least of them (the first is a path of the axi
-clock, pcs_ready to s_axi_rdata[1]); the round now prints the least, and
+first path found, not the least of them; the round now prints the least, and
 that change alters nothing else (section Reproduction below). The SLVT
 share of the round's count (fill and decaps included) goes from 0.9% to
 1.3%.
@@ -99,7 +97,8 @@ on shift paths, which miss by up to 1.4 ns at the core period and which
 sign-off times against the test clock, and left setup at -109.2 ps; it
 was stopped. A second draft, one swap at a time with a search of the paths
 through each pin, took over 20 minutes for its first round and was
-stopped. The committed round ended there at SS setup +0.4 ps. Sign-off's
+stopped. The committed round (batches, and the timer's own slack at each
+pin) ended there at SS setup +0.4 ps after its last swaps. Sign-off's
 slack and electrical groups on that trial layout (``--only
 slack,electrical``) passed every item in functional mode at all three
 corners and left the test modes' hold, removal and output hold and 201
