@@ -39,3 +39,24 @@ minutes into the second, the process was killed for memory (7.5 GB beside
 the top's 37 GB). The rebuilt slice has not reached its finish, its ECO
 rounds or sign-off, so the flow's reproduction of the signed-off slice past
 global route is not shown.
+
+``make signoff`` from an empty build
+------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a clean clone of commit c288d7a with an
+empty build folder (build linked to a folder of its own), started in the
+last hours of a session. The slice's stages up to its global route ran in
+about ten minutes, with the figures of the run above:
+
+::
+
+   placed: SS setup worst 0.9 ps, total 0.0 ps; hold worst 31.3 ps, total 0.0 ps
+   cts: SS setup worst 1.1 ps, total 0.0 ps; hold worst 20.7 ps, total 0.0 ps
+   global_repaired: SS setup worst -14.5 ps, total -537.8 ps; hold worst 18.3 ps, total 0.0 ps
+   global_repaired: FF setup worst 172.5 ps, total 0.0 ps; hold worst -1.9 ps, total -2.1 ps
+   counter_slice: route took 173 s
+
+It was stopped 18 minutes into the slice's detailed route, when a trial on
+the top's routed layout beside it took the machine's memory to 45 of
+47 GB. The build folder keeps the stages that ended, so the run goes on
+from the slice's detailed route.

@@ -270,7 +270,9 @@ message of the ECO round, which CI does not run.
 - The flow's stamps: the slice's placement and later stages were changed
   after its layout was built, so `make` rebuilds the slice from placement.
   The committed figures come from the builds that `runs/` describes; `make
-  signoff` from an empty build has not been run on this flow. A rebuild of
+  signoff` from an empty build was started in a clean clone of commit
+  c288d7a and stopped in the slice's detailed route (run "slice rebuild"),
+  so it has not reached either level's sign-off. A rebuild of
   the slice alone in a clean clone (run "slice rebuild") gave a global
   placement equal to the signed-off one byte for byte, then stopped in
   global route with GRT-0228 in the incremental route after setup repair;
