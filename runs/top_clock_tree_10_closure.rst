@@ -178,3 +178,34 @@ layout's was, and the stage fails if the trial reports overflow
 stand-in for openroad that prints it) failed as it should. Neither the
 whole flow from an empty build nor ``make signoff`` has run on these
 commits.
+
+Trial: slew repair with new buffers on the routed top
+-----------------------------------------------------
+
+The flavour swaps leave 227 pins over the slew limit, most on long nets
+whose drivers are SLVT already or held by the hold guard. A trial in a
+folder of its own, on this run's ``7_eco`` and its wires:
+``BLOCK=counter_engine THREADS=8 openroad -no_init -exit
+flow/lib/routed_repair_trial.tcl`` (the script as committed, with its
+header added; 55 minutes, peak 38.9 GB). A first try stopped in its
+legalization check (DPL-0033, four resized port buffers held in place over
+their neighbours); the trial now holds only cells whose master is
+unchanged.
+
+::
+
+   slew violators before: 227
+   repair_design: 138 slew violations, 4 instances resized, 149 buffers in 134 nets
+   nets to route again: 270 (121 with wires)
+   global route 15 s
+   detailed route: iteration 0 5,860 violations (22 minutes), 1: 167 (20), 2: 103, 3: 3, 4: 0
+   trial_end: SS setup worst -2.0 ps, total -2.7 ps; hold worst 12.3 ps, total 0.0 ps
+   trial_end: FF setup worst 241.8 ps, total 0.0 ps; hold worst -5.3 ps, total -9.8 ps
+   slew violators after: 47
+
+The router's first iteration works over the whole die again, but the route
+ends clean in five iterations and 44 minutes, a third of the first route's
+time. New buffers on the routed top are therefore within reach of a
+scripted ECO stage, for slew and for the test modes' hold. The trial's
+layout was not finished, streamed or signed off, and its setup at SS
+(-2.0 ps on its own timer) would need the setup swaps again.
