@@ -188,8 +188,8 @@ folder of its own, on this run's ``7_eco`` and its wires:
 ``BLOCK=counter_engine THREADS=8 openroad -no_init -exit
 flow/lib/routed_repair_trial.tcl`` (the script as committed, with its
 header added; 55 minutes, peak 38.9 GB). A first try stopped in its
-legalization check (DPL-0033, four resized port buffers held in place over
-their neighbours); the trial now holds only cells whose master is
+legalization check (DPL-0033, four resized cells held in place over their
+neighbours); the trial now holds only cells whose master is
 unchanged.
 
 ::

@@ -3,8 +3,9 @@
 # wires in functional mode, the new and resized cells legalized with every
 # other cell held, the wires of the nets whose pins changed taken off, a
 # whole global route and a detailed route that keeps the other wires, then
-# extraction and the figures again, with the top's functional SDC. It writes 7_trial.odb and 7_trial.spef
-# beside the level's stages and is not a stage of the flow:
+# extraction and the figures again, with the top's functional SDC. It
+# writes 7_trial.odb and 7_trial.spef beside the level's stages and is not
+# a stage of the flow:
 #   BLOCK=counter_engine THREADS=8 openroad -no_init -exit flow/lib/routed_repair_trial.tcl
 source flow/lib/common.tcl
 load_stage 7_eco
