@@ -117,10 +117,10 @@ HOME, in 24 minutes, and on commit 3bf9ca4 (tree 9's RTL and the fixed
 restitch) in 30 minutes, beside tree 9's global route, and on commit
 3932f5f (the bare select flops) in 30 minutes, and on commit 07d85f5 (the
 port buffers) in 29 minutes (there the lock comparison had no locked files
-to read), and on commit b4f2226 (the ECO round's flavour swaps, the top's
+to read), on commit b4f2226 (the ECO round's flavour swaps, the top's
 global route in trial form by default and the routed picture) in 23
-minutes; the later commits change documents, the pending list and one
-message of the ECO round, which CI does not run.
+minutes, and on commit 51d58de (the ECO round's message and the routed
+repair trial's script, neither run by CI) in 21 minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
