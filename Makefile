@@ -10,11 +10,19 @@ SETUP := flow/$(BLOCK)/setup.tcl
 # views of the macros that a block reads besides the kit's
 counter_engine_views := build/counter_slice/counter_slice.lef build/counter_slice/counter_slice_*.lib build/counter_slice/counter_slice_*.insertion views/core_pll/*
 VIEWS := $(wildcard $($(BLOCK)_views))
+# the slice's views from its last round, which the top's last round reads
+FINAL_VIEWS := build/counter_slice/final/counter_slice.lef build/counter_slice/final/counter_slice_*.lib \
+	build/counter_slice/final/counter_slice_*.insertion
 # hardened blocks' own GDS, which the finished level takes in (flow/BLOCK/gds.tcl)
 counter_engine_macro_gds := build/counter_slice/9_eco.gds
 MACRO_GDS := $(LIB)/macro_gds.tcl $(wildcard flow/$(BLOCK)/gds.tcl) $($(BLOCK)_macro_gds)
 COMMON := $(LIB)/kit.tcl $(LIB)/common.tcl $(SETUP) $(VIEWS)
 SDC := $(sort $(wildcard constraints/$(BLOCK)_*.sdc))
+# The stages up to the first ECO round read only the main mode's SDC, and
+# the common one that it sources, so the test modes' SDCs are left out of
+# their stamps.
+MAIN_MODE := $(shell sed -n 's/^set main_mode //p' $(SETUP))
+FLOW_SDC := $(wildcard constraints/$(BLOCK)_$(MAIN_MODE).sdc constraints/$(BLOCK)_common.sdc)
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth floorplan pdn global place cts groute route route-more finish eco eco2 eco3 abstract ci ci-place clean FORCE
@@ -86,25 +94,25 @@ $(OUT)/2_pdn.odb: $(OUT)/pdn.hash
 	$(call run,$(OPENROAD) $(LIB)/pdn.tcl,$(OUT)/pdn.log)
 
 $(OUT)/global.hash: $(OUT)/2_pdn.odb FORCE
-	$(call stamp,$(LIB)/global_place.tcl $(LIB)/regions.tcl $(wildcard flow/$(BLOCK)/regions.tcl) $(LIB)/scan_stitch.tcl $(COMMON) $(SDC) $(OUT)/2_pdn.odb)
+	$(call stamp,$(LIB)/global_place.tcl $(LIB)/regions.tcl $(wildcard flow/$(BLOCK)/regions.tcl) $(LIB)/scan_stitch.tcl $(COMMON) $(FLOW_SDC) $(OUT)/2_pdn.odb)
 
 $(OUT)/3_1_global.odb: $(OUT)/global.hash
 	$(call run,$(OPENROAD) $(LIB)/global_place.tcl,$(OUT)/global_place.log)
 
 $(OUT)/place.hash: $(OUT)/3_1_global.odb FORCE
-	$(call stamp,$(LIB)/place.tcl $(LIB)/picture.py $(COMMON) $(SDC) $(OUT)/3_1_global.odb)
+	$(call stamp,$(LIB)/place.tcl $(LIB)/picture.py $(COMMON) $(FLOW_SDC) $(OUT)/3_1_global.odb)
 
 $(OUT)/3_place.odb: $(OUT)/place.hash
 	$(call run,$(OPENROAD) $(LIB)/place.tcl,$(OUT)/place.log)
 
 $(OUT)/cts.hash: $(OUT)/3_place.odb FORCE
-	$(call stamp,$(LIB)/cts.tcl $(LIB)/scan_reorder.tcl $(LIB)/port_registers.tcl $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
+	$(call stamp,$(LIB)/cts.tcl $(LIB)/scan_reorder.tcl $(LIB)/port_registers.tcl $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/3_place.odb)
 
 $(OUT)/4_cts.odb: $(OUT)/cts.hash
 	$(call run,$(OPENROAD) $(LIB)/cts.tcl,$(OUT)/cts.log)
 
 $(OUT)/route.hash: $(OUT)/4_cts.odb FORCE
-	$(call stamp,$(LIB)/route.tcl $(LIB)/congestion_map.tcl $(LIB)/congestion_picture.py $(wildcard flow/$(BLOCK)/route.tcl) $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
+	$(call stamp,$(LIB)/route.tcl $(LIB)/congestion_map.tcl $(LIB)/congestion_picture.py $(wildcard flow/$(BLOCK)/route.tcl) $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/4_cts.odb)
 
 # ROUTE_TRIAL=1 routes a congested block as a trial (flow/lib/route.tcl).
 # Both levels route in full. The setting is not in the stamp: clean the
@@ -182,7 +190,7 @@ $(OUT)/5_2_route.odb: $(OUT)/droute_more.hash
 
 # the database, DEF, netlist and GDS of the finished block
 $(OUT)/finish.hash: $(OUT)/$(ROUTE_STAGE).odb FORCE
-	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(SDC) $(OUT)/$(ROUTE_STAGE).odb)
+	$(call stamp,$(LIB)/finish.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(FLOW_SDC) $(OUT)/$(ROUTE_STAGE).odb)
 
 $(OUT)/6_final.gds: $(OUT)/finish.hash
 	$(call run,env ROUTE_STAGE=$(ROUTE_STAGE) $(OPENROAD) $(LIB)/finish.tcl,$(OUT)/finish.log)
@@ -190,7 +198,7 @@ $(OUT)/6_final.gds: $(OUT)/finish.hash
 # last repairs on the finished block, from its hook, into 7_eco.odb and .gds;
 # a hook with nothing to do leaves only the log
 $(OUT)/eco.hash: $(OUT)/6_final.gds FORCE
-	$(call stamp,$(LIB)/eco.tcl $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(SDC) flow/$(BLOCK)/eco.tcl $(OUT)/6_final.odb)
+	$(call stamp,$(LIB)/eco.tcl $(LIB)/stream.py $(MACRO_GDS) $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/eco.tcl $(OUT)/6_final.odb)
 
 $(OUT)/eco.log: $(OUT)/eco.hash
 	$(call run,$(OPENROAD) $(LIB)/eco.tcl,$(OUT)/eco.log.new)
@@ -198,12 +206,21 @@ $(OUT)/eco.log: $(OUT)/eco.hash
 
 # a second round on the first one's database and extracted wires, into
 # 8_eco.odb, .gds, .v and .spef; the grid's V1 cuts that come too close to a
-# cell's or the router's are taken out in this round at every level
-$(OUT)/eco2.hash: $(OUT)/eco.log FORCE
-	$(call stamp,$(LIB)/eco2.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) $(wildcard flow/$(BLOCK)/eco2.tcl) $(OUT)/7_eco.odb)
+# cell's or the router's are taken out in this round at every level. The
+# slice's round repairs on the placement's terms (flow/lib/eco2.tcl), the
+# top's adds cells, routes their nets and swaps flavours on the new wires
+# (flow/lib/routed_eco.tcl), reading the slice's final views.
+eco2_script_counter_slice := $(LIB)/eco2.tcl
+eco2_script_counter_engine := $(LIB)/routed_eco.tcl
+eco2_inputs_counter_slice := $(LIB)/eco2.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py
+eco2_inputs_counter_engine := $(LIB)/routed_eco.tcl $(LIB)/flavour_swaps.tcl $(LIB)/final_views.tcl $(LIB)/via_fix.tcl \
+	$(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(wildcard $(FINAL_VIEWS)) flow/counter_engine/upper_grid.tcl $(OUT)/7_eco.spef
+eco2_needs_counter_engine := build/counter_slice/final/counter_slice.lef
+$(OUT)/eco2.hash: $(OUT)/eco.log $(eco2_needs_$(BLOCK)) FORCE
+	$(call stamp,$(eco2_inputs_$(BLOCK)) $(COMMON) $(SDC) $(wildcard flow/$(BLOCK)/eco2.tcl) $(OUT)/7_eco.odb)
 
 $(OUT)/eco2.log: $(OUT)/eco2.hash
-	$(call run,$(OPENROAD) $(LIB)/eco2.tcl,$(OUT)/eco2.log.new)
+	$(call run,$(OPENROAD) $(eco2_script_$(BLOCK)),$(OUT)/eco2.log.new)
 	@mv $(OUT)/eco2.log.new $@
 
 # a third round on the second one's database and extracted wires, into
@@ -219,7 +236,7 @@ $(OUT)/eco3.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(OUT)/eco3.hash: $(OUT)/eco2.log $(OUT)/eco3.settings FORCE
-	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
+	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
 
 $(OUT)/eco3.log: $(OUT)/eco3.hash
 	$(call run,env ECO3_SPLIT=$(ECO3_SPLIT) $(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
@@ -240,12 +257,35 @@ ABSTRACT_DB := $(OUT)/eco2.log
 endif
 
 $(OUT)/abstract.hash: $(ABSTRACT_DB) FORCE
-	$(call stamp,$(LIB)/abstract.tcl $(COMMON) $(SDC) $(OUT)/$(ABSTRACT_STAGE).odb)
+	$(call stamp,$(LIB)/abstract.tcl $(COMMON) $(FLOW_SDC) $(OUT)/$(ABSTRACT_STAGE).odb)
 
 $(OUT)/$(BLOCK).lef: $(OUT)/abstract.hash
 	$(call run,env CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_SS.log)
 	$(call run,env CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_TT.log)
 	$(call run,env CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) $(LIB)/abstract.tcl,$(OUT)/abstract_FF.log)
+
+# The slice's views from its last round, for the top's last round and
+# sign-off, in a folder of their own: the top's stages up to its first round
+# were built on the views above, and a change to those would build them all
+# again.
+# Continuous integration writes them from the placed slice
+# (SLICE_FINAL_STAGE=3_place) for the top's early sign-off.
+SLICE_FINAL_STAGE ?= 9_eco
+slice_stage_9_eco := build/counter_slice/eco3.log
+slice_stage_3_place := build/counter_slice/3_place.odb
+.PHONY: final-views
+final-views: build/counter_slice/final/counter_slice.lef
+
+build/counter_slice/final_views.hash: $(slice_stage_$(SLICE_FINAL_STAGE)) FORCE
+	$(call stamp,$(LIB)/abstract.tcl $(LIB)/kit.tcl $(LIB)/common.tcl flow/counter_slice/setup.tcl constraints/counter_slice_func.sdc \
+		constraints/counter_slice_common.sdc build/counter_slice/$(SLICE_FINAL_STAGE).odb)
+
+final_views = env BLOCK=counter_slice CORNER=$(1) ABSTRACT_STAGE=$(SLICE_FINAL_STAGE) ABSTRACT_DIR=build/counter_slice/final \
+	$(OPENROAD) $(LIB)/abstract.tcl
+build/counter_slice/final/counter_slice.lef: build/counter_slice/final_views.hash
+	$(call run,$(call final_views,SS),build/counter_slice/final_views_SS.log)
+	$(call run,$(call final_views,TT),build/counter_slice/final_views_TT.log)
+	$(call run,$(call final_views,FF),build/counter_slice/final_views_FF.log)
 
 # protocol models, outside continuous integration
 .PHONY: model
@@ -265,6 +305,8 @@ signoff-build:
 	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) abstract
 	$(MAKE) BLOCK=counter_slice THREADS=$(SIGNOFF_JOBS) eco3
 	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) eco
+	$(MAKE) THREADS=$(SIGNOFF_JOBS) final-views
+	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) eco2
 
 signoff-checks: signoff-slice signoff-engine final-checks
 
@@ -283,6 +325,7 @@ ci:
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=3_1_global check-floorplan
 	signoff run signoff/counter_slice.toml --early build/counter_slice/3_1_global.odb --out build/signoff/ci_slice_early
 	$(MAKE) BLOCK=counter_slice THREADS=4 ABSTRACT_STAGE=3_place abstract
+	$(MAKE) THREADS=4 SLICE_FINAL_STAGE=3_place final-views
 	$(MAKE) BLOCK=counter_engine THREADS=4 synth
 	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v --out build/signoff/ci_engine_early
 

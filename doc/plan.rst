@@ -679,7 +679,14 @@ quiet supply at core voltage, with four bumps of its own and straps over the
 PLL only, and it never joins VDD. VSS is shared and joined in metal. A slice
 carries M1 rails, M5 and M6 straps and an M5 grid over each SRAM, and its M6
 straps are the pins that the top connects to. The top adds M7, M8 and M9
-straps and an array of VDD and VSS bumps on M9.
+straps and an array of VDD and VSS bumps on M9. The top's second ECO round
+puts one more 1.6 um strap of each rail into every gap of M8 and M9
+(``flow/counter_engine/upper_grid.tcl``): a slice draws its current at the
+middle of its M6 pins, about 4 um from the nearest top strap of its net at
+six slices on VSS, so those pins alone take about 5 mV, and the denser M8
+and M9 mesh brings the rest of the path to the bumps down by about half.
+The kit's deck limits both layers to 2 um, so the straps cannot be widened
+instead, and no signal is routed above M7.
 
 Static IR drop is limited to 3% of the supply at the corner where it is
 analysed. The drops of the two levels add, because a slice cell sees the
@@ -761,6 +768,14 @@ with SE low (``make check-scan-inputs`` proves this on the final
 netlists). Their hold checks stay, and shift mode times them against
 test_clk. The PLL divider pins need 60 ps setup and 20 ps hold
 against ref_clk, so the divider registers are placed beside the PLL's pins.
+
+In shift and capture mode every port has 0 to 3 ns against the mean
+arrival of the test clock, with the resets taken straight to their
+registers. The AXI ports count from the mean of the axi clock instead:
+test_mode holds the divider gate open, so the axi registers take every test
+clock pulse behind it, on the short branch that arrives about 330 ps before
+the test clock's mean, and ``axi_clk_out`` carries the same edge to the
+master.
 
 The expected critical paths are the forwarded sum through the saturating
 adders and the SRAM output through the bank multiplexer, which is

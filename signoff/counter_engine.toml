@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/counter_engine/synth.v"
-odb = "build/counter_engine/7_eco.odb"
-gds = "build/counter_engine/7_eco.gds"
+odb = "build/counter_engine/8_eco.odb"
+gds = "build/counter_engine/8_eco.gds"
 
 [[mode]]
 name = "func"
@@ -54,6 +54,14 @@ modes = ["shift", "capture"]
 period_ns = 0.969697
 uncertainty_ns = [0.008, 0.030]
 
+# test mode holds the axi divider gate open, so the axi clock is the test
+# clock behind it
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128_model.v"]
@@ -64,11 +72,12 @@ lef = "views/core_pll/core_pll.lef"
 lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
 model = ["views/core_pll/core_pll_model.v"]
 
+# the slice's views from its last round, the round that its GDS comes from
 [[macro]]
 name = "counter_slice"
-lef = "build/counter_slice/counter_slice.lef"
+lef = "build/counter_slice/final/counter_slice.lef"
 gds = "build/counter_slice/9_eco.gds"
-lib = { slow = "build/counter_slice/counter_slice_SS.lib", typical = "build/counter_slice/counter_slice_TT.lib", fast = "build/counter_slice/counter_slice_FF.lib" }
+lib = { slow = "build/counter_slice/final/counter_slice_SS.lib", typical = "build/counter_slice/final/counter_slice_TT.lib", fast = "build/counter_slice/final/counter_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }

@@ -1,0 +1,287 @@
+# second round of repairs on a routed level that takes new cells: on the
+# first round's database (7_eco) and its extracted wires, the hook adds and
+# removes cells, the changed nets are routed again, the wires are extracted
+# in a session of their own, and a last session swaps threshold flavours on
+# them for setup, slew and hold. The result is stage 8_eco, with its netlist,
+# GDS and extracted wires.
+#
+# The sessions, each on the files that the one before wrote:
+#   clock   the hook's changes to the clock tree in functional mode, into
+#           8_eco_clock.odb
+#   test    the hook's repairs in test mode, into 8_eco_test.odb
+#   edit    the hook's repairs in functional mode, legalization and the route,
+#           into 8_eco_routed.odb
+#   extract the wires of 8_eco_routed, into 8_eco.spef
+#   swap    the flavour swaps and the outputs of the stage
+# ECO2_PHASE names the session; the first starts the others.
+source flow/lib/final_views.tcl
+source flow/lib/common.tcl
+source flow/lib/macro_gds.tcl
+source flow/lib/via_fix.tcl
+source flow/lib/flavour_swaps.tcl
+set phase [expr {[info exists ::env(ECO2_PHASE)] ? $::env(ECO2_PHASE) : "clock"}]
+set block_hook flow/$::env(BLOCK)/eco2.tcl
+
+proc next_phase {name} {
+    exec env ECO2_PHASE=$name openroad -no_init -exit flow/lib/routed_eco.tcl >@ stdout 2>@ stderr
+}
+
+proc read_wires {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# The SDC is read between two reads of the wires: a load set before the
+# wires are read is timed wrongly until they are read again.
+proc read_timing {sdc spef} {
+    set ::clock_tree_built 1
+    read_wires $spef
+    read_constraints $sdc
+    read_wires $spef
+}
+
+proc setup_repair {} {
+    global platform routing_layers dont_use
+    source $platform/setRC.tcl
+    set_routing_layers -signal $routing_layers -clock $routing_layers
+    source flow/$::env(BLOCK)/clock.tcl
+    set_dont_use $dont_use
+}
+
+if {$phase eq "extract"} {
+    load_stage 8_eco_routed
+    source $platform/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $out/8_eco.spef
+    exit
+}
+
+if {$phase eq "clock"} {
+    load_stage 7_eco
+    setup_repair
+    read_timing constraints/$::env(BLOCK)_$main_mode.sdc $out/7_eco.spef
+    report_figures eco2_clock_start
+
+    # pins of every net and places of every cell of the routed database, to
+    # find what the round changes
+    set block [ord::get_db_block]
+    set stream [open $out/8_eco_before.txt w]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+            foreach bterm [$net getBTerms] {
+                lappend pins [$bterm getName]
+            }
+            puts $stream [list net [$net getName] {*}[lsort $pins]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        puts $stream [list inst [$inst getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    close $stream
+
+    source $block_hook
+    write_db $out/8_eco_clock.odb
+    next_phase test
+    exit
+}
+
+if {$phase eq "test"} {
+    load_stage 8_eco_clock
+    setup_repair
+    read_timing constraints/$::env(BLOCK)_shift.sdc $out/7_eco.spef
+    report_figures eco2_test_start
+    source $block_hook
+    write_db $out/8_eco_test.odb
+    next_phase edit
+    exit
+}
+
+if {$phase eq "edit"} {
+    load_stage 8_eco_test
+    setup_repair
+    read_timing constraints/$::env(BLOCK)_$main_mode.sdc $out/7_eco.spef
+    report_figures eco2_start
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    proc net_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        return [lsort $pins]
+    }
+    set stream [open $out/8_eco_before.txt]
+    set before [dict create]
+    set locations [dict create]
+    while {[gets $stream line] >= 0} {
+        set rest [lassign $line kind name]
+        if {$kind eq "net"} {
+            dict set before $name $rest
+        } else {
+            dict set locations $name $rest
+        }
+    }
+    close $stream
+
+    remove_fillers
+    source $block_hook
+
+    # Only new and resized cells move in legalization.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set fill_masters {}
+    foreach vt $vt_order {
+        lappend fill_masters {*}[lmap cell $fill_cells {string cat $cell _ASAP7_75t_ [vt_tag $vt]}]
+    }
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+
+    # wires of every net whose pins changed or whose cells moved or changed,
+    # and of every cell within 2 um of such a cell but its clock, whose pin
+    # access the router may lose beside the new cells (DRT-1231)
+    set rerouted 0
+    set changed_boxes {}
+    set reach [expr {2 * $dbu}]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* $name] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![dict exists $locations $name] || [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                set inst [$iterm getInst]
+                if {![dict exists $locations $inst_name]
+                        || [dict get $locations $inst_name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set near 0
+        foreach area $changed_boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+            incr neighbours
+        }
+    }
+    utl::info FLW 311 "eco2: [llength $changed_boxes] new or changed cells, $rerouted nets to route again, $neighbours of them beside such a cell"
+
+    # A whole global route: the incremental one takes up only nets that it
+    # routed before, and left split nets without guides on the slice
+    # (runs/slice_eco3.rst). The detailed route keeps the wires of every net
+    # that still has them.
+    set eco2_route_iterations 4
+    set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+    global_route -congestion_report_file $reports/congestion_eco2.rpt -allow_congestion
+    detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $eco2_route_iterations
+    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco2_drc.rpt]]]]
+    utl::info FLW 312 "eco2: detailed route left $markers markers"
+    if {$markers} {
+        write_db $out/8_eco_unfinished.odb
+        utl::error FLW 313 "eco2: the detailed route left $markers markers (8_eco_unfinished.odb)"
+    }
+    tee -variable antennas {check_antennas -report_file $reports/eco2_antenna.txt}
+    utl::info FLW 318 "eco2: [lindex [regexp -inline -line {.*net violations.*} $antennas] 0]"
+
+    # grid V1 cuts that come too close to a cell's or the router's, as in the
+    # slice's rounds
+    exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
+        -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
+    fix_grid_cuts $out/cell_cuts_V1.txt V1 30
+    write_db $out/8_eco_routed.odb
+
+    # Extraction rewrites the stored wires of every net and drops the
+    # router's patches, so it runs in a session of its own on the written
+    # database (runs/slice_eco3.rst), and the swaps in another.
+    file delete $out/8_eco.spef
+    next_phase extract
+    if {![file exists $out/8_eco.spef]} {
+        utl::error FLW 314 "eco2: extraction of 8_eco_routed wrote no $out/8_eco.spef"
+    }
+    next_phase swap
+    exit
+}
+
+# swap: flavours on the extracted wires, setup first, then slew, then hold
+load_stage 8_eco_routed
+read_timing constraints/$::env(BLOCK)_$main_mode.sdc $out/8_eco.spef
+report_figures eco2_routed
+set slow_corner [lindex $corners 0]
+set fast_corner [lindex $corners end]
+set setup_swaps [setup_swap_rounds eco2 $slow_corner 8]
+utl::info FLW 315 "eco2: [llength $setup_swaps] setup swaps"
+set slew_swaps [slew_swap_rounds eco2 3]
+utl::info FLW 316 "eco2: [llength $slew_swaps] slew swaps, [llength [slew_violators]] pins over their limit after them"
+set hold_swaps [hold_swap_rounds eco2 $fast_corner 6]
+utl::info FLW 317 "eco2: [llength $hold_swaps] hold swaps"
+report_figures eco2
+report_paths eco2
+
+write_db $out/8_eco.odb
+write_def $out/8_eco.def
+write_verilog -remove_cells [get_lib_cells [lmap cell $fill_cells {string cat $cell _ASAP7_75t_*}]] $out/8_eco.v
+set lefs [concat [list $tech_lef] [cell_lefs $vt_order] [lmap macro $macros {macro_lef $macro}]]
+exec klayout -zz -r flow/lib/stream.py -rd tech=$klayout_tech -rd def_file=$out/8_eco.def -rd design=$design \
+    -rd lefs=[join [lmap file $lefs {file normalize $file}]] -rd gds=[join [cell_gds $vt_order]] \
+    -rd empty=[join [gds_black_boxes]] -rd macro_gds=[join [macro_gds_files]] -rd out=$out/8_eco.gds >@ stdout 2>@ stderr
