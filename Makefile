@@ -219,9 +219,20 @@ eco2_needs_counter_engine := build/counter_slice/final/counter_slice.lef
 $(OUT)/eco2.hash: $(OUT)/eco.log $(eco2_needs_$(BLOCK)) FORCE
 	$(call stamp,$(eco2_inputs_$(BLOCK)) $(COMMON) $(SDC) $(wildcard flow/$(BLOCK)/eco2.tcl) $(OUT)/7_eco.odb)
 
+# the top's round runs its sessions one after the other (flow/lib/routed_eco.tcl)
+eco2_phase = $(call run,env ECO2_PHASE=$(1) $(OPENROAD) $(eco2_script_$(BLOCK)),$(OUT)/eco2_$(1).log)
 $(OUT)/eco2.log: $(OUT)/eco2.hash
+ifeq ($(BLOCK),counter_engine)
+	$(call eco2_phase,clock)
+	$(call eco2_phase,test)
+	$(call eco2_phase,edit)
+	$(call eco2_phase,extract)
+	$(call eco2_phase,swap)
+	@cat $(foreach phase,clock test edit extract swap,$(OUT)/eco2_$(phase).log) > $@
+else
 	$(call run,$(OPENROAD) $(eco2_script_$(BLOCK)),$(OUT)/eco2.log.new)
 	@mv $(OUT)/eco2.log.new $@
+endif
 
 # a third round on the second one's database and extracted wires, into
 # 9_eco.odb, .gds, .v and .spef: nets over the slew limit split by new

@@ -372,4 +372,12 @@ if {$phase eq "edit"} {
 
     # more M8 and M9 straps, for static IR (flow/counter_engine/upper_grid.tcl)
     source flow/counter_engine/upper_grid.tcl
+
+    # Only the changed nets are routed again. With the wires of every cell
+    # within 2 um of a changed one taken off as well (12,611 nets for 490
+    # cells), the first iteration of the detailed route ended at 58,497
+    # markers after 28 minutes at 41.5 GB and was stopped; the trial that
+    # routed the changed nets of 149 buffers alone on the same layout ended
+    # clean in five iterations.
+    set neighbour_reach 0.0
 }

@@ -5,7 +5,8 @@
 # them for setup, slew and hold. The result is stage 8_eco, with its netlist,
 # GDS and extracted wires.
 #
-# The sessions, each on the files that the one before wrote:
+# The sessions, each on the files that the one before wrote, in this order
+# (ECO2_PHASE, from the Makefile):
 #   clock   the hook's changes to the clock tree in functional mode, into
 #           8_eco_clock.odb
 #   test    the hook's repairs in test mode, into 8_eco_test.odb
@@ -13,18 +14,16 @@
 #           into 8_eco_routed.odb
 #   extract the wires of 8_eco_routed, into 8_eco.spef
 #   swap    the flavour swaps and the outputs of the stage
-# ECO2_PHASE names the session; the first starts the others.
+# Each runs in a process of its own, one after the other: a session that
+# started the next and waited for it held 3.5 GB while the detailed route
+# took 41.5 GB, beside another such session.
 source flow/lib/final_views.tcl
 source flow/lib/common.tcl
 source flow/lib/macro_gds.tcl
 source flow/lib/via_fix.tcl
 source flow/lib/flavour_swaps.tcl
-set phase [expr {[info exists ::env(ECO2_PHASE)] ? $::env(ECO2_PHASE) : "clock"}]
+set phase $::env(ECO2_PHASE)
 set block_hook flow/$::env(BLOCK)/eco2.tcl
-
-proc next_phase {name} {
-    exec env ECO2_PHASE=$name openroad -no_init -exit flow/lib/routed_eco.tcl >@ stdout 2>@ stderr
-}
 
 proc read_wires {spef} {
     global corners
@@ -88,7 +87,6 @@ if {$phase eq "clock"} {
 
     source $block_hook
     write_db $out/8_eco_clock.odb
-    next_phase test
     exit
 }
 
@@ -99,7 +97,6 @@ if {$phase eq "test"} {
     report_figures eco2_test_start
     source $block_hook
     write_db $out/8_eco_test.odb
-    next_phase edit
     exit
 }
 
@@ -135,6 +132,7 @@ if {$phase eq "edit"} {
     close $stream
 
     remove_fillers
+    set neighbour_reach 2.0
     source $block_hook
 
     # Only new and resized cells move in legalization.
@@ -160,11 +158,12 @@ if {$phase eq "edit"} {
     check_placement -verbose
 
     # wires of every net whose pins changed or whose cells moved or changed,
-    # and of every cell within 2 um of such a cell but its clock, whose pin
-    # access the router may lose beside the new cells (DRT-1231)
+    # and of every cell within neighbour_reach um of such a cell but its
+    # clock, whose pin access the router may lose beside the new cells
+    # (DRT-1231); the hook may set the reach
     set rerouted 0
     set changed_boxes {}
-    set reach [expr {2 * $dbu}]
+    set reach [expr {round($neighbour_reach * $dbu)}]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string match FILLER* $name] || [[$inst getMaster] isBlock]} {
@@ -199,7 +198,7 @@ if {$phase eq "edit"} {
         }
     }
     set neighbours 0
-    foreach inst [$block getInsts] {
+    foreach inst [expr {$reach ? [$block getInsts] : {}}] {
         if {[[$inst getMaster] isBlock] || [string match FILLER* [$inst getName]]} {
             continue
         }
@@ -249,21 +248,18 @@ if {$phase eq "edit"} {
     exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
         -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
     fix_grid_cuts $out/cell_cuts_V1.txt V1 30
-    write_db $out/8_eco_routed.odb
-
     # Extraction rewrites the stored wires of every net and drops the
     # router's patches, so it runs in a session of its own on the written
     # database (runs/slice_eco3.rst), and the swaps in another.
+    write_db $out/8_eco_routed.odb
     file delete $out/8_eco.spef
-    next_phase extract
-    if {![file exists $out/8_eco.spef]} {
-        utl::error FLW 314 "eco2: extraction of 8_eco_routed wrote no $out/8_eco.spef"
-    }
-    next_phase swap
     exit
 }
 
 # swap: flavours on the extracted wires, setup first, then slew, then hold
+if {![file exists $out/8_eco.spef]} {
+    utl::error FLW 314 "eco2: no $out/8_eco.spef from the extraction of 8_eco_routed"
+}
 load_stage 8_eco_routed
 read_timing constraints/$::env(BLOCK)_$main_mode.sdc $out/8_eco.spef
 report_figures eco2_routed
