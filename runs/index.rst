@@ -211,6 +211,16 @@ Liberty with a 10% derate and is an estimate.
      - 0 routing markers; sign-off routing, drc and lvs pass
      - 55,836
      - 70.2%
+   * - top ECO round 2 on tree 10
+     - counter_engine
+     - sign-off on ``8_eco`` (clock buffers, delay cells, slew repair, upper grid, 449 nets routed again, flavour swaps)
+     - +2.2 (extracted)
+     - 0
+     - hold at FF -8.4 (extracted, functional mode; test modes -39.3 at SS)
+     - 0
+     - 0 routing markers after the markers session; sign-off routing, drc and lvs pass
+     - 56,322
+     - 70.2%
    * - slice sign-off on the current RTL (in Top clock tree 10, longer route and flavour swaps)
      - counter_slice
      - sign-off on ``9_eco``
@@ -337,3 +347,4 @@ Records
    top_clock_tree_10
    top_clock_tree_10_closure
    slice_rebuild
+   top_eco2

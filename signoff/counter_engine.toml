@@ -72,10 +72,11 @@ lef = "views/core_pll/core_pll.lef"
 lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
 model = ["views/core_pll/core_pll_model.v"]
 
-# the slice's views from its last round, the round that its GDS comes from
+# the slice's timing views from its last round, the round that its GDS comes
+# from; the LEF is the one that the top was built with
 [[macro]]
 name = "counter_slice"
-lef = "build/counter_slice/final/counter_slice.lef"
+lef = "build/counter_slice/counter_slice.lef"
 gds = "build/counter_slice/9_eco.gds"
 lib = { slow = "build/counter_slice/final/counter_slice_SS.lib", typical = "build/counter_slice/final/counter_slice_TT.lib", fast = "build/counter_slice/final/counter_slice_FF.lib" }
 

@@ -11,7 +11,9 @@
 #           8_eco_clock.odb
 #   test    the hook's repairs in test mode, into 8_eco_test.odb
 #   edit    the hook's repairs in functional mode, legalization and the route,
-#           into 8_eco_routed.odb
+#           into 8_eco_routed.odb, or into 8_eco_unfinished.odb where the
+#           route leaves markers
+#   markers the nets of those markers routed again, into 8_eco_routed.odb
 #   extract the wires of 8_eco_routed, into 8_eco.spef
 #   swap    the flavour swaps and the outputs of the stage
 # Each runs in a process of its own, one after the other: a session that
@@ -39,6 +41,29 @@ proc read_timing {sdc spef} {
     read_wires $spef
     read_constraints $sdc
     read_wires $spef
+}
+
+# antennas, the grid's V1 cuts that come too close to a cell's or the
+# router's (as in the slice's rounds), and the routed database
+proc finish_route {} {
+    global out reports vt_order
+    tee -variable antennas {check_antennas -report_file $reports/eco2_antenna.txt}
+    utl::info FLW 318 "eco2: [lindex [regexp -inline -line {.*net violations.*} $antennas] 0]"
+    exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
+        -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
+    fix_grid_cuts $out/cell_cuts_V1.txt V1 30
+    # Extraction rewrites the stored wires of every net and drops the
+    # router's patches, so it runs in a session of its own on the written
+    # database (runs/slice_eco3.rst), and the swaps in another.
+    write_db $out/8_eco_routed.odb
+    file delete $out/8_eco.spef
+}
+
+proc count_markers {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    return [llength [regexp -all -inline -line {^violation type} $text]]
 }
 
 proc setup_repair {} {
@@ -101,6 +126,7 @@ if {$phase eq "test"} {
 }
 
 if {$phase eq "edit"} {
+    file delete $out/8_eco_unfinished.odb $out/8_eco_routed.odb
     load_stage 8_eco_test
     setup_repair
     read_timing constraints/$::env(BLOCK)_$main_mode.sdc $out/7_eco.spef
@@ -234,25 +260,46 @@ if {$phase eq "edit"} {
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2.rpt -allow_congestion
     detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $eco2_route_iterations
-    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco2_drc.rpt]]]]
+    set markers [count_markers $reports/eco2_drc.rpt]
     utl::info FLW 312 "eco2: detailed route left $markers markers"
     if {$markers} {
         write_db $out/8_eco_unfinished.odb
-        utl::error FLW 313 "eco2: the detailed route left $markers markers (8_eco_unfinished.odb)"
+        exit
     }
-    tee -variable antennas {check_antennas -report_file $reports/eco2_antenna.txt}
-    utl::info FLW 318 "eco2: [lindex [regexp -inline -line {.*net violations.*} $antennas] 0]"
+    finish_route
+    exit
+}
 
-    # grid V1 cuts that come too close to a cell's or the router's, as in the
-    # slice's rounds
-    exec klayout -zz -r flow/lib/cell_cuts.py -rd gds=[join [cell_gds $vt_order]] -rd layer=21/0 \
-        -rd out=$out/cell_cuts_V1.txt >@ stdout 2>@ stderr
-    fix_grid_cuts $out/cell_cuts_V1.txt V1 30
-    # Extraction rewrites the stored wires of every net and drops the
-    # router's patches, so it runs in a session of its own on the written
-    # database (runs/slice_eco3.rst), and the swaps in another.
-    write_db $out/8_eco_routed.odb
-    file delete $out/8_eco.spef
+# The nets of the markers that the route left lose their wires and are
+# routed again. On tree 10 five iterations left one M2 spacing marker
+# between a net and a slice's edge.
+if {$phase eq "markers"} {
+    if {![file exists $out/8_eco_unfinished.odb]} {
+        utl::info FLW 319 "eco2: the route left no markers"
+        exit
+    }
+    load_stage 8_eco_unfinished
+    setup_repair
+    set stream [open $reports/eco2_drc.rpt]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    close $stream
+    set block [ord::get_db_block]
+    foreach name $nets {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 320 "eco2: [llength $nets] nets of the markers to route again ([join $nets {, }])"
+    set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+    global_route -congestion_report_file $reports/congestion_eco2_markers.rpt -allow_congestion
+    detailed_route -output_drc $reports/eco2_markers_drc.rpt -verbose 1 -droute_end_iter 4
+    set markers [count_markers $reports/eco2_markers_drc.rpt]
+    utl::info FLW 312 "eco2: detailed route of the markers' nets left $markers markers"
+    if {$markers} {
+        utl::error FLW 313 "eco2: the detailed route left $markers markers"
+    }
+    finish_route
     exit
 }
 

@@ -40,23 +40,28 @@ slices' insides and the standard cells are not drawn.
 **The top is not signed off; the slice is.** The slice is routed through
 three ECO rounds, and its whole sign-off run on the final database, repeated
 on the RTL as it stands, gives SIGNOFF PASS (27 groups). The top's last
-layout is tree 10's, built from the RTL as it stands (tree 9's registered
-merge selects): tree, a global route without overflow, a detailed route
-that ended clean after five iterations, finish, and an ECO round that makes
-cells one threshold flavour faster on the paths that miss setup and on the
-drivers of nets over the slew limit, then slower where hold misses. Its
-whole sign-off run, drc included and recorded (`--record`), ends SIGNOFF
-OPEN: 25 groups pass, routing, drc, lvs, levels, equiv, rtl and gatesim
-among them, and every group that fails is on the pending list. Functional
-mode meets setup and hold at every corner (setup at SS +2.0 ps, hold at FF
-+0.1 ps). Open: slack in the test modes (core_reset_n removal -97.1 ps,
-hold -42.4 ps on scan_in and PCS input links, output hold -217.8 ps at 39
-AXI ports), electrical (227 pins over the slew limit at SS, the worst the
-reference clock's root buffer at 566.4 ps), clocks (126 of 496 port
-registers up to 75.3 ps from the mean at SS against 48.5 ps; clock-pin
-slew 67.1 ps at TT) and ir (VSS 2.22% at `u_slice0` against 2.0%). All are
-listed in `signoff/pending` (run "top clock tree 10, longer route and
-flavour swaps").
+layout is tree 10's after a second ECO round (`8_eco`, run "top ECO round 2
+on tree 10"): tree 10's tree, a global route without overflow, a detailed
+route that ended clean after five iterations, finish, the first ECO round's
+flavour swaps, and then new cells on the routed top: clock buffers in front
+of the early PCS port registers, copies of leaf buffers for clock-pin slew,
+a repeater on the reference clock's wire, delay cells for the test modes'
+hold and removal, slew repair, one more M8 and M9 strap in every gap for
+static IR, a route of the 449 changed nets and flavour swaps on the new
+wires. The round reads the slice's timing views from its last round
+(`make final-views`), and the test modes now count the AXI ports from the
+axi clock's own mean. Its whole sign-off run, drc included and recorded,
+ends SIGNOFF FAIL with 24 groups passing, routing, drc, lvs, levels,
+equiv, rtl and gatesim among them. Every item of the clocks and ir groups
+now passes (the PCS port registers within 48.5 ps of the mean at every
+corner; VSS 1.56%, VDD 1.40%): both groups failed only on their pending
+rows, which are now removed. The macros group failed on the slice's LEF,
+which the configuration took from the slice's last round and which differs
+from the one that the top was built with in its implant obstructions; the
+configuration now names the latter. Open: slack (functional hold at FF -8.4 ps at 4
+endpoints; hold in shift and capture mode -39.3 ps at SS at 6 endpoints
+behind `scan_in`) and electrical (34 pins over the slew limit at SS, the
+worst 460.2 ps on a clock net), both listed in `signoff/pending`.
 
 Tree 10 needed three changes to the top's flow on its way: the tree stage
 gives each port that meets logic a buffer; the route stage repairs the
@@ -110,8 +115,19 @@ ran; the ECO round's script has since changed in one message only (see
 that run). Its sign-off run used the configuration and pending list of
 commit 8d51077, and `make final-checks` the checks of that commit, with
 the slice's `9_eco` layout, views and its sign-off repeated on the RTL of
-commit a312621. Figures of tree 10 in the table below are from this last
-run unless marked "two iterations". CI (`bash .ci/run`)
+commit a312621. Tree 10's second ECO round ran in the same build folder:
+its clock, test and edit sessions by `make` with the flow of commit
+1ae49d4, on the first round's `7_eco` taken as it stands (`-o`), and its
+markers, extract and swap sessions by hand with `flow/lib/routed_eco.tcl`
+of the commit that adds its record, whose swap session still read the
+slice's LEF from its last round for the GDS stream (run "top ECO round 2
+on tree 10"). The round's stamp in that folder is therefore stale, and
+`make` runs the round again. Its sign-off run used the configuration and
+pending list of commit 1ae49d4, and `make final-checks` the checks of
+that commit, with flat timing and clock arrival run again with the
+checks of the commit that adds the round's record. Figures of tree 10 in
+the table below are from these runs unless marked `7_eco` or "two
+iterations". CI (`bash .ci/run`)
 passed on commit 9574aca in a clean clone with an empty build and an empty
 HOME, in 24 minutes, and on commit 3bf9ca4 (tree 9's RTL and the fixed
 restitch) in 30 minutes, beside tree 9's global route, and on commit
@@ -125,7 +141,7 @@ repair trial's script, neither run by CI) in 21 minutes.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 updates per cycle | 2.0 (`bench_updates_per_cycle`) | top sign-off, bench group |
-| Testbench | every run passes | 15 of 15 bench items pass at the top; slice bench and 22 gate-level runs pass; top gate-level 22 of 22 on tree 10's final and synthesized netlists (tree 8: every run on the final netlist failed, chain restitch fault) | top sign-off on tree 10's `7_eco`, slice sign-off |
+| Testbench | every run passes | 15 of 15 bench items pass at the top; slice bench and 22 gate-level runs pass; top gate-level 22 of 22 on tree 10's `8_eco` and synthesized netlists (tree 8: every run on the final netlist failed, chain restitch fault) | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10), slice sign-off |
 | Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
@@ -141,22 +157,22 @@ repair trial's script, neither run by CI) in 21 minutes.
 | Top global route | no overflow | tree 10: no overflow in the stage's trial (clock nets' non-default rules off), 199 tiles of the congestion map at their tracks and 4 over; the full stage stopped after 18 extra iterations; tree 9: overflow not cleared after 67, stopped; tree 8: no overflow (72 and 3 tiles) | top clock trees 8, 9 and 10 |
 | Top detailed route | clean | tree 10: 0 router markers after five iterations (24,978, 4,080, 2,288, 28, 0; 108 minutes on 12 threads); after two, 4,080 (tree 8: 5,714; tree 7: 2,947 after three) | top clock tree 10, longer route and flavour swaps |
 | Top timing on global routes | 0 ps | tree 10: setup at SS -103.0 ps, hold at FF -40.4 ps; tree 8: -85.0 ps and -61.4 ps (tree 7: -168.2 ps and -206.2 ps) | top clock trees 7, 8 and 10 |
-| Top setup at SS | 0 ps | tree 10: +2.0 ps extracted, functional mode, after 1,605 setup flavour swaps in the ECO round (-109.2 ps at 199 endpoints without them, on two iterations); shift and capture setup +76.6 ps (the divider toggle: -61.3 ps before) | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
-| Top hold at FF | 0 ps | tree 10: functional mode +0.1 ps at FF, +4.1 ps at SS after 37 hold swaps; shift and capture mode: output hold -217.8 ps at 39 AXI ports, hold -42.4 ps at SS on `scan_in` and PCS input links (9 endpoints), core_reset_n removal -97.1 ps | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
-| Top DRC, LVS, routing | clean | tree 10: routing (no open, no short), lvs (7 of 7) and drc (3 of 3, on the deck's 467 of 2,332 windows) pass; on two iterations drc 205 markers, lvs 227 shorts, routing 3,407 markers | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
-| Top static IR | 2.0% | tree 10: VSS 2.22% (15.6 mV) at `u_slice0`, as on tree 8; VDD 1.96%, VDD_PLL 0.45% | top sign-off on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
-| Top equivalence | final netlist equal to the RTL | tree 10: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `7_eco`, equiv and rtl groups |
+| Top setup at SS | 0 ps | tree 10: +2.2 ps extracted on `8_eco`, functional mode, after the second round's 87 setup swaps (+2.0 ps on `7_eco` after the first round's 1,605); shift and capture setup met | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top hold at FF | 0 ps | tree 10 `8_eco`: functional mode -8.4 ps at FF (4 endpoints, shift links into the delayed PCS response registers); shift and capture mode -39.3 ps at SS (6 endpoints behind `scan_in`), -9.3 ps at FF; core_reset_n removal and the AXI ports' output hold met (-97.1 and -217.8 ps on `7_eco`) | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top DRC, LVS, routing | clean | tree 10 `8_eco`: routing (5 of 5), lvs (7 of 7) and drc (3 of 3, on the deck's 467 of 2,332 windows) pass, as on `7_eco`; on two iterations drc 205 markers, lvs 227 shorts, routing 3,407 markers | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top static IR | 2.0% | tree 10 `8_eco`: VSS 1.56% (10.9 mV), VDD 1.40% (9.77 mV at `u_slice2`), VDD_PLL 0.45%, with one more M8 and M9 strap in every gap (`7_eco`: VSS 2.22% at `u_slice0`, VDD 1.96%); with the slice's 0.82%, 2.38% of 3% | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top equivalence | final netlist equal to the RTL | tree 10 `8_eco`: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `8_eco`, equiv and rtl groups |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 446.9 to 857.9 ps at SS, mean 770.1 ps, skew 411.0 ps (top and slices on `7_eco` and `9_eco`; tree 8: mean 742.1 ps, skew 381.2 ps) | `make clock-arrival` (top clock tree 10, longer route and flavour swaps) |
 | clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 399.1 ps (met; tree 8: 369.4 ps), flat on `7_eco` | `make clock-arrival` (top clock tree 10, longer route and flavour swaps) |
 | Port registers | within 40 ps of the mean | tree 10: top 102.4 ps (SS), 64.1 ps (FF) flat; sign-off 75.3 ps at SS (126 of 496 over 48.5 ps); slices 20.8 ps (SS), 15.5 ps (FF), flat | `make clock-arrival`, top sign-off (top clock tree 10, longer route and flavour swaps) |
-| Flat timing | every mode and corner met | tree 10 with the slices' `9_eco`, all 6 sessions fail: functional setup met (+2.0 ps at SS; into the slices +37.1 ps, out of them +44.2 ps), functional hold -31.6 ps at SS (5 endpoints) and -41.3 ps at FF (294 endpoints), shift and capture hold to -130.8 ps; the rest in `signoff/pending` | `make flat-timing` on tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
-| Top cells | about 18,000, ceiling 36,000 | tree 10: 55,836 on `7_eco` without fill and taps (the tree stage's timing repair added 5,193 cells, most of them hold buffers); tree 8: 51,972 | top clock trees 8 and 10 |
-| SLVT share | at most 25% | slice 1.7%, top 2.8% (tree 10 after the ECO round's swaps; 1.1% before), all 1.9% | `make check-slvt` on `9_eco` and tree 10's `7_eco` (top clock tree 10, longer route and flavour swaps) |
-| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and tree 10's `7_eco` |
-| Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on tree 10's `7_eco` with the slices' `9_eco` (54,358 flops, 602 cycles) | `make check-scan-shift` |
-| Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs` on tree 10's `7_eco` and `9_eco` |
-| Top channels | at most 12 um | widest 10.03 um | `make check-floorplan` on tree 10's `7_eco` |
-| PLL keep-out | nothing within 8 um | no standard cell within 8 um, hard blockage | `make check-floorplan` on tree 10's `7_eco` |
+| Flat timing | every mode and corner met | tree 10's `8_eco` with the slices' `9_eco`, all 6 sessions fail: functional setup met (+2.2 ps at SS), functional hold -36.4 ps at SS (5 endpoints) and -33.2 ps at FF (493 endpoints, out of the slices), shift and capture hold -74.0 ps at SS and -57.2 ps at FF, every endpoint now constrained in the test modes; the rest in `signoff/pending` | `make flat-timing` on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top cells | about 18,000, ceiling 36,000 | tree 10: 56,322 on `8_eco` without fill and taps, 55,836 on `7_eco` (the tree stage's timing repair added 5,193 cells, most of them hold buffers); tree 8: 51,972 | top clock trees 8 and 10, top ECO round 2 on tree 10 |
+| SLVT share | at most 25% | slice 1.7%, top 2.9% (1,613 of 56,322 on tree 10's `8_eco`; 2.8% on `7_eco`), all 2.0% | `make check-slvt` on `9_eco` and tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan` on `9_eco` and tree 10's `8_eco` |
+| Scan shift | every chain shifts | slice 18 of 18 on `9_eco` (5,331 flops, 602 cycles); top 184 of 184 on tree 10's `8_eco` with the slices' `9_eco` (54,358 flops, 602 cycles) | `make check-scan-shift` |
+| Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs` on tree 10's `8_eco` and `9_eco` |
+| Top channels | at most 12 um | widest 10.03 um | `make check-floorplan` on tree 10's `8_eco` |
+| PLL keep-out | nothing within 8 um | no standard cell within 8 um, hard blockage | `make check-floorplan` on tree 10's `8_eco` |
 | Reset | no control output unknown after reset | none over 340 core cycles | `make check-reset` |
 
 ## Open items
@@ -204,32 +220,24 @@ repair trial's script, neither run by CI) in 21 minutes.
   choice); trees 9 and 10 are clocked with it. Tree 8's layout keeps the
   fault; on tree 10's `7_eco` the equiv and rtl groups and all 22
   gate-level runs pass.
-- Top timing (tree 10, extracted). Functional mode is met at every corner
-  after the ECO round's flavour swaps: on the two-iteration route setup
-  at SS missed at 199 endpoints, to -109.2 ps, all from the merge's select
-  flops to the lane registers across the bay (and the AXI divider's own
-  toggle by 61.3 ps), and 1,605 swaps to faster flavours took setup to
-  +2.0 ps at sign-off; hold is +0.1 ps at FF. Flat, with the slices'
-  wires, functional hold misses by 31.6 ps (SS, 5 endpoints) and 41.3 ps
-  (FF, 294 endpoints, most on paths out of the slices), which sign-off on
-  the slices' views does not see. In shift and capture mode `core_reset_n`
-  misses removal at the core reset synchronizer by 97.1 ps, `scan_in` and
-  PCS input links miss hold by up to 42.4 ps, and 39 AXI output ports miss
-  output hold by up to 217.8 ps: the test modes time every port against
-  the test clock's mean arrival, and the AXI registers, on the axi branch,
-  are clocked about 330 ps before it. The flow repairs hold in functional
-  mode only, a flavour swap cannot add that much delay, and no lockup latch
-  stands at a shift link between the clocks.
-- Top electrical (tree 10). 227 pins slew over 320 ps at SS after the ECO
-  round's slew swaps (836 before them), 65 at TT and 43 at FF, the worst
-  the reference clock's root buffer at the west end, fed by an unrepeated
-  wire from its pin beside the PLL (566.4 ps); no buffer is added on the
-  routed wires, and the clock nets lie outside the stage repairs and the
-  swaps. Every port meets a buffer or an inverter (tree 8: 11 ports met
-  logic).
-- Top IR. VSS drops 2.22% at `u_slice0` on trees 8 and 10 against the
-  top's 2.0% share (3.81% at `u_pll` on tree 6, before the four VSS bumps over the
-  PLL); VDD and VDD_PLL are within theirs.
+- Top timing (tree 10, extracted). Functional setup is met at every
+  corner (+2.2 ps at SS on `8_eco`). The second ECO round mended removal at
+  the core reset synchronizer, the PCS and scan input links and, with the
+  AXI ports counted from the axi clock's own mean in the test modes, their
+  output hold. Open: functional hold at FF -8.4 ps at 4 shift links into
+  the PCS response registers, whose clock the round delays, and hold in
+  shift and capture mode -39.3 ps at SS at 6 FIFO entries behind
+  `scan_in`. The round's own shift-mode timing did not see the FIFO
+  entries: the kit's clock-gate views pass no edge in OpenSTA through a
+  gate whose enable a mode holds at 1, and sign-off and the flat script
+  read them without that condition. Flat, with the slices' wires,
+  functional hold misses by 33.2 ps at FF on paths out of the slices, which
+  sign-off on the slices' views does not see.
+- Top electrical (tree 10). 34 pins slew over 320 ps at SS on `8_eco` (227
+  on `7_eco`), 24 at TT and 18 at FF, the worst the buffer ahead of the AXI
+  divider gate on the root clock net (460.2 ps); the round repeats only
+  clock wires from a port, and its slew repair leaves clock nets alone.
+  Every port meets a buffer or an inverter (tree 8: 11 ports met logic).
 - Top tree. The registers arrive at 801.3 ps on average at SS on the top's
   own extracted wires of tree 6 (882.9 ps on tree 7 after the tree, on
   placement estimates), against 595 +/- 50 ps, and the slices are padded to
@@ -250,10 +258,13 @@ repair trial's script, neither run by CI) in 21 minutes.
   36,000 for the top: the FIFO storage, the repeaters on the bay's long
   wires and the hold buffers (5,193 cells from the tree stage's repair on
   tree 10).
-- Top sign-off run. Tree 10's whole run on its five-iteration route, drc
-  included and recorded (59 minutes on ten cores), ends SIGNOFF OPEN: 25
-  groups pass and ir, slack, clocks and electrical fail on their pending
-  rows; see the first section. The run on the two-iteration route ended
+- Top sign-off run. The whole run on tree 10's `8_eco`, drc included and
+  recorded (58 minutes on ten cores), ends SIGNOFF FAIL: 24 groups pass,
+  slack and electrical are open on their pending rows, ir and clocks fail
+  only on their pending rows, which nothing under them fails any more (now
+  removed), and macros failed on the slice's LEF from its last round (now
+  the LEF that the top was built with); see the first section. The run on
+  `7_eco` ended SIGNOFF OPEN with ir, slack, clocks and electrical open. The run on the two-iteration route ended
   SIGNOFF FAIL with routing, drc and lvs open, and tree 8's with the
   restitch fault above.
 - Top global route. The stage's full global route, with the tree's
@@ -263,10 +274,13 @@ repair trial's script, neither run by CI) in 21 minutes.
   without overflow, and the trial is now the top's default. The PCS request pins fill the M5 tracks over 15 um at
   the top edge west of the PLL, and the strip below them stands at 85 to
   115% of its tracks on the congestion map.
-- The slice's views for the top (LEF, Liberty, insertion) come from the
-  finished slice ahead of its three ECO rounds; the top's GDS holds the
-  slice's `9_eco` layout. The tree-6 GDS holds the `9_eco` before the
-  scan-enable split.
+- The top's stages up to its first ECO round were built on the slice's
+  views from the finished slice ahead of its three ECO rounds; the second
+  round and sign-off read the Liberty of the slice's `9_eco`
+  (`build/counter_slice/final`), and the top's GDS holds that layout. The
+  LEF stays the one that the top was built with, which differs from the
+  last round's in the implant layers' obstructions only. The tree-6 GDS
+  holds the `9_eco` before the scan-enable split.
 - The flow's stamps: the slice's placement and later stages were changed
   after its layout was built, so `make` rebuilds the slice from placement.
   The committed figures come from the builds that `runs/` describes; `make
@@ -296,6 +310,7 @@ models need Rumur (`apt-get install rumur`).
 | `make slice-eco3`, `make BLOCK=counter_engine groute` | a level through a stage, databases in `build/BLOCK/` (`groute` stops after global route with `5_1_grt.odb`, `route` goes on to the detailed route; `ROUTE_TRIAL_counter_engine=1` routes the top as a trial (its global route alone runs in trial form by default, `ROUTE_GLOBAL_TRIAL_counter_engine=1`, and fails on overflow), `ROUTE_GLOBAL_REPAIR_counter_engine=1` and `ROUTE_GLOBAL_HOLD_counter_engine=1` repair setup and hold on its global routes, `ROUTE_DETAIL_ITERATIONS_counter_engine=N` caps the detailed route, `make BLOCK=counter_engine ROUTE_MORE_ITERATIONS_counter_engine=N route-more` runs N more iterations on the routed database (no gain on tree 8, so off), `ECO3_SPLIT=1` splits the slice's nets over the slew limit in its third ECO round, and `ECO3_RESUME=1` with the round run by `openroad -no_init -exit flow/lib/eco3.tcl` goes on from its saved route) |
 | `BLOCK=counter_engine TRIAL=name TRIAL_DENSITY=0.45 TRIAL_PAD=1 TRIAL_REGIONS=1 openroad -no_init -exit flow/lib/placement_trial.tcl` | a placement trial on the power-grid database, judged at global route (congestion map in `build/BLOCK/trial_name/`) |
 | `BLOCK=counter_engine THREADS=8 openroad -no_init -exit flow/lib/routed_repair_trial.tcl` | a trial of slew repair with new buffers on the routed top's `7_eco`, routed again into `7_trial.odb` (not a flow stage) |
+| `make final-views`, `make BLOCK=counter_engine eco2` | the slice's timing views from its last round (`build/counter_slice/final`), and the top's second ECO round on its routed `7_eco` into `8_eco` (sessions clock, test, edit, markers, extract and swap of `flow/lib/routed_eco.tcl`, each in a process of its own) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
 | `make test-checks`, `make test-checks-scan-shift`, `make test-checks-scan-inputs`, `make test-checks-flat`, `make case-scan_reorder_first_tail` | the project's own checks, each on its bad inputs (the last one the tree stage's restitch check, on the placed top) |
 | `make final-checks` | the project's own checks on the final layouts |
