@@ -39,11 +39,10 @@ copy. ``scan_enable`` is left out at both levels. A level's mean is the mean
 arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
-The figures below come from ``make clock-arrival`` on tree 10's ``7_eco``
-of its five-iteration route with the slices' ``9_eco`` (run "top clock
-tree 10, longer route and flavour swaps"; tree 8's figures in brackets).
-The tree is that of the two-iteration route; its ECO round swaps no clock
-cell.
+The figures below come from ``make clock-arrival`` on tree 10's ``8_eco``
+with the slices' ``9_eco`` (run "top ECO round 2 on tree 10"; the figures
+of ``7_eco``, before the round's clock buffers in front of the early PCS
+registers, in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -56,28 +55,28 @@ cell.
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - 446.9 to 857.9 ps, mean 770.1 ps (54,437 sinks, all outside)
-       (417.3 to 798.5 ps, mean 742.1 ps)
+     - 452.8 to 864.0 ps, mean 771.3 ps (54,437 sinks, all outside)
+       (446.9 to 857.9 ps, mean 770.1 ps)
      - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - 411.0 ps (381.2 ps)
+     - 411.3 ps (411.0 ps)
      - miss
    * - ``clk_out`` port
      - SS
      - 120 ps +/- 10 ps
-     - 163.7 ps (157.8 ps)
+     - 163.7 ps (163.7 ps)
      - miss
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - 399.1 ps (369.4 ps)
+     - 404.9 ps (399.1 ps)
      - met
    * - port registers of the top
      - SS
      - within 40 ps of the top's mean
-     - 102.4 ps (612 registers) (77.5 ps)
+     - 102.8 ps (612 registers) (102.4 ps)
      - miss
    * - port registers of the slices
      - SS
@@ -87,7 +86,7 @@ cell.
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - 64.1 ps (47.5 ps)
+     - 64.3 ps (64.1 ps)
      - miss
    * - port registers of the slices
      - FF
@@ -95,10 +94,16 @@ cell.
      - 15.5 ps (15.5 ps)
      - met
 
+Sign-off finds the top's 496 PCS port registers within 48.5 ps of the
+core clock's mean at every corner on ``8_eco``. The flat figure above
+counts the scan ports' registers too (612 in all), and its worst is a
+chain's end in the request buffer, ``u_request_buffer.bank0_entries[583]``,
+102.8 ps before the mean.
+
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet
 sit at 595 ps, and ``clk_out`` leaves 43.7 ps later than its 120 ps;
-``axi_clk_out``, 0.9 ps earlier than its 400 ps, lies within its window.
+``axi_clk_out``, 4.9 ps later than its 400 ps, lies within its window.
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest

@@ -227,7 +227,14 @@ copy without the condition, as sign-off does, and the run again
      - -57.2 (694 endpoints; -33.2 out of the slices)
 
 On ``7_eco`` functional hold was -31.6 ps at SS and -41.3 ps at FF (294
-endpoints). The FIFO entries are now timed in shift mode, and their shift
+endpoints). ``make clock-arrival`` gives the sinks at 452.8 to 864.0 ps at
+SS (mean 771.3 ps, skew 411.3 ps), ``clk_out`` 163.7 ps, ``axi_clk_out``
+404.9 ps, and the top's 612 port registers 102.8 ps (SS) and 64.3 ps (FF)
+from the top's mean, as on ``7_eco`` (102.4 and 64.1 ps), while sign-off
+finds the 496 PCS port registers within 48.5 ps of their clock's mean.
+The flat figure counts the scan ports' registers too, and its worst is a
+chain's end in the request buffer (``u_request_buffer.bank0_entries[583]``,
+102.8 ps before the mean), which the round left alone. The FIFO entries are now timed in shift mode, and their shift
 links from the slices' scan outputs miss as the functional paths out of
 the slices do.
 
@@ -243,3 +250,11 @@ read, and which this run changed; the Makefile's stamps now name only the
 main mode's SDC and the common one. ``-o build/counter_engine/eco.log``
 therefore takes the first round as it stands instead of building the top
 again from its global placement.
+
+The round's stamp in that folder is that of commit 1ae49d4. The markers
+session, and the change that keeps the LEF that the top was built with
+(``flow/lib/final_views.tcl``), came after it: the markers, extract and
+swap sessions ran with ``flow/lib/routed_eco.tcl`` as committed with this
+record, and the swap session still took the slice's last LEF for the GDS
+stream, whose pins and metal are the same. ``make`` therefore runs the
+round again there; that run has not been made.

@@ -31,8 +31,8 @@ off; the router, which does, ends with no overflow.
 
 ![Routed counter_engine](doc/images/engine_routed.png)
 
-The third picture is the finished top of run "top clock tree 10, longer
-route and flavour swaps", drawn from its GDS by `flow/lib/layout_picture.py`:
+The third picture is the finished top of run "top ECO round 2 on tree
+10" (`8_eco`), drawn from its GDS by `flow/lib/layout_picture.py`:
 the top's own wires and power grid on M2 (blue), M3 (green), M4 (yellow),
 M5 (orange), M6 (red) and M7 (purple) over the slices' outlines in grey; the
 slices' insides and the standard cells are not drawn.
@@ -162,9 +162,9 @@ repair trial's script, neither run by CI) in 21 minutes.
 | Top DRC, LVS, routing | clean | tree 10 `8_eco`: routing (5 of 5), lvs (7 of 7) and drc (3 of 3, on the deck's 467 of 2,332 windows) pass, as on `7_eco`; on two iterations drc 205 markers, lvs 227 shorts, routing 3,407 markers | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top static IR | 2.0% | tree 10 `8_eco`: VSS 1.56% (10.9 mV), VDD 1.40% (9.77 mV at `u_slice2`), VDD_PLL 0.45%, with one more M8 and M9 strap in every gap (`7_eco`: VSS 2.22% at `u_slice0`, VDD 1.96%); with the slice's 0.82%, 2.38% of 3% | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top equivalence | final netlist equal to the RTL | tree 10 `8_eco`: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `8_eco`, equiv and rtl groups |
-| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 446.9 to 857.9 ps at SS, mean 770.1 ps, skew 411.0 ps (top and slices on `7_eco` and `9_eco`; tree 8: mean 742.1 ps, skew 381.2 ps) | `make clock-arrival` (top clock tree 10, longer route and flavour swaps) |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 399.1 ps (met; tree 8: 369.4 ps), flat on `7_eco` | `make clock-arrival` (top clock tree 10, longer route and flavour swaps) |
-| Port registers | within 40 ps of the mean | tree 10: top 102.4 ps (SS), 64.1 ps (FF) flat; sign-off 75.3 ps at SS (126 of 496 over 48.5 ps); slices 20.8 ps (SS), 15.5 ps (FF), flat | `make clock-arrival`, top sign-off (top clock tree 10, longer route and flavour swaps) |
+| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 452.8 to 864.0 ps at SS, mean 771.3 ps, skew 411.3 ps (top and slices on `8_eco` and `9_eco`; on `7_eco` mean 770.1 ps, skew 411.0 ps) | `make clock-arrival` (top ECO round 2 on tree 10) |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 404.9 ps (met), flat on `8_eco` | `make clock-arrival` (top ECO round 2 on tree 10) |
+| Port registers | within 40 ps of the mean | tree 10 `8_eco`: sign-off's 496 PCS port registers within 48.5 ps of the mean at every corner (75.3 ps at SS on `7_eco`); the round's own timer 24.7 ps (SS), 17.0 ps (FF); flat, the top's 612 port registers, the scan ports' included, 102.8 ps (SS), 64.3 ps (FF) from the top's mean, a chain's end in the request buffer the worst, as on `7_eco`; slices 20.8 ps (SS), 15.5 ps (FF), flat | top sign-off, `make clock-arrival` (top ECO round 2 on tree 10) |
 | Flat timing | every mode and corner met | tree 10's `8_eco` with the slices' `9_eco`, all 6 sessions fail: functional setup met (+2.2 ps at SS), functional hold -36.4 ps at SS (5 endpoints) and -33.2 ps at FF (493 endpoints, out of the slices), shift and capture hold -74.0 ps at SS and -57.2 ps at FF, every endpoint now constrained in the test modes; the rest in `signoff/pending` | `make flat-timing` on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top cells | about 18,000, ceiling 36,000 | tree 10: 56,322 on `8_eco` without fill and taps, 55,836 on `7_eco` (the tree stage's timing repair added 5,193 cells, most of them hold buffers); tree 8: 51,972 | top clock trees 8 and 10, top ECO round 2 on tree 10 |
 | SLVT share | at most 25% | slice 1.7%, top 2.9% (1,613 of 56,322 on tree 10's `8_eco`; 2.8% on `7_eco`), all 2.0% | `make check-slvt` on `9_eco` and tree 10's `8_eco` (top ECO round 2 on tree 10) |
@@ -238,7 +238,11 @@ repair trial's script, neither run by CI) in 21 minutes.
   divider gate on the root clock net (460.2 ps); the round repeats only
   clock wires from a port, and its slew repair leaves clock nets alone.
   Every port meets a buffer or an inverter (tree 8: 11 ports met logic).
-- Top tree. The registers arrive at 801.3 ps on average at SS on the top's
+- Top tree. Flat on tree 10's `8_eco` the sinks arrive at 771.3 ps on
+  average at SS (skew 411.3 ps), and the project's flat measure puts the
+  top's 612 port registers, the scan ports' included, up to 102.8 ps from
+  the top's mean (a chain's end in the request buffer), where sign-off
+  finds its 496 PCS port registers within 48.5 ps. The registers arrive at 801.3 ps on average at SS on the top's
   own extracted wires of tree 6 (882.9 ps on tree 7 after the tree, on
   placement estimates), against 595 +/- 50 ps, and the slices are padded to
   that mean so that the interface between them holds. The FIFOs' gated
