@@ -120,7 +120,12 @@ SRAM Liberty and the PLL view of the corner, the final netlists of the top
 and of the slice, the top's SPEF and one SPEF for each slice copy
 (``read_spef -path u_sliceN``), and the top's constraints of the mode. The
 constraints add the 10% derate on the SRAMs once their Liberty is read, so
-figures on SRAM paths are estimates.
+figures on SRAM paths are estimates. The kit's clock-gate views are read
+from copies without the condition on the enables that their clock arcs
+carry (``build/flat_timing/lib``): with it, OpenSTA passes no edge through
+a gate whose enable a mode holds at 1, which left the FIFO registers
+unclocked in shift mode and the axi clock without latency up to its gate
+in both test modes. Sign-off reads the gates the same way.
 
 Each session writes ``build/flat_timing/timing_CORNER_MODE.txt`` with its
 figures, the unannotated nets and the output of ``check_setup``, and then
