@@ -168,8 +168,9 @@ beside the project's final checks):
   LEF from its last round, which differs from the LEF that the top was
   built with in the implant layers' obstructions (12 lines). It now names
   the LEF that the layout was made with, and the round reads the last
-  round's Liberty alone; a run of the group alone on the corrected
-  configuration follows below.
+  round's Liberty alone. ``signoff run signoff/counter_engine.toml --only
+  macros`` on the same ``8_eco`` with the corrected configuration passes
+  (11 of 11 items, 6 minutes).
 - slack: functional setup is met at every corner (+2.2 ps at SS). Open:
   functional hold at FF -8.4 ps at 4 endpoints, shift links from the
   request buffer into the PCS response registers, whose clock the round

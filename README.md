@@ -58,7 +58,8 @@ corner; VSS 1.56%, VDD 1.40%): both groups failed only on their pending
 rows, which are now removed. The macros group failed on the slice's LEF,
 which the configuration took from the slice's last round and which differs
 from the one that the top was built with in its implant obstructions; the
-configuration now names the latter. Open: slack (functional hold at FF -8.4 ps at 4
+configuration now names the latter, and the group alone then passes (11
+of 11 items). Open: slack (functional hold at FF -8.4 ps at 4
 endpoints; hold in shift and capture mode -39.3 ps at SS at 6 endpoints
 behind `scan_in`) and electrical (34 pins over the slew limit at SS, the
 worst 460.2 ps on a clock net), both listed in `signoff/pending`.
@@ -267,7 +268,8 @@ repair trial's script, neither run by CI) in 21 minutes.
   slack and electrical are open on their pending rows, ir and clocks fail
   only on their pending rows, which nothing under them fails any more (now
   removed), and macros failed on the slice's LEF from its last round (now
-  the LEF that the top was built with); see the first section. The run on
+  the LEF that the top was built with, on which the group alone passes);
+  see the first section. The run on
   `7_eco` ended SIGNOFF OPEN with ir, slack, clocks and electrical open. The run on the two-iteration route ended
   SIGNOFF FAIL with routing, drc and lvs open, and tree 8's with the
   restitch fault above.
