@@ -137,7 +137,11 @@ port buffers) in 29 minutes (there the lock comparison had no locked files
 to read), on commit b4f2226 (the ECO round's flavour swaps, the top's
 global route in trial form by default and the routed picture) in 23
 minutes, and on commit 51d58de (the ECO round's message and the routed
-repair trial's script, neither run by CI) in 21 minutes.
+repair trial's script, neither run by CI) in 21 minutes, and on commit
+482a4f9 (the top's second ECO round, the slice's final views, which CI
+writes from the placed slice for the top's early sign-off, and the test
+SDC's axi clock) in 23 minutes; the commits after it change documents and
+the pending list only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
