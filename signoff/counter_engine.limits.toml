@@ -11,6 +11,7 @@ ir_drop_pct = 2.0              # the top grid's share of the 3% static IR limit,
 top_layer = "M7"               # the top routes M1 to M7
 
 [power]
+corner = "SS"                  # static IR at SS, 0.63 V, 100 C, as the targets are set
 macro_mw = { core_pll = 5.0 }  # 5 mW on the PLL's quiet supply for IR
 
 [[timing.clock]]

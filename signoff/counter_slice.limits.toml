@@ -12,6 +12,7 @@ ir_drop_pct = 1.0              # the slice's share of the 3% static IR limit; th
 top_layer = "M6"               # slices route M1 to M6
 
 [power]
+corner = "SS"                  # static IR at SS, 0.63 V, 100 C, as the targets are set
 macro_mw = { fakeram_256x128 = 6.0 }   # 6 mW per SRAM for IR
 
 [[timing.clock]]
