@@ -85,11 +85,16 @@ module engine_clock_reset (
     );
 
     // reset chains
+    // The AXI chain follows axi_reset_n alone, because the AXI master shares
+    // that reset and no other, so neither a loss of lock nor pll_reset_n may
+    // drop a transfer that the port has accepted. The AXI domain stops with
+    // its clock and goes on where it stopped. Its stages have no power-on
+    // clear: a clear from the port would drop the domain reset between two
+    // edges of a running clock, and a port held low at power-on shifts zeros
+    // through them from the first edge.
     wire core_async_reset_n;
-    wire axi_async_reset_n;
 
     assign core_async_reset_n = core_reset_n & (lock_synced | test_mode);
-    assign axi_async_reset_n = axi_reset_n & (lock_synced | test_mode);
 
     engine_reset_chain u_ref_reset (
         .clk                  (ref_clk),
@@ -115,8 +120,8 @@ module engine_clock_reset (
 
     engine_reset_chain u_axi_reset (
         .clk                  (axi_clk),
-        .async_reset_n        (axi_async_reset_n),
-        .power_on_reset_n     (pll_reset_n),
+        .async_reset_n        (axi_reset_n),
+        .power_on_reset_n     (1'b1),
         .port_reset_n         (axi_reset_n),
         .test_mode            (test_mode),
         .synchronizer_reset_n (axi_synchronizer_reset_n),
