@@ -194,10 +194,16 @@ Verification.
        AXI registers can miss setup before the gate stops the clock. Going
        on after relock would use that state.
      - serious
-     - A loss of lock holds the core and AXI domains in reset, so both
-       restart from reset on relock, and sets lock_lost, which only
-       pll_reset_n clears.
-     - ``pll`` run, a loss of lock in mid-traffic.
+     - A loss of lock holds the core domain in reset, so it restarts from
+       reset on relock, and sets lock_lost, which only pll_reset_n clears.
+       The AXI domain is not reset, because its master shares only
+       axi_reset_n and a reset would drop accepted transfers. Its own paths
+       are timed at twice the core period, so a drift below twice the
+       core frequency in the ten PLL edges before the gate closes leaves
+       them in time. An event counter read in those edges can return
+       wrong data.
+     - ``pll`` run, a loss of lock in mid-traffic, and relocks and PLL
+       resets with an AXI response held.
    * - axi-arrival
      - axi_clk_out had no arrival target, so the owner of the AXI master
        cannot size a tree that meets the engine's AXI registers at 595 ps.

@@ -458,8 +458,8 @@ Resets
      - 10 cycles of pll_ref_clk (64 ns)
      - PLL, divider registers (ref_div 5, fb_div 33), lock monitor,
        ``lock_lost``, apply handshake in the reference domain; and, through
-       the loss of lock, both other domains
-     - nothing
+       the loss of lock, the core domain
+     - AXI domain, which stops with axi_clk and keeps its state
    * - core_reset_n
      - 16 cycles of core_clk
      - slices, hazard tables, queues, credits, event counters, CONTROL,
@@ -467,7 +467,8 @@ Resets
      - PLL, dividers, AXI domain
    * - axi_reset_n
      - 16 cycles of axi_clk
-     - AXI channels, PLL_DIVIDER, PLL_APPLY, AXI side of the apply handshake
+     - AXI channels, PLL_DIVIDER, PLL_APPLY, AXI side of the apply handshake,
+       synchronizers of the STATUS fields and of PLL_ACTIVE
      - PLL, dividers, holding registers, core domain and PCS traffic
 
 Each reset is asserted asynchronously and released through a synchronizer
@@ -480,12 +481,20 @@ AXI domain is in reset ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. While the
 core domain is in reset ``pcs_ready`` is low.
 
+Only ``axi_reset_n`` resets the AXI domain, as it resets the AXI master, so
+it must be asserted at power-on. It may rise before the clocks start. The
+AXI domain then leaves reset after axi_clk has started.
+
 Loss of lock. When the PLL drops lock, the lock gate stops core_clk and
-axi_clk, the core and AXI domains are held in reset, and ``lock_lost`` is
-set. When lock returns, both domains restart from reset, so state that a
-drifting clock may have corrupted is not used. The dividers and the holding
-registers are kept. After ``pll_reset_n`` rises, the PLL locks with dividers
-5 and 33, whatever state the AXI registers powered up in.
+axi_clk, the core domain is held in reset, and ``lock_lost`` is set. When
+lock returns, the core domain restarts from reset, so state that a drifting
+clock may have corrupted is not used. A loss of lock clears nothing in the
+AXI domain. It stops with axi_clk and goes on where it stopped, so a
+transfer that the port has accepted completes after the clocks start again,
+and PLL_DIVIDER, PLL_APPLY, the holding registers and the synchronizers of
+the STATUS fields and of PLL_ACTIVE keep their values. The divider registers
+are kept. After ``pll_reset_n`` rises, the PLL locks with dividers 5 and 33,
+whatever state the AXI registers powered up in.
 
 Test mode
 ---------
