@@ -198,14 +198,15 @@ Reset simulation
 ``scripts/reset_xcheck`` compiles ``tb/xcheck/reset_xcheck_tb.sv`` with the
 RTL of ``counter_engine`` in Icarus Verilog (``-g2012``), four-state, with
 every register unknown at time zero. An RTL directory other than ``rtl``
-can be given as its argument. The bench drives the resets at the minimum
-lengths given in Interface, section Resets.
+can be given as its argument. The bench holds all three resets low from
+time zero.
 
-1. ``pll_reset_n`` is low for 10 cycles of ``pll_ref_clk``, and
-   ``core_reset_n`` and ``axi_reset_n`` are low from time zero.
+1. ``pll_reset_n`` rises after 10 cycles of ``pll_ref_clk``, its minimum
+   length.
 2. Once the PLL has locked and the clocks run, ``core_reset_n`` rises after
-   16 edges of ``clk_out`` and ``axi_reset_n`` after 8 edges of
-   ``axi_clk_out``.
+   16 edges of ``clk_out``, its minimum length, and ``axi_reset_n`` after 8
+   edges of ``axi_clk_out``, half of its minimum. Both were low from time
+   zero while the PLL locked.
 3. From then on, every value of ``pcs_ready``, ``pcs_req_credit``,
    ``pcs_rsp_valid``, ``s_axi_awready``, ``s_axi_wready``,
    ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``clk_out``,

@@ -330,7 +330,10 @@ drives ``pcs_req_credit`` and ``pcs_rsp_valid`` low, and the PCS drops its
 outstanding requests and clears both credit counts. At the first edge at
 which ``pcs_ready`` is high the PCS holds 16 request credits and no response
 credits, and it can send a request at that edge. A core reset alone is
-therefore a link reset that both sides recover from.
+therefore a link reset that both sides recover from. The PCS samples
+``pcs_ready`` high at the 267th core_clk edge after ``core_reset_n`` rises
+(the 268th when the rise meets an edge), and at the 267th edge after the
+clocks start again.
 
 A request sent without a credit is a protocol error. The engine drops it
 and sets ``STATUS.overflow``.
@@ -352,7 +355,8 @@ the write response follows once both have been taken. One read and one
 write can be outstanding. Address bits 1:0 are ignored. A byte lane whose
 ``s_axi_wstrb`` bit is low is not written. A response is OKAY (2'b00)
 unless stated otherwise; an unmapped address gives SLVERR (2'b10) with read
-data 0, and a write to it has no effect.
+data 0, and a write to it has no effect. Bits outside the fields read 0,
+and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +386,9 @@ data 0, and a write to it has no effect.
      - PLL_DIVIDER
      - RW
      - 0x0000_2105
-     - bits 5:0 ref_div, bits 15:8 fb_div; the pair to be applied
+     - bits 5:0 ref_div, bits 15:8 fb_div; the pair to be applied.
+       ref_div and fb_div are non-zero, and fb_div / ref_div is at most
+       6.6 (1.03125 GHz). Other pairs are forbidden
    * - 0x010
      - PLL_APPLY
      - RW
@@ -427,14 +433,23 @@ data 0, and a write to it has no effect.
 Event counters are 32 bits wide, wrap at 2^32 and are cleared by a core
 reset and by CONTROL.clear_events. They and CONTROL belong to the core
 domain. While the core domain is in reset, a read of an event counter and a
-write to CONTROL complete with SLVERR (read data 0) and have no effect.
+write to CONTROL complete with SLVERR (read data 0) and have no effect. The
+read data is registered at the AXI edge after the read address is
+accepted, and holds the count as of the core_clk edge before. It includes
+every request that the engine sampled at least four core_clk edges, and
+every response that the PCS sampled at least two edges, before the edge at
+which the read data is registered.
 
 STATUS fields. ``pll_locked`` is the PLL's lock output after
 synchronization. ``lock_lost`` is set when lock falls after it has been
 high, and is cleared only by ``pll_reset_n``. ``apply_busy`` is high from a
 write of 1 to PLL_APPLY until the load has been acknowledged from the
-reference clock domain. ``overflow`` is set by a request without a credit
-and is cleared by a core reset.
+reference clock domain. The request and the acknowledge each cross two
+synchronizers there and back, so ``apply_busy`` falls at most 8 ref_clk
+cycles and 7 axi_clk edges after the B response of the write (65 ns with
+dividers 5 and 33). A pair that makes the PLL relock stops axi_clk on the
+way, and the axi_clk edges count once it runs again. ``overflow`` is set
+by a request without a credit and is cleared by a core reset.
 
 Divider apply. A write of 1 to PLL_APPLY while ``apply_busy`` is low copies
 PLL_DIVIDER into holding registers that no reset clears, and starts a
@@ -459,7 +474,9 @@ Resets
      - PLL, divider registers (ref_div 5, fb_div 33), lock monitor,
        ``lock_lost``, apply handshake in the reference domain; and, through
        the loss of lock, the core domain
-     - AXI domain, which stops with axi_clk and keeps its state
+     - AXI domain, which stops with axi_clk and keeps its state.
+       ``pcs_ready`` is sampled high at the first edge after the clocks
+       start, and a request sampled there is dropped
    * - core_reset_n
      - 16 cycles of core_clk
      - slices, hazard tables, queues, credits, event counters, CONTROL,
@@ -475,6 +492,11 @@ Each reset is asserted asynchronously and released through a synchronizer
 in its own domain, so a reset that is asserted while its clock is stopped
 takes effect when the clock starts. core_reset_n and axi_reset_n release
 their domains at least four edges of their own clock after they rise.
+core_reset_n and axi_reset_n clear their domain at the second edge of the
+domain's clock after the port falls (the third when the fall meets an
+edge). From the third edge ``pcs_ready``, and the AXI readies and valids,
+are low (the readies from the second), and a transfer taken at the first
+two edges is cleared with the domain.
 
 No port accepts a transfer while the logic behind it is in reset. While the
 AXI domain is in reset ``s_axi_awready``, ``s_axi_wready``,
@@ -495,6 +517,13 @@ and PLL_DIVIDER, PLL_APPLY, the holding registers and the synchronizers of
 the STATUS fields and of PLL_ACTIVE keep their values. The divider registers
 are kept. After ``pll_reset_n`` rises, the PLL locks with dividers 5 and 33,
 whatever state the AXI registers powered up in.
+
+``pll_reset_n`` stops the clocks at once, before the core domain has seen
+its reset. ``pcs_ready`` stays high while the clocks are stopped, the PCS
+samples it high at the first edge after they start and low from the second,
+and a request sampled at that first edge is dropped with the link reset.
+The AXI port goes on at that edge as it stopped. After a loss of lock
+without ``pll_reset_n``, ``pcs_ready`` is low before the clocks stop.
 
 Test mode
 ---------
@@ -527,7 +556,8 @@ port. Its clock is core_clk in func mode and test_clk in shift and capture.
    * - reset_n
      - in
      - 1
-     - synchronous reset, active low, from the top's core reset
+     - synchronous reset, active low, from the top's core reset; low for
+       at least five clk edges
    * - scan_enable
      - in
      - 1
@@ -543,7 +573,8 @@ port. Its clock is core_clk in func mode and test_clk in shift and capture.
    * - ready
      - out
      - 1
-     - high once initialization of the four SRAMs has finished
+     - high once initialization of the four SRAMs has finished, sampled
+       high at the 259th clk edge after ``reset_n`` rises
    * - req_valid
      - in
      - 2
@@ -571,4 +602,5 @@ port. Its clock is core_clk in func mode and test_clk in shift and capture.
      - high for one cycle for each response slot freed at the top; the
        slice counts from zero after reset, and the top sends the initial
        credits, one per response FIFO entry, only after every slice's
-       ``ready`` is high
+       ``ready`` is high. At most eight credits are outstanding, one per
+       response FIFO entry of the top

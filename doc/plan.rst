@@ -258,9 +258,9 @@ and in the credit return. A request is blocked when they reach the credit
 count, counting a request on lane 0 of its own cycle. The intake pops one
 entry per cycle, and a pop is lost when the read ahead of it loses its bank
 to a writeback, which happens with probability 1/4 whenever the operation
-five pops earlier writes back. The distribution of credits held is computed
+four pops earlier writes back. The distribution of credits held is computed
 by ``scripts/credit_occupancy.py`` as the stationary state of that Markov
-chain (``--forward 3 --back 1 --writeback 5``). The chain counts every
+chain (``--forward 3 --back 1 --writeback 4``). The chain counts every
 request as a miss, lets arrivals continue while a request is blocked, and
 ignores lookups that wait for a response slot, which happen only while the
 merge holds a slice's responses behind an older one.
@@ -275,16 +275,16 @@ merge holds a slice's responses behind an older one.
    * - 8
      - 1.1e-5
    * - 9
-     - 8.7e-7
+     - 9.1e-7
    * - 10
-     - 6.4e-8
+     - 7.0e-8
 
 Eight credits block 1.1e-5 of requests, so the loop does not meet the aim
 of a loss below 1e-6 per request. Without the bank conflicts the figure is
 6.2e-6, so the six-cycle loop sets it, not the conflict model. A blocked
 request costs one or two dispatch slots that are never regained, so the
 expected loss is 1.1e-5 x 8,000 = 0.09 slots in a workload run of 4,000
-cycles. Ten intake entries and credits would bring the loss to 6.4e-8, at
+cycles. Ten intake entries and credits would bring the loss to 7.0e-8, at
 a cost of 246 flops per slice, which would also take a slice at 16 entries
 past its 18 scan chains.
 
@@ -423,8 +423,9 @@ second register of the same value is the copy that the core domain gives
 the AXI registers and event counters, beside them, for the SLVERR
 decision. No asynchronous edge therefore reaches a synchronous reset path.
 The synchronizer output itself resets only the other synchronizers of the
-domain. Loss of lock asserts the core and AXI chains through the lock
-synchronizer. In test mode the domain resets follow the reset ports
+domain. Loss of lock asserts the core chain through the lock synchronizer.
+The AXI chain follows ``axi_reset_n`` alone, since the AXI master shares no
+other reset, and its stages have no power-on clear. In test mode the domain resets follow the reset ports
 directly. The slices take ``slice_reset_n``, which the top registers once
 from the core domain reset, and each slice registers it again at its port.
 
@@ -450,7 +451,7 @@ domain's own clock from the port falling.
      - top registers and ``pcs_ready`` at edge 2, ``slice_reset_n`` at edge
        2, slice port register at edge 3, slice registers at edge 4
    * - axi_reset_n
-     - 8 axi_clk cycles (15.5 ns)
+     - 16 axi_clk cycles (31.0 ns)
      - 9 axi_clk cycles (17.3 ns)
      - AXI registers and ``apply_request`` at edge 2, then the apply
        handshake back to idle
@@ -472,8 +473,9 @@ cycles of margin. After a core reset the 256-cycle SRAM initialization keeps
 the reset length.
 
 When ``pll_reset_n`` falls, the PLL stops at once and the lock gate closes
-with it, so the core and AXI chains are asserted while their clocks are
-stopped. Their synchronous resets act when the clocks start after relock.
+with it, so the core chain is asserted while its clock is stopped. Its
+synchronous resets act when the clocks start after relock. The AXI domain
+stops with its clock and goes on where it stopped.
 The registered AND of four stages exists for this case. The synchronizer
 leaves only a two-edge release pulse when the port rose before the clock started, and the
 AND stretches it to five edges, so the slices are reset before the top
