@@ -452,7 +452,7 @@ The message model has no data, opcodes or timing, so it checks no latency
 or throughput. It has two slices, one reset per run and the reduced depths
 above. Both lanes are modeled only where the merge pops two responses of
 one slice, because every other pair of moves in a cycle is two steps in
-lane order on counts. Loss of PLL lock, which restarts both domains from
+lane order on counts. Loss of PLL lock, which restarts the core domain from
 reset, is the same as the reset in the model. A request sent without a
 credit (``STATUS.overflow``) is not modeled.
 
