@@ -30,9 +30,9 @@ module engine_reset_chain (
     // output and three stages stretches it to five edges so that logic two
     // stages behind (the slices) is reset before the top samples it. The AND
     // is registered, so the domain reset leaves a flop for its long wires.
-    // The stages start cleared at power-on, while the PLL is held in reset
-    // and no clock of the domain runs, so the first edge after the clocks
-    // start never sees a random release.
+    // A chain with a power-on reset starts with its stages cleared, while
+    // the PLL is held in reset and no clock of the domain runs, so the first
+    // edge after the clocks start never sees a random release.
     always @(posedge clk or negedge power_on_reset_n) begin
         if (!power_on_reset_n) begin
             delay <= 3'b000;
