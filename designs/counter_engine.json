@@ -85,6 +85,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=pll",
+      "+test=relock",
       "+test=protocol"
     ],
     "timescale": "1ns/1ps"

@@ -44,6 +44,8 @@ module counter_engine_tb;
   localparam int RESPONSE_CREDIT_LIMIT = 32;
   localparam int LATENCY_LIMIT = 16;
   localparam int AXI_TIMEOUT = 400;
+  localparam int HOLD_CYCLES = 200;
+  localparam int APPLY_LIMIT = 64;
   localparam int SCRIPT_DEPTH = 16384;
   localparam int FAILURE_LIMIT = 20;
 
@@ -214,6 +216,7 @@ module counter_engine_tb;
   // axi agent
   bit axi_read_outstanding = 0;
   bit axi_write_outstanding = 0;
+  int axi_resets = 0;
   int axi_reset_edges = 0;
 
   // random numbers
@@ -281,8 +284,7 @@ module counter_engine_tb;
   end
 
   // port clock monitor
-  // a gap of several periods means the lock gate stopped the clocks, so the
-  // AXI and core domains restart from reset and the AXI agent gives up.
+  // a gap of several periods means that the lock gate stopped the clocks
   always @(posedge clk_out) begin
     if (core_edges > 0 && ($realtime - last_core_edge) > 4.0 * core_ns)
       clock_epoch = clock_epoch + 1;
@@ -702,8 +704,43 @@ module counter_engine_tb;
     s_axi_rready = 1'b0;
   end
 
-  function automatic bit axi_abort(int epoch);
-    return (axi_reset_n !== 1'b1) || (clock_epoch != epoch);
+  // The master shares only axi_reset_n with the engine, so only a fall of
+  // axi_reset_n may end a transfer early. A clock stop pauses it.
+  always @(negedge axi_reset_n)
+    axi_resets = axi_resets + 1;
+
+  function automatic bit axi_abort(int resets);
+    return (axi_reset_n !== 1'b1) || (axi_resets != resets);
+  endfunction
+
+  // A ready sampled at the falling edge may still fall before the next rising
+  // edge, when a reset acts while the clocks are stopped. The address or data
+  // was then not taken, so the master keeps its valid up.
+  realtime axi_rise = 0;
+  realtime arready_fall = 0;
+  realtime awready_fall = 0;
+  realtime wready_fall = 0;
+
+  always @(posedge axi_clk_out)
+    axi_rise = $realtime;
+
+  always @(negedge s_axi_arready)
+    arready_fall = $realtime;
+
+  always @(negedge s_axi_awready)
+    awready_fall = $realtime;
+
+  always @(negedge s_axi_wready)
+    wready_fall = $realtime;
+
+  function automatic bit withdrawn(realtime fall, realtime sampled);
+    return fall > sampled && fall < axi_rise;
+  endfunction
+
+  function automatic string stop_note(int epoch);
+    if (clock_epoch == epoch)
+      return "";
+    return $sformatf(", the clocks stopped %0d times since it was accepted", clock_epoch - epoch);
   endfunction
 
   // each channel has one server process and the tasks below only post to
@@ -711,9 +748,13 @@ module counter_engine_tb;
   bit read_go = 1'b0;
   bit [11:0] read_address;
   int read_ready_delay;
+  int read_hold;
   bit [31:0] read_data;
   bit [1:0] read_response;
   bit read_aborted;
+  bit read_holding = 1'b0;
+  int read_stops;
+  int read_held_stops;
 
   bit write_go = 1'b0;
   bit [11:0] write_address;
@@ -722,70 +763,132 @@ module counter_engine_tb;
   int write_address_delay;
   int write_data_delay;
   int write_ready_delay;
+  int write_hold;
   bit [1:0] write_response;
   bit write_aborted;
+  bit write_holding = 1'b0;
+  int write_held_stops;
 
+  // A transfer that the engine broke returns DECERR (2'b11), which the engine
+  // never gives, so the caller's own check fails as well.
   task automatic serve_read();
+    int resets;
     int epoch;
+    int held_epoch;
     int waited;
+    int held;
+    bit accepted;
+    realtime sampled;
     read_data = '0;
     read_response = 2'b11;
     read_aborted = 1'b0;
-    epoch = clock_epoch;
+    read_stops = 0;
+    read_held_stops = 0;
+    resets = axi_resets;
     @(negedge axi_clk_out);
     axi_read_outstanding = 1'b1;
     s_axi_araddr = read_address;
     s_axi_arvalid = 1'b1;
-    #0.001;
+
+    // address
+    accepted = 1'b0;
     waited = 0;
-    while (s_axi_arready !== 1'b1 && !axi_abort(epoch) && waited < AXI_TIMEOUT) begin
-      @(negedge axi_clk_out);
+    while (!accepted && !axi_abort(resets) && waited < AXI_TIMEOUT) begin
       #0.001;
+      sampled = $realtime;
+      accepted = s_axi_arready === 1'b1;
+      @(negedge axi_clk_out);
+      if (accepted && withdrawn(arready_fall, sampled))
+        accepted = 1'b0;
       waited = waited + 1;
     end
-    if (axi_abort(epoch) || waited >= AXI_TIMEOUT) begin
-      if (waited >= AXI_TIMEOUT)
-        fail($sformatf("axi read of %h: no arready", read_address));
-      s_axi_arvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (!accepted) begin
+      if (!axi_abort(resets))
+        fail($sformatf("axi read of %h: no arready in %0d cycles", read_address, AXI_TIMEOUT));
+      read_aborted = axi_abort(resets);
       axi_read_outstanding = 1'b0;
-      read_aborted = 1'b1;
       return;
     end
-    @(negedge axi_clk_out);
-    s_axi_arvalid = 1'b0;
     s_axi_araddr = 12'(source.below(4096));
-    repeat (read_ready_delay) @(negedge axi_clk_out);
-    s_axi_rready = 1'b1;
+
+    // response
+    epoch = clock_epoch;
+    if (read_hold < 0) begin
+      repeat (read_ready_delay) @(negedge axi_clk_out);
+      s_axi_rready = 1'b1;
+    end
     #0.001;
     waited = 0;
-    while (s_axi_rvalid !== 1'b1 && !axi_abort(epoch) && waited < AXI_TIMEOUT) begin
+    while (s_axi_rvalid !== 1'b1 && !axi_abort(resets) && waited < AXI_TIMEOUT) begin
       @(negedge axi_clk_out);
       #0.001;
       waited = waited + 1;
     end
-    if (axi_abort(epoch) || waited >= AXI_TIMEOUT) begin
-      if (waited >= AXI_TIMEOUT)
-        fail($sformatf("axi read of %h: no rvalid", read_address));
+    if (s_axi_rvalid !== 1'b1) begin
+      if (!axi_abort(resets))
+        fail($sformatf("axi read of %h: accepted, but no rvalid in %0d cycles%s",
+                       read_address, AXI_TIMEOUT, stop_note(epoch)));
+      read_aborted = axi_abort(resets);
       s_axi_rready = 1'b0;
       axi_read_outstanding = 1'b0;
-      read_aborted = 1'b1;
       return;
+    end
+
+    // rready held low after rvalid on request
+    if (read_hold >= 0) begin
+      read_data = s_axi_rdata;
+      read_response = s_axi_rresp;
+      read_holding = 1'b1;
+      held_epoch = clock_epoch;
+      held = 0;
+      while (held < read_hold && !axi_abort(resets) && s_axi_rvalid === 1'b1
+             && s_axi_rdata === read_data && s_axi_rresp === read_response) begin
+        @(negedge axi_clk_out);
+        #0.001;
+        held = held + 1;
+      end
+      read_holding = 1'b0;
+      read_held_stops = clock_epoch - held_epoch;
+      read_stops = clock_epoch - epoch;
+      if (axi_abort(resets)) begin
+        read_aborted = 1'b1;
+        read_response = 2'b11;
+        axi_read_outstanding = 1'b0;
+        return;
+      end
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== read_data || s_axi_rresp !== read_response) begin
+        fail($sformatf("axi read of %h: response dropped %0d cycles into rready low (%0d clock stops): rvalid %b rdata %h rresp %b, held rdata %h rresp %b",
+                       read_address, held, read_held_stops, s_axi_rvalid, s_axi_rdata, s_axi_rresp,
+                       read_data, read_response));
+        read_response = 2'b11;
+        axi_read_outstanding = 1'b0;
+        return;
+      end
+      s_axi_rready = 1'b1;
     end
     read_data = s_axi_rdata;
     read_response = s_axi_rresp;
     @(negedge axi_clk_out);
     s_axi_rready = 1'b0;
+    read_stops = clock_epoch - epoch;
     axi_read_outstanding = 1'b0;
   endtask
 
   task automatic serve_write();
+    int resets;
     int epoch;
     int waited;
+    int held;
     bit address_done;
     bit data_done;
+    bit address_taken;
+    bit data_taken;
+    realtime sampled;
     write_response = 2'b11;
     write_aborted = 1'b0;
-    epoch = clock_epoch;
+    write_held_stops = 0;
+    resets = axi_resets;
     @(negedge axi_clk_out);
     axi_write_outstanding = 1'b1;
 
@@ -793,7 +896,7 @@ module counter_engine_tb;
     address_done = 1'b0;
     data_done = 1'b0;
     waited = 0;
-    while (!(address_done && data_done) && !axi_abort(epoch) && waited < AXI_TIMEOUT) begin
+    while (!(address_done && data_done) && !axi_abort(resets) && waited < AXI_TIMEOUT) begin
       if (!address_done && waited >= write_address_delay && !s_axi_awvalid) begin
         s_axi_awaddr = write_address;
         s_axi_awvalid = 1'b1;
@@ -804,16 +907,17 @@ module counter_engine_tb;
         s_axi_wvalid = 1'b1;
       end
       #0.001;
-      if (s_axi_awvalid && s_axi_awready === 1'b1)
-        address_done = 1'b1;
-      if (s_axi_wvalid && s_axi_wready === 1'b1)
-        data_done = 1'b1;
+      sampled = $realtime;
+      address_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_taken = s_axi_wvalid && s_axi_wready === 1'b1;
       @(negedge axi_clk_out);
-      if (address_done) begin
+      if (address_taken && !withdrawn(awready_fall, sampled)) begin
+        address_done = 1'b1;
         s_axi_awvalid = 1'b0;
         s_axi_awaddr = 12'(source.below(4096));
       end
-      if (data_done) begin
+      if (data_taken && !withdrawn(wready_fall, sampled)) begin
+        data_done = 1'b1;
         s_axi_wvalid = 1'b0;
         s_axi_wdata = 32'(source.next64());
         s_axi_wstrb = 4'(source.below(16));
@@ -822,31 +926,65 @@ module counter_engine_tb;
     end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
-    if (waited >= AXI_TIMEOUT)
-      fail($sformatf("axi write to %h: no awready or wready", write_address));
-    if (axi_abort(epoch) || waited >= AXI_TIMEOUT) begin
+    if (!(address_done && data_done)) begin
+      if (!axi_abort(resets))
+        fail($sformatf("axi write to %h: address %s and data %s after %0d cycles", write_address,
+                       address_done ? "taken" : "not taken", data_done ? "taken" : "not taken", AXI_TIMEOUT));
+      write_aborted = axi_abort(resets);
       axi_write_outstanding = 1'b0;
-      write_aborted = 1'b1;
       return;
     end
 
     // response
-    repeat (write_ready_delay) @(negedge axi_clk_out);
-    s_axi_bready = 1'b1;
+    epoch = clock_epoch;
+    if (write_hold < 0) begin
+      repeat (write_ready_delay) @(negedge axi_clk_out);
+      s_axi_bready = 1'b1;
+    end
     #0.001;
     waited = 0;
-    while (s_axi_bvalid !== 1'b1 && !axi_abort(epoch) && waited < AXI_TIMEOUT) begin
+    while (s_axi_bvalid !== 1'b1 && !axi_abort(resets) && waited < AXI_TIMEOUT) begin
       @(negedge axi_clk_out);
       #0.001;
       waited = waited + 1;
     end
-    if (axi_abort(epoch) || waited >= AXI_TIMEOUT) begin
-      if (waited >= AXI_TIMEOUT)
-        fail($sformatf("axi write to %h: no bvalid", write_address));
+    if (s_axi_bvalid !== 1'b1) begin
+      if (!axi_abort(resets))
+        fail($sformatf("axi write to %h: accepted, but no bvalid in %0d cycles%s",
+                       write_address, AXI_TIMEOUT, stop_note(epoch)));
+      write_aborted = axi_abort(resets);
       s_axi_bready = 1'b0;
       axi_write_outstanding = 1'b0;
-      write_aborted = 1'b1;
       return;
+    end
+
+    // bready held low after bvalid on request
+    if (write_hold >= 0) begin
+      write_response = s_axi_bresp;
+      write_holding = 1'b1;
+      epoch = clock_epoch;
+      held = 0;
+      while (held < write_hold && !axi_abort(resets) && s_axi_bvalid === 1'b1 && s_axi_bresp === write_response) begin
+        @(negedge axi_clk_out);
+        #0.001;
+        held = held + 1;
+      end
+      write_holding = 1'b0;
+      write_held_stops = clock_epoch - epoch;
+      if (axi_abort(resets)) begin
+        write_aborted = 1'b1;
+        write_response = 2'b11;
+        axi_write_outstanding = 1'b0;
+        return;
+      end
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== write_response) begin
+        fail($sformatf("axi write to %h: response dropped %0d cycles into bready low (%0d clock stops): bvalid %b bresp %b, held bresp %b",
+                       write_address, held, write_held_stops, s_axi_bvalid, s_axi_bresp, write_response));
+        write_response = 2'b11;
+        axi_write_outstanding = 1'b0;
+        return;
+      end
+      s_axi_bready = 1'b1;
     end
     write_response = s_axi_bresp;
     @(negedge axi_clk_out);
@@ -874,6 +1012,7 @@ module counter_engine_tb;
                           output bit aborted, input int ready_delay = 0);
     read_address = address;
     read_ready_delay = ready_delay;
+    read_hold = -1;
     read_go = 1'b1;
     wait (!read_go);
     data = read_data;
@@ -890,26 +1029,64 @@ module counter_engine_tb;
     write_address_delay = address_delay;
     write_data_delay = data_delay;
     write_ready_delay = ready_delay;
+    write_hold = -1;
     write_go = 1'b1;
     wait (!write_go);
     response = write_response;
     aborted = write_aborted;
   endtask
 
+  // rready stays low for hold cycles after rvalid is seen, so hold 0 takes
+  // the response at the first edge, as an rready raised early would. The
+  // clock stops are counted from the address handshake and while rready is
+  // held low.
+  task automatic axi_read_held(input bit [11:0] address, input int hold, output bit [31:0] data,
+                               output bit [1:0] response, output int stops, output int held_stops);
+    read_address = address;
+    read_ready_delay = 0;
+    read_hold = hold;
+    read_go = 1'b1;
+    wait (!read_go);
+    data = read_data;
+    response = read_response;
+    stops = read_stops;
+    held_stops = read_held_stops;
+  endtask
+
+  task automatic axi_write_held(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                                input int hold, output bit [1:0] response, output int held_stops);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_address_delay = 0;
+    write_data_delay = 0;
+    write_ready_delay = 0;
+    write_hold = hold;
+    write_go = 1'b1;
+    wait (!write_go);
+    response = write_response;
+    held_stops = write_held_stops;
+  endtask
+
   // axi rules
   // outputs are judged from the fourth edge after axi_reset_n falls, since
-  // the domain reset passes a synchronizer before the registers clear.
+  // the domain reset passes a synchronizer before the registers clear, and a
+  // fall while the clocks are stopped acts only when they start.
   bit held_bvalid = 1'b0;
   bit [1:0] held_bresp = 2'b00;
   bit held_rvalid = 1'b0;
   bit [31:0] held_rdata = '0;
   bit [1:0] held_rresp = 2'b00;
 
+  always @(negedge axi_reset_n) begin
+    axi_reset_edges = 0;
+    held_bvalid = 1'b0;
+    held_rvalid = 1'b0;
+  end
+
   always @(posedge axi_clk_out) begin
-    if (axi_reset_n === 1'b0)
+    if (axi_reset_edges < 4)
       axi_reset_edges = axi_reset_edges + 1;
-    else
-      axi_reset_edges = 0;
   end
 
   always @(negedge axi_clk_out) begin
@@ -919,13 +1096,17 @@ module counter_engine_tb;
           || $isunknown(s_axi_bvalid) || $isunknown(s_axi_rvalid))
         fail($sformatf("axi control output unknown: awready %b wready %b arready %b bvalid %b rvalid %b",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
-      if (axi_reset_edges >= 4) begin
+      if (axi_reset_edges < 4) begin
+        held_bvalid = 1'b0;
+        held_rvalid = 1'b0;
+      end
+      else if (axi_reset_n !== 1'b1) begin
         if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
           fail("axi ready or valid high while axi_reset_n is low");
         held_bvalid = 1'b0;
         held_rvalid = 1'b0;
       end
-      else if (axi_reset_n === 1'b1 && axi_reset_edges == 0) begin
+      else begin
         if (held_bvalid && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_bresp))
           fail("bvalid or bresp changed before bready");
         if (held_rvalid && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== held_rdata || s_axi_rresp !== held_rresp))
@@ -940,16 +1121,7 @@ module counter_engine_tb;
         held_rdata = s_axi_rdata;
         held_rresp = s_axi_rresp;
       end
-      else begin
-        held_bvalid = 1'b0;
-        held_rvalid = 1'b0;
-      end
     end
-  end
-
-  always @(clock_epoch) begin
-    held_bvalid = 1'b0;
-    held_rvalid = 1'b0;
   end
 
   // register access
@@ -1069,12 +1241,15 @@ module counter_engine_tb;
   endtask
 
   // power-up
+  // axi_reset_n is asserted at every power-up, because no other reset clears
+  // the AXI domain. With pll_only it rises with pll_reset_n, before the
+  // clocks start, and core_reset_n stays high.
   task automatic power_up(bit pll_only);
     int waited;
     int edges_at_release;
     pll_reset_n = 1'b0;
     core_reset_n = pll_only ? 1'b1 : 1'b0;
-    axi_reset_n = pll_only ? 1'b1 : 1'b0;
+    axi_reset_n = 1'b0;
     test_mode = 1'b0;
     scan_enable = 1'b0;
     scan_in = '0;
@@ -1097,6 +1272,8 @@ module counter_engine_tb;
     check(core_edges == edges_at_release, "clk_out toggled while pll_reset_n was low");
     @(negedge pll_ref_clk);
     pll_reset_n = 1'b1;
+    if (pll_only)
+      axi_reset_n = 1'b1;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
@@ -1127,10 +1304,10 @@ module counter_engine_tb;
     link_drop_allowed = 1'b0;
   endtask
 
-  task automatic expect_quiet_registers(string what, bit [31:0] active);
+  task automatic expect_quiet_registers(string what, bit [31:0] active, bit [31:0] divider);
     expect_register(REG_ID, ID_VALUE, ALL_BITS, {what, ": ID"});
     expect_register(REG_CONTROL, 32'h0, 32'h1, {what, ": CONTROL"});
-    expect_register(REG_PLL_DIVIDER, DIVIDER_RESET, DIVIDER_FIELDS, {what, ": PLL_DIVIDER"});
+    expect_register(REG_PLL_DIVIDER, divider, DIVIDER_FIELDS, {what, ": PLL_DIVIDER"});
     expect_register(REG_PLL_APPLY, 32'h0, 32'h1, {what, ": PLL_APPLY"});
     expect_register(REG_PLL_ACTIVE, active, DIVIDER_FIELDS, {what, ": PLL_ACTIVE"});
   endtask
@@ -1766,7 +1943,7 @@ module counter_engine_tb;
     power_up(1'b0);
 
     // reset values
-    expect_quiet_registers("after power-up", DIVIDER_RESET);
+    expect_quiet_registers("after power-up", DIVIDER_RESET, DIVIDER_RESET);
     expect_status(STATUS_LOCKED | STATUS_READY, "after power-up");
     check_events("after power-up");
 
@@ -1890,7 +2067,7 @@ module counter_engine_tb;
 
     // apply of a new pair
     apply_dividers(DIVIDER_ALTERNATE, "apply of 10 and 66");
-    expect_register(REG_PLL_DIVIDER, DIVIDER_RESET, DIVIDER_FIELDS, "PLL_DIVIDER after the relock");
+    expect_register(REG_PLL_DIVIDER, DIVIDER_ALTERNATE, DIVIDER_FIELDS, "PLL_DIVIDER after the relock");
     expect_status(STATUS_LOCKED | STATUS_READY | STATUS_LOCK_LOST, "after the relock");
     check_clocks(DIVIDER_ALTERNATE, "on 10 and 66");
     apply_dividers(DIVIDER_RESET, "apply of 5 and 33");
@@ -1902,18 +2079,26 @@ module counter_engine_tb;
     return ($realtime - last_core_edge) > 4.0 * core_ns;
   endfunction
 
-  // a new pair makes the PLL relock, which also resets the core and AXI
-  // domains, so the link drop is allowed here.
-  task automatic apply_dividers(bit [31:0] dividers, string what);
-    int epoch;
+  // a new pair makes the PLL relock, which also resets the core domain, so
+  // the link drop is allowed here.
+  task automatic start_apply(bit [31:0] dividers, string what, output int epoch);
     expect_write(REG_PLL_DIVIDER, dividers, 4'hF, {what, ": PLL_DIVIDER"});
     expect_link_drop();
     epoch = clock_epoch;
     expect_write(REG_PLL_APPLY, 32'h1, 4'b0001, {what, ": PLL_APPLY"});
+  endtask
+
+  task automatic finish_apply(bit [31:0] dividers, int epoch, string what);
     wait_clock_restart(epoch);
     check(clock_epoch != epoch, {what, ": the PLL did not relock"});
     wait_link_up();
     expect_register(REG_PLL_ACTIVE, dividers, DIVIDER_FIELDS, {what, ": PLL_ACTIVE"});
+  endtask
+
+  task automatic apply_dividers(bit [31:0] dividers, string what);
+    int epoch;
+    start_apply(dividers, what, epoch);
+    finish_apply(dividers, epoch, what);
     expect_register(REG_PLL_APPLY, 32'h0, 32'h1, {what, ": PLL_APPLY"});
   endtask
 
@@ -2210,12 +2395,12 @@ module counter_engine_tb;
     join
   endtask
 
-  task automatic after_pll_reset(string what);
+  task automatic after_pll_reset(string what, bit [31:0] divider);
     wait_link_up();
     core_cycles(200);
     drain();
     expect_status(STATUS_LOCKED | STATUS_READY, what);
-    expect_quiet_registers(what, DIVIDER_RESET);
+    expect_quiet_registers(what, DIVIDER_RESET, divider);
     check_clocks(DIVIDER_RESET, what);
     check_events(what);
   endtask
@@ -2223,11 +2408,15 @@ module counter_engine_tb;
   task automatic run_pll();
     int epoch;
     int edges_before;
+    int loaded;
+    int dropped;
+    bit [31:0] active;
+    bit [31:0] status;
     bit [1:0] response;
     bit aborted;
     power_up(1'b1);
     expect_status(STATUS_LOCKED | STATUS_READY, "after power-up from pll_reset_n");
-    expect_quiet_registers("after power-up from pll_reset_n", DIVIDER_RESET);
+    expect_quiet_registers("after power-up from pll_reset_n", DIVIDER_RESET, DIVIDER_RESET);
     check_clocks(DIVIDER_RESET, "after power-up");
     check_events("after power-up from pll_reset_n");
 
@@ -2254,6 +2443,7 @@ module counter_engine_tb;
     drain();
     expect_status(STATUS_LOCKED | STATUS_READY | STATUS_LOCK_LOST, "after a loss of lock");
     expect_register(REG_PLL_ACTIVE, DIVIDER_ALTERNATE, DIVIDER_FIELDS, "PLL_ACTIVE after a loss of lock");
+    expect_register(REG_PLL_DIVIDER, DIVIDER_ALTERNATE, DIVIDER_FIELDS, "PLL_DIVIDER after a loss of lock");
     check_clocks(DIVIDER_ALTERNATE, "after a loss of lock");
     check_events("after a loss of lock");
 
@@ -2261,24 +2451,30 @@ module counter_engine_tb;
     generator_mode = GEN_UNIFORM;
     core_cycles(200);
     pll_reset_pulse(20);
-    after_pll_reset("after a 20-cycle pll reset");
+    after_pll_reset("after a 20-cycle pll reset", DIVIDER_ALTERNATE);
 
     // minimum-length pll reset
     generator_mode = GEN_UNIFORM;
     core_cycles(200);
     pll_reset_pulse(10);
-    after_pll_reset("after a 10-cycle pll reset");
+    after_pll_reset("after a 10-cycle pll reset", DIVIDER_ALTERNATE);
 
     // every reset at once at minimum length
     generator_mode = GEN_UNIFORM;
     core_cycles(200);
     all_resets_together();
-    after_pll_reset("after all resets together");
+    after_pll_reset("after all resets together", DIVIDER_RESET);
 
     // pll reset in each reference cycle of the divider apply
+    // The PLL_APPLY write completes across the reset. The specification does
+    // not say whether the apply is then dropped or loaded after the reset,
+    // with a second relock, so either is accepted.
+    loaded = 0;
+    dropped = 0;
     for (int offset = 0; offset <= 8; offset++) begin
       expect_write(REG_PLL_DIVIDER, DIVIDER_ALTERNATE, 4'hF, "PLL_DIVIDER before the apply");
       expect_link_drop();
+      epoch = clock_epoch;
       fork
         axi_write(REG_PLL_APPLY, 32'h1, 4'hF, response, aborted);
         begin
@@ -2287,12 +2483,25 @@ module counter_engine_tb;
           pll_reset_pulse(10);
         end
       join
+      check(!aborted && response == OKAY,
+            $sformatf("PLL_APPLY write across a pll reset %0d cycles into it: response %b", offset, response));
       wait_link_up();
-      expect_status(STATUS_LOCKED | STATUS_READY, $sformatf("pll reset %0d cycles into an apply", offset));
-      expect_register(REG_PLL_ACTIVE, DIVIDER_RESET, DIVIDER_FIELDS,
-                      $sformatf("PLL_ACTIVE after a pll reset %0d cycles into an apply", offset));
+      read_register(REG_PLL_ACTIVE, active, response);
+      read_register(REG_STATUS, status, response);
+      active = active & DIVIDER_FIELDS;
+      status = status & STATUS_FIELDS;
+      if (active == DIVIDER_ALTERNATE && status == (STATUS_LOCKED | STATUS_READY | STATUS_LOCK_LOST)
+          && clock_epoch - epoch >= 2)
+        loaded = loaded + 1;
+      else if (active == DIVIDER_RESET && status == (STATUS_LOCKED | STATUS_READY))
+        dropped = dropped + 1;
+      else
+        fail($sformatf("pll reset %0d cycles into an apply: PLL_ACTIVE %h, STATUS %h, %0d clock stops",
+                       offset, active, status, clock_epoch - epoch));
+      expect_register(REG_PLL_APPLY, 32'h0, 32'h1, $sformatf("PLL_APPLY after a pll reset %0d cycles into an apply", offset));
     end
-    check_clocks(DIVIDER_RESET, "after the pll resets in an apply");
+    $display("pll reset during an apply: %0d applies loaded after the reset, %0d left the PLL at 5 and 33", loaded, dropped);
+    check_clocks(active, "after the pll resets in an apply");
     generator_mode = GEN_UNIFORM;
     core_cycles(200);
     drain();
@@ -2335,6 +2544,117 @@ module counter_engine_tb;
     core_cycles(100);
     expect_status(STATUS_LOCKED | STATUS_READY, "after test mode");
     check_clocks(DIVIDER_RESET, "after test mode");
+  endtask
+
+  // transfers across a relock and a pll reset
+  // The AXI domain stops with its clock and goes on where it stopped, so a
+  // response that the master has not taken must still be there when the
+  // clocks start again. The PCS is idle throughout.
+  task automatic run_relock();
+    bit [31:0] data;
+    bit [31:0] next;
+    bit [1:0] response;
+    int epoch;
+    int stops;
+    int held_stops;
+    int polls;
+    int late;
+    int spanned;
+    bit busy;
+    bit seen_busy;
+    realtime start;
+    realtime busy_ns;
+    realtime worst_ns;
+    power_up(1'b0);
+
+    // read held across a relock
+    start_apply(DIVIDER_ALTERNATE, "apply before a held read", epoch);
+    axi_read_held(REG_ID, HOLD_CYCLES, data, response, stops, held_stops);
+    check(held_stops > 0 || response == 2'b11, "ID read: the clocks did not stop while rready was held low");
+    check(response == OKAY && data == ID_VALUE,
+          $sformatf("ID read held across a relock: data %h response %b", data, response));
+    finish_apply(DIVIDER_ALTERNATE, epoch, "apply before a held read");
+    apply_dividers(DIVIDER_RESET, "back to 5 and 33");
+
+    // write held across a relock
+    start_apply(DIVIDER_ALTERNATE, "apply before a held write", epoch);
+    axi_write_held(12'h018, ALL_BITS, 4'hF, HOLD_CYCLES, response, held_stops);
+    check(held_stops > 0 || response == 2'b11, "write to 018: the clocks did not stop while bready was held low");
+    check(response == SLVERR, $sformatf("write to 018 held across a relock: response %b", response));
+    finish_apply(DIVIDER_ALTERNATE, epoch, "apply before a held write");
+    expect_register(REG_PLL_DIVIDER, DIVIDER_ALTERNATE, DIVIDER_FIELDS, "PLL_DIVIDER after a relock");
+
+    // apply_busy polled across a relock
+    // Polling starts 0 to 3 cycles after the write response and rready is 0
+    // to 2 cycles late at random, so that the clock stop lands in different
+    // cycles of a read.
+    worst_ns = 0;
+    spanned = 0;
+    for (int apply = 0; apply < 8; apply++) begin
+      next = apply % 2 == 0 ? DIVIDER_RESET : DIVIDER_ALTERNATE;
+      start_apply(next, $sformatf("polled apply %0d", apply), epoch);
+      start = $realtime;
+      repeat (apply % 4) @(negedge axi_clk_out);
+      busy = 1'b1;
+      seen_busy = 1'b0;
+      polls = 0;
+      while (busy && $realtime - start < APPLY_LIMIT * period_ns) begin
+        late = source.below(3);
+        axi_read_held(REG_STATUS, late, data, response, stops, held_stops);
+        check(response == OKAY, $sformatf("polled apply %0d: STATUS read %0d, rready %0d cycles late, response %b",
+                                          apply, polls, late, response));
+        busy = response != OKAY || (data & STATUS_APPLY_BUSY) != 0;
+        if (response == OKAY && busy)
+          seen_busy = 1'b1;
+        if (stops > 0)
+          spanned = spanned + 1;
+        polls = polls + 1;
+      end
+      busy_ns = $realtime - start;
+      if (busy_ns > worst_ns)
+        worst_ns = busy_ns;
+      if (busy)
+        fail($sformatf("polled apply %0d: apply_busy still high after %0d reads in %0.1f ns", apply, polls, busy_ns));
+      else
+        $display("polled apply %0d: apply_busy low at read %0d, %0.1f ns after PLL_APPLY, %0d clock stops",
+                 apply, polls, busy_ns, clock_epoch - epoch);
+      check(seen_busy, $sformatf("polled apply %0d: apply_busy was never read high", apply));
+      finish_apply(next, epoch, $sformatf("polled apply %0d", apply));
+    end
+    $display("apply_busy fell at most %0.1f ns after PLL_APPLY, %0d STATUS reads were in flight at a clock stop",
+             worst_ns, spanned);
+    check(spanned > 0, "no STATUS read was in flight when the clocks stopped");
+
+    // read held across a pll reset
+    fork
+      axi_read_held(REG_ID, HOLD_CYCLES, data, response, stops, held_stops);
+      begin
+        wait (read_holding);
+        repeat (2) @(negedge axi_clk_out);
+        pll_reset_pulse(10);
+      end
+    join
+    check(held_stops > 0 || response == 2'b11, "ID read: the pll reset did not stop the clocks while rready was held low");
+    check(response == OKAY && data == ID_VALUE,
+          $sformatf("ID read held across a pll reset: data %h response %b", data, response));
+    wait_link_up();
+
+    // write held across a pll reset
+    fork
+      axi_write_held(12'h018, ALL_BITS, 4'hF, HOLD_CYCLES, response, held_stops);
+      begin
+        wait (write_holding);
+        repeat (2) @(negedge axi_clk_out);
+        pll_reset_pulse(10);
+      end
+    join
+    check(held_stops > 0 || response == 2'b11, "write to 018: the pll reset did not stop the clocks while bready was held low");
+    check(response == SLVERR, $sformatf("write to 018 held across a pll reset: response %b", response));
+    wait_link_up();
+    expect_status(STATUS_LOCKED | STATUS_READY, "after the pll resets");
+    expect_quiet_registers("after the pll resets", DIVIDER_RESET, DIVIDER_ALTERNATE);
+    check_clocks(DIVIDER_RESET, "after the pll resets");
+    check_events("at the end");
   endtask
 
   // steps after a burst wait until it has gone out, or until the engine
@@ -2398,7 +2718,8 @@ module counter_engine_tb;
   endtask
 
   // The resets fall just after time zero, since a two-state simulator that
-  // starts them low gives the asynchronous resets no edge to act on.
+  // starts them low gives the asynchronous resets no edge to act on. The
+  // power-up of each run drives core_reset_n and axi_reset_n at that time.
   initial begin
     pll_reset_n = 1'b1;
     core_reset_n = 1'b1;
@@ -2408,8 +2729,6 @@ module counter_engine_tb;
     scan_in = '0;
     #0.01;
     pll_reset_n = 1'b0;
-    core_reset_n = 1'b0;
-    axi_reset_n = 1'b0;
     wait (settings_ready);
     $display("run %s seed %0d reference period %0.3f ns", test_name, seed, period_ns);
     // plain plusarg tests, since Icarus cannot switch on a string
@@ -2433,6 +2752,8 @@ module counter_engine_tb;
       run_axi_reset();
     else if ($test$plusargs("test=pll"))
       run_pll();
+    else if ($test$plusargs("test=relock"))
+      run_relock();
     else if ($test$plusargs("test=protocol"))
       run_protocol();
     else
