@@ -67,13 +67,20 @@ no more than 16 edges after the request.
 
 The AXI master runs each channel in a server process and the tests post
 transfers to it. It keeps address and data channels independent, with
-separate delays, and delays ``bready`` and ``rready`` on request. It gives
-up a transfer when ``axi_reset_n`` is low or when the clocks have stopped
-and restarted, since the AXI domain then restarts from reset. A monitor
-checks that ``bvalid``, ``bresp``, ``rvalid``, ``rdata`` and ``rresp`` hold
-until taken, that no response comes without a transfer outstanding, and
-that the five ready and valid outputs are low from the fourth
-``axi_clk_out`` edge after ``axi_reset_n`` falls until it rises.
+separate delays, and delays ``bready`` and ``rready`` on request, either
+from the address handshake or for a given number of cycles after
+``bvalid`` or ``rvalid`` is seen. It shares only ``axi_reset_n`` with the
+engine, so only a fall of ``axi_reset_n`` ends a transfer early. Every
+other transfer that the engine has accepted must complete. A clock stop
+pauses the master, because its waits count ``axi_clk_out`` edges, and a
+transfer with no handshake within 400 running edges is a failure, as is
+one that never resumes and meets the watchdog. An address or data beat
+counts as taken only if its ready is still high at the rising edge after
+the master sampled it. A monitor checks that ``bvalid``, ``bresp``,
+``rvalid``, ``rdata`` and ``rresp`` hold until taken, across clock stops
+as well, that no response comes without a transfer outstanding, and that
+the five ready and valid outputs are low from the fourth ``axi_clk_out``
+edge after ``axi_reset_n`` falls until it rises.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -92,7 +99,7 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. Every run starts from
-``pll_reset_n`` low (with ``core_reset_n`` and ``axi_reset_n`` low as well,
+``pll_reset_n`` and ``axi_reset_n`` low (with ``core_reset_n`` low as well,
 except in ``pll``), checks every response as above, reads the event
 counters at the end against the model, and ends with a summary line and
 ``BENCH PASS``. A watchdog ends a run after 200 us of simulated time.
@@ -181,23 +188,43 @@ counters at the end against the model, and ends with a summary line and
        old or the new pair, never a mix.
      - Resets, AXI4-Lite registers (divider apply)
    * - ``pll``
-     - Power-up from ``pll_reset_n`` alone with random AXI and PCS inputs,
-       lock at 5 and 33 with the period measured, an apply of 10/66, loss
-       of lock in mid-traffic through ``pll_force_unlock`` (clocks stopped
-       low, both domains restarted, ``lock_lost`` set, dividers kept),
-       ``pll_reset_n`` of 20 and of 10 cycles in mid-traffic, all three
-       resets together at their minimum lengths, and ``pll_reset_n``
-       landing in each of nine reference cycles of an apply, after which
-       the PLL must run at 5 and 33. Whenever ``pll_reset_n`` is low,
-       ``clk_out`` must not toggle, and it must stay low for at least 30
-       reference cycles after ``pll_reset_n`` rises, because the PLL lock
-       time is 32 reference cycles (PLL views, section Simulation model).
+     - Power-up with ``core_reset_n`` high and random AXI and PCS inputs,
+       in which ``axi_reset_n`` rises with ``pll_reset_n``, before the
+       clocks start. Lock at 5 and 33 with the period measured, an apply of
+       10/66, loss of lock in mid-traffic through ``pll_force_unlock``
+       (clocks stopped low, the core domain restarted, ``lock_lost`` set,
+       dividers and AXI registers kept), ``pll_reset_n`` of 20 and of 10
+       cycles in mid-traffic with ``PLL_DIVIDER`` kept, all three resets
+       together at their minimum lengths, and ``pll_reset_n`` landing in
+       each of nine reference cycles of an apply. The ``PLL_APPLY`` write
+       must complete across the reset, and the PLL must then run at 5 and
+       33, or at 10/66 after a second relock with ``lock_lost`` set.
+       Whenever ``pll_reset_n`` is low, ``clk_out`` must not toggle, and it
+       must stay low for at least 30 reference cycles after ``pll_reset_n``
+       rises, because the PLL lock time is 32 reference cycles (PLL views,
+       section Simulation model).
        The run ends in test mode: with both domains in reset,
        ``test_mode`` high and ``scan_enable`` low, ``clk_out`` and
        ``axi_clk_out`` must be high 1 ns after each of eight rising
        ``test_clk`` edges and low 1 ns after each falling edge. The
        engine then powers up again from all three resets.
      - Clocks, Resets (loss of lock), Test mode
+   * - ``relock``
+     - With the PCS idle, 10/66 is applied from 5 and 33 (``PLL_DIVIDER``
+       0x0000_420A, then ``PLL_APPLY``, write response taken at once). A
+       read of ``ID`` that follows holds ``rready`` low for 200 cycles
+       after ``rvalid``, across the relock, and must complete with
+       0x4C41_0001 and OKAY. The same is done with a write to the unmapped
+       address 0x018, which must complete with SLVERR. Then, over eight
+       applies, ``STATUS`` is read back to back, from 0 to 3 cycles after
+       the write response and with ``rready`` 0 to 2 cycles late at random,
+       until ``apply_busy`` falls. It must be read high first and fall
+       within 64 reference cycles, every read must complete, and some read
+       must be in flight at a clock stop. Last, a read of ``ID`` and a
+       write to 0x018 are held in the same way across a ``pll_reset_n``
+       pulse of 10 cycles, after which ``PLL_ACTIVE`` reads 5 and 33 and
+       ``PLL_DIVIDER`` keeps 10/66.
+     - AXI4-Lite registers (divider apply), Resets (loss of lock)
    * - ``protocol``
      - The cases of the protocol models (Protocol models, section Cases
        for the testbench) and a few more of the same kind, each a short
@@ -237,7 +264,9 @@ four-state check of the RTL, with the kit's cell models.
 Results
 -------
 
-RTL, Verilator 5.046, seed 1, one run at a time on the shared machine.
+RTL, Verilator 5.046, seed 1, from the sign-off bench check of this
+revision, three runs at a time on the shared machine. Wall time is the
+simulation time that Verilator reports for the run.
 
 .. list-table::
    :header-rows: 1
@@ -249,66 +278,73 @@ RTL, Verilator 5.046, seed 1, one run at a time on the shared machine.
      - Figures
    * - ``workload``
      - pass
-     - 5,868
-     - 1.0 s
-     - 2.0000 updates per cycle, 33 requests in flight
+     - 5,870
+     - 0.25 s
+     - 2.0000 updates per cycle, 35 requests in flight
    * - ``hazards``
      - pass
-     - 3,062
-     - 0.5 s
+     - 7,696
+     - 0.32 s
      -
    * - ``errors``
      - pass
-     - 1,224
-     - 0.2 s
-     - 43 corrected and 94 uncorrectable responses
+     - 2,632
+     - 0.16 s
+     - 987 corrected and 94 uncorrectable responses
    * - ``hot_set``
      - pass
-     - 2,120
-     - 0.4 s
+     - 2,122
+     - 0.13 s
      - 4 SRAM reads for 4 counters, 609 for 64
    * - ``backpressure``
      - pass
-     - 2,176
-     - 0.4 s
+     - 2,174
+     - 0.08 s
      - 80 requests held while credits were withheld
    * - ``operations``
      - pass
-     - 2,582
-     - 0.4 s
+     - 5,394
+     - 0.15 s
      - worst uncontended latency 14 cycles
    * - ``registers``
      - pass
      - 3,374
-     - 0.6 s
+     - 0.11 s
      -
    * - ``core_reset``
      - pass
-     - 6,874
-     - 1.0 s
-     - an event counter read cut by a core reset gave the count 8 times
+     - 7,270
+     - 0.39 s
+     - an event counter read cut by a core reset gave the count 9 times
        and SLVERR twice
    * - ``axi_reset``
      - pass
      - 11,180
-     - 2.1 s
+     - 0.68 s
      - apply busy for 28 AXI cycles, 27 applies took effect and 4 were
        cancelled
    * - ``pll``
      - pass
-     - 7,831
-     - 1.3 s
-     - lock 34 reference cycles after ``pll_reset_n`` rises
+     - 8,480
+     - 0.39 s
+     - lock 34 reference cycles after ``pll_reset_n`` rises, 1 of 9 applies
+       cut by ``pll_reset_n`` loaded after it
+   * - ``relock``
+     - pass
+     - 5,139
+     - 0.18 s
+     - ``apply_busy`` low at most 252.2 ns after ``PLL_APPLY``, a STATUS
+       read in flight at each of the 8 clock stops
    * - ``protocol``
      - pass
-     - 3,650
-     - 0.5 s
+     - 3,700
+     - 0.18 s
      - 14 cases, 3 core resets
 
-The eleven runs take 8.6 s together. Every run also passes from random
+The twelve runs take 3.0 s together. Every run also passes from random
 initial values (``+verilator+rand+reset+2``, two seeds) and from all ones
 (``+verilator+rand+reset+1``). Under Icarus Verilog every run passes in
-four-state simulation, in 12 s to 56 s each.
+four-state simulation, in 7 s to 39 s each.
 
 Over seeds 2 to 8 the workload gave 2.0000 five times, 1.9998 (one
 response slot lost) and 1.9996 (two lost). A lost slot leaves one more
@@ -334,6 +370,9 @@ Not checked
   OKAY, or zero with SLVERR, and requires that the read completes.
 - How soon after ``axi_reset_n`` falls the AXI outputs must be low. The
   bench allows three edges.
+- Whether an apply that ``pll_reset_n`` cuts is dropped or loaded after the
+  reset is not given by the specification. The bench accepts either, and
+  requires a second relock with ``lock_lost`` set for a load.
 - Bits outside the named fields of ``CONTROL``, ``STATUS``,
   ``PLL_DIVIDER``, ``PLL_APPLY`` and ``PLL_ACTIVE`` are masked.
 - The full-table stall of the hazard table, which cannot occur at 8 to 24
@@ -342,10 +381,12 @@ Not checked
 Surviving mutants
 -----------------
 
-The mutant check passes at both levels (``signoff run --only mutants``,
-after the testbench changes for the PLL reset, the test clock root, error
-positions and carry chains). These mutants survive and are open for a
-better test:
+The mutant check passes at both levels (``signoff run --only mutants``).
+At the top it was last run with the ``relock`` run in the bench, and
+caught 27 of 30 mutants over all modules and 18 of 20 in control logic.
+The slice's check was last run after the testbench changes for the PLL
+reset, the test clock root, error positions and carry chains. These
+mutants survive and are open for a better test:
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +404,7 @@ better test:
      - slice_hazard_table.v, line 82
      - the same count logic in slices 1, 3 and 4
    * - counter_engine
-     - engine_clock_reset.v, line 91
+     - engine_clock_reset.v, line 97
      - the lock term of the reset held in test mode
    * - counter_engine
      - slice_response_queue.v, line 32
