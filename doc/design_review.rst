@@ -202,8 +202,9 @@ Verification.
        core frequency in the ten PLL edges before the gate closes leaves
        them in time. An event counter read in those edges can return
        wrong data.
-     - ``pll`` run, a loss of lock in mid-traffic, and relocks and PLL
-       resets with an AXI response held.
+     - ``pll`` run, a loss of lock in mid-traffic. ``relock`` run, a read
+       and a write response held across a relock and a PLL reset, and
+       STATUS polled through a relock.
    * - axi-arrival
      - axi_clk_out had no arrival target, so the owner of the AXI master
        cannot size a tree that meets the engine's AXI registers at 595 ps.
