@@ -115,7 +115,14 @@ reason = "the tester holds the scan inputs while scan_enable is low; the setup f
 scheme = "other"
 modes = ["func"]
 from = ["pll_reset_n"]
-reason = "the power-up reset: it clears the lock synchronizer and the reference-domain registers directly while the core and AXI clocks are gated, and its release is bounded by set_max_delay; the release into the reference domain is not synchronized (listed as open)"
+to = ["u_clock_reset.u_lock_sync.*", "u_clock_reset.lock_synced", "u_clock_reset.u_lock_hold.*", "u_clock_reset.lock_held", "u_clock_reset.u_ref_reset.delay*", "u_clock_reset.u_ref_reset.domain*", "u_clock_reset.u_core_reset.delay*", "u_clock_reset.u_core_reset.domain*"]
+reason = "pll_reset_n clears these flops directly: the stages of the reference and core reset chains behind their synchronizers, and the lock synchronizer and hold stages on the PLL output. Each has its reset value at its D input when the reset rises, since the synchronizers ahead of the chains' stages are held in reset with them and the PLL comes out of reset with its output stopped and lock low, so the release changes no flop. Its release into the reference domain passes the reference chain's two-stage synchronizer (u_ref_reset.u_release)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["pll_reset_n"]
+reason = "released into the reference domain through the reference chain's two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"
