@@ -10,7 +10,7 @@ checks: slice-check-floorplan engine-check-floorplan slice-check-scan engine-che
 CHECK_SLICE_DB = $(or $(SLICE_DB),build/counter_slice/$(CHECK_STAGE).odb)
 
 check-floorplan:
-	CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=$(CHECK_SLICE_DB) \
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_DB=build/$(BLOCK)/$(CHECK_STAGE).odb SLICE_DB=$(CHECK_SLICE_DB) \
 		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-scan:
@@ -132,11 +132,11 @@ case-engine_bumps_moved:
 
 case-engine_slice_unflipped:
 	$(call edited,engine_slice_unflipped,build/counter_engine/1_floorplan.odb)
-	$(call caught,engine_slice_unflipped,BLOCK=counter_engine CHECK_DB=$(CASES)/engine_slice_unflipped.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine slice rows)
+	$(call caught,engine_slice_unflipped,BLOCK=counter_engine CHECK_STAGE=1_floorplan CHECK_DB=$(CASES)/engine_slice_unflipped.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine slice rows)
 
 case-engine_cell_near_pll:
 	$(call edited,engine_cell_near_pll,build/counter_engine/1_floorplan.odb)
-	$(call caught,engine_cell_near_pll,BLOCK=counter_engine CHECK_DB=$(CASES)/engine_cell_near_pll.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine PLL keep-out)
+	$(call caught,engine_cell_near_pll,BLOCK=counter_engine CHECK_STAGE=1_floorplan CHECK_DB=$(CASES)/engine_cell_near_pll.odb $(FLOORPLAN_CHECK),CHECK FAIL counter_engine PLL keep-out: 1 standard cells within 8 um)
 
 # scan shift simulation on the final netlists
 SLICE_NETLIST ?= build/counter_slice/6_final.v

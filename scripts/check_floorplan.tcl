@@ -11,8 +11,13 @@ proc input {name default} {
 set level $::env(BLOCK)
 set database [input CHECK_DB build/$level/3_place.odb]
 
+# Before global placement the standard cells have no place and the chains are
+# not stitched, so the items that need them are skipped, and say so.
+set stage [input CHECK_STAGE ""]
+set early [expr {$stage in {1_floorplan 2_pdn}}]
+
 # results, one line an item
-set counts [dict create PASS 0 FAIL 0 OPEN 0]
+set counts [dict create PASS 0 FAIL 0 OPEN 0 SKIP 0]
 
 proc check {item body} {
     set code [catch {uplevel 1 $body} outcome]
@@ -209,6 +214,9 @@ switch $level {
         }
 
         check "scan chains" {
+            if {$early} {
+                return [list SKIP "not judged on $stage, the chains are stitched in global placement"]
+            }
             set block [database $database]
             chain_verdict $block [trace_chains $block {}] 300
         }
@@ -332,8 +340,13 @@ switch $level {
             }
 
             set intruders {}
+            set unplaced 0
             foreach inst [$block getInsts] {
-                if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {![$inst isPlaced]} {
+                    incr unplaced
                     continue
                 }
                 set cell [$inst getBBox]
@@ -341,12 +354,21 @@ switch $level {
                     lappend intruders [$inst getName]
                 }
             }
-            set figure "no standard cell within 8 um of [$pll getName]"
+            set figure "no [expr {$unplaced ? "placed " : ""}]standard cell within 8 um of [$pll getName]"
             if {[llength $intruders]} {
                 set figure "[llength $intruders] standard cells within 8 um of [$pll getName] ([listed $intruders])"
             }
             append figure [expr {$covered ? ", hard placement blockage over the keep-out" : ", no hard placement blockage covers the keep-out"}]
-            list [verdict [expr {$covered && ![llength $intruders]}]] $figure
+            set status [verdict [expr {$covered && ![llength $intruders]}]]
+
+            # unplaced cells are a skip only before global placement
+            if {$unplaced} {
+                append figure ", $unplaced not placed and not judged"
+                if {$status eq "PASS"} {
+                    set status [expr {$early ? "SKIP" : "FAIL"}]
+                }
+            }
+            list $status $figure
         }
 
         check "pin edges" {
@@ -387,6 +409,9 @@ switch $level {
         }
 
         check "scan chains" {
+            if {$early} {
+                return [list SKIP "not judged on $stage, the top's chains are stitched in global placement"]
+            }
             set block [database $database]
             set slice_database [input SLICE_DB build/counter_slice/3_place.odb]
             chain_verdict $block [trace_chains $block [block_chains $slice_database]] 300
@@ -402,13 +427,20 @@ switch $level {
 
 # verdict
 set status PASS
+if {[dict get $counts SKIP]} {
+    set status PARTIAL
+}
 if {[dict get $counts OPEN]} {
     set status OPEN
 }
 if {[dict get $counts FAIL]} {
     set status FAIL
 }
-puts "CHECK $status $level floorplan: [dict get $counts FAIL] failed, [dict get $counts OPEN] open, [dict get $counts PASS] passed"
+set summary "[dict get $counts FAIL] failed, [dict get $counts OPEN] open, [dict get $counts PASS] passed"
+if {[dict get $counts SKIP]} {
+    append summary ", [dict get $counts SKIP] skipped on $stage"
+}
+puts "CHECK $status $level floorplan: $summary"
 if {$status eq "FAIL"} {
     exit 1
 }
