@@ -25,7 +25,7 @@ MAIN_MODE := $(shell sed -n 's/^set main_mode //p' $(SETUP))
 FLOW_SDC := $(wildcard constraints/$(BLOCK)_$(MAIN_MODE).sdc constraints/$(BLOCK)_common.sdc)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan pdn global place cts groute route route-more finish eco eco2 eco3 abstract ci ci-place clean FORCE
+.PHONY: all synth floorplan pdn global place cts groute route route-more finish eco eco2 eco3 abstract ci ci-place ci-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: slice-abstract engine-place
@@ -340,6 +340,17 @@ ci:
 	$(MAKE) THREADS=4 SLICE_FINAL_STAGE=3_place final-views
 	$(MAKE) BLOCK=counter_engine THREADS=4 synth
 	signoff run signoff/counter_engine.toml --early build/counter_engine/synth.v --out build/signoff/ci_engine_early
+	$(MAKE) ci-floorplan
+
+# The top's floorplan on the placed slice's views, its floorplan items and its
+# two bad floorplans. ABSTRACT_STAGE=3_place keeps the cases on those views,
+# since their prerequisite engine-floorplan would otherwise build the slice to
+# 6_final. The top's grid and global placement would add about nine minutes,
+# so its chains and the cells near the PLL are left to make checks.
+ci-floorplan:
+	$(MAKE) BLOCK=counter_engine THREADS=4 floorplan
+	$(MAKE) BLOCK=counter_engine CHECK_STAGE=1_floorplan SLICE_DB=build/counter_slice/3_place.odb check-floorplan
+	$(MAKE) ABSTRACT_STAGE=3_place THREADS=4 case-engine_slice_unflipped case-engine_cell_near_pll
 
 # the slice through global placement, which stops on an unconstrained endpoint,
 # a name in the SDC that matches nothing, an illegal macro or an open supply
