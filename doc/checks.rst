@@ -19,9 +19,14 @@ line gives the verdict of the whole run.
    * - OPEN
      - the item does not exist yet (scan chains before stitching), which is
        not a pass
+   * - SKIP
+     - the item needs a later stage than the database given, in whole or in
+       part, and the part that was judged meets its target
 
-A script exits non-zero only when an item fails. A missing database,
-settings that cannot be read and a value that cannot be parsed are failures.
+The floorplan check ends with PARTIAL when items were skipped and none
+failed or is open. A script exits non-zero only when an item fails. A
+missing database, settings that cannot be read and a value that cannot be
+parsed are failures.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +80,9 @@ scripts take these variables from the environment.
    * - ``CHECK_DB``
      - ``build/BLOCK/3_place.odb``
      - database of the level
+   * - ``CHECK_STAGE``
+     - none
+     - the stage of ``CHECK_DB``, which ``check-floorplan`` passes on
    * - ``FLOORPLAN_DB``
      - ``build/BLOCK/1_floorplan.odb``
      - database for the starting utilization of the slice
@@ -152,6 +160,17 @@ measured as channels. Starting utilization is a floorplan figure, and the
 buffers that repair adds later would move it, so it is taken from the
 floorplan database even when the rest of the check reads a placed one.
 
+Before global placement (``CHECK_STAGE`` ``1_floorplan`` or ``2_pdn``) the
+standard cells have no place and the chains are not stitched. The scan
+chains are then skipped, and the PLL keep-out judges the blockage and the
+cells already placed (the taps) and prints how many it left out. At any
+later stage an unplaced standard cell fails the keep-out.
+
+CI builds the top's floorplan from the placed slice's views and runs the
+top's items on it (``make ci-floorplan``), with the two bad floorplans of
+the top below. The top's chains and the cells near the PLL are therefore
+judged only by ``make checks`` and ``make final-checks``.
+
 Scan chains
 -----------
 
@@ -227,10 +246,11 @@ Bad inputs
 
 ``make test-checks`` runs each script on bad inputs from ``tests/cases/``
 and passes only when every run fails with the line expected, which it
-prints. It builds the slice through global placement first. The two cases
-of the top need its floorplan database and are run by
-``make test-checks-engine``. A database edit is a short OpenROAD script that
-reads ``CASE_INPUT`` and writes ``CASE_OUTPUT`` under ``build/checks/cases``.
+prints. It builds the slice through global placement first. The two
+floorplan cases of the top need its floorplan database and are run by
+``make test-checks-engine``, and by CI on the floorplan that it builds. A
+database edit is a short OpenROAD script that reads ``CASE_INPUT`` and
+writes ``CASE_OUTPUT`` under ``build/checks/cases``.
 
 .. list-table::
    :header-rows: 1
