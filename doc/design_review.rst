@@ -144,7 +144,9 @@ Verification.
      - minor
      - The PLL is centered in its own bay, 116 um wide since the lower
        bay's routing needed more area (Top floorplan, Bays).
-     - Floorplan check in CI.
+     - Floorplan check on the top's floorplan in CI (slice rows and the
+       keep-out's blockage) and on the placed top in ``make checks`` (no
+       cell within 8 um).
    * - lower-bay
      - The lower row had the same 76 um gap as the upper one, which breaks
        the 12 um channel limit if it is read as a channel.
