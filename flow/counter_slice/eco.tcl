@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 }
 set locations [dict create]
 foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
@@ -103,7 +103,12 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# wires of every net whose pins changed or moved
+# wires of every net whose pins changed or whose cells moved or changed
+proc changed_cell {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::locations $name]
+        || [dict get $::locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -113,8 +118,7 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $locations [$inst getName]] || [dict get $locations [$inst getName]] ne [$inst getLocation]} {
+            if {[changed_cell [$iterm getInst]]} {
                 set changed 1
                 break
             }
@@ -125,12 +129,62 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-utl::info FLW 142 "eco: $rerouted nets to route again"
+
+# The router lost the access point of an untouched flop's scan enable pin
+# (DRT-1231) in its first iteration on a rebuilt slice, as in the second
+# round. The nets of every cell within 2 um of a new or changed cell are
+# routed again too.
+set reach [expr {2 * $dbu}]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [$inst getName]] || [[$inst getMaster] isBlock] || ![changed_cell $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach changed $changed_boxes {
+        lassign $changed x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+        incr neighbours
+    }
+}
+utl::info FLW 142 "eco: $rerouted nets to route again, $neighbours of them beside a new or changed cell"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_drc.rpt]]]]
-utl::info FLW 143 "eco: detailed route left $markers markers"
+# With no net changed the finished wires stand and the router is not run.
+# On a rebuilt slice whose round changed nothing it stopped on the scan
+# enable pin of an untouched flop (DRT-1231).
+if {$rerouted > 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_drc.rpt]]]]
+    utl::info FLW 143 "eco: detailed route left $markers markers"
+} else {
+    utl::info FLW 143 "eco: no net changed, so the finished wires stand"
+    set eco_spef_from $out/6_final.spef
+}
 
 # Sign-off extracts the routed database itself. The figures here rest on
 # the global routes and only show that the round went the right way.
