@@ -851,3 +851,10 @@ Changes since the freeze:
        ``counter_engine``)
      - tree 8's placement report: setup at SS -99.7 ps on ``merge_lane1``
        against the bar of about -48 ps (design review, row merge-select)
+   * - 372a6f7
+     - the AXI reset chain follows ``axi_reset_n`` alone, with no power-on
+       clear, so a loss of lock and ``pll_reset_n`` no longer reset the AXI
+       domain (``engine_clock_reset``)
+     - a relock after a divider apply, or a ``pll_reset_n`` pulse, dropped
+       RVALID or BVALID without a handshake, against AMBA AXI4 sections
+       A3.1.2 and A3.2.1 (``relock`` run; design review, row lock-loss)
