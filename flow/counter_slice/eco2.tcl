@@ -170,7 +170,7 @@ if {$eco2_repair} {
         }
     }
     utl::info FLW 144 "eco2: $rerouted nets to route again, $neighbours of them beside a new or changed cell"
-    incr rerouted [remove_scan_enable_wires]
+    incr rerouted [remove_signal_wires]
     global_route -end_incremental -congestion_report_file $reports/congestion_eco2.rpt
 
     detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1

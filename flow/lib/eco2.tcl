@@ -4,7 +4,7 @@
 # The result is stage 8_eco, with its netlist, GDS and extracted wires.
 source flow/lib/common.tcl
 source flow/lib/via_fix.tcl
-source flow/lib/scan_enable_wires.tcl
+source flow/lib/signal_wires.tcl
 load_stage 7_eco
 
 set eco_changed 0

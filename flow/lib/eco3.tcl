@@ -10,7 +10,7 @@
 # cell keeps its margin. A miss that swaps cannot mend stays in the figures.
 source flow/lib/common.tcl
 source flow/lib/via_fix.tcl
-source flow/lib/scan_enable_wires.tcl
+source flow/lib/signal_wires.tcl
 # ECO3_RESUME=1 starts from the detailed route that a run saved before it
 # stopped, 9_eco_detailed, and goes on with the grid cut repair.
 # ECO3_RESUME=routed starts from the routed and extracted 9_eco_routed and
@@ -273,7 +273,7 @@ if {!$routed} {
         # split nets without guides, and so without wires, even when their
         # drivers were touched while it was open (runs/slice_eco3.rst). The
         # detailed route keeps the wires of every net that still has them.
-        remove_scan_enable_wires
+        remove_signal_wires
         global_route -congestion_report_file $reports/congestion_eco3.rpt
         detailed_route -output_drc $reports/eco3_drc.rpt -verbose 1
         set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_drc.rpt]]]]
@@ -307,7 +307,7 @@ if {!$routed} {
         set_routing_layers -signal $routing_layers -clock $routing_layers
         source flow/$::env(BLOCK)/clock.tcl
         set_dont_use $dont_use
-        remove_scan_enable_wires
+        remove_signal_wires
         global_route -congestion_report_file $reports/congestion_eco3_open.rpt
         detailed_route -output_drc $reports/eco3_open_drc.rpt -verbose 1
         set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco3_open_drc.rpt]]]]
