@@ -311,6 +311,26 @@ Liberty with a 10% derate and is an estimate.
      - not run
      - 51,108
      - 75.1%
+   * - rebuild with the AXI reset mend
+     - counter_slice
+     - ``7_eco``; second ECO round stopped twice by DRT-1231, run again with every signal wire taken off
+     - +1.0 (``6_final``, extracted)
+     - 0
+     - +7.5 / -0.5 (``6_final``, extracted)
+     - 0
+     - 0 routing markers after five iterations
+     - 23,440 (global route)
+     - 94.3%
+   * - rebuild with the AXI reset mend
+     - counter_engine
+     - detailed route (``5_route``); finish waits for the slice's ``9_eco``
+     - -77.0 (global route)
+     - -1,380
+     - -36.0 / -79.4 (global route)
+     - 201 and 5 tiles at and over their tracks
+     - 5 routing markers after five iterations
+     - 56,038
+     - 70.2%
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -348,3 +368,4 @@ Records
    top_clock_tree_10_closure
    slice_rebuild
    top_eco2
+   rebuild_axi_reset

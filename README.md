@@ -37,124 +37,71 @@ the top's own wires and power grid on M2 (blue), M3 (green), M4 (yellow),
 M5 (orange), M6 (red) and M7 (purple) over the slices' outlines in grey; the
 slices' insides and the standard cells are not drawn.
 
-**The top is not signed off; the slice is.** The slice is routed through
-three ECO rounds, and its whole sign-off run on the final database, repeated
-on the RTL as it stands, gives SIGNOFF PASS (27 groups). The top's last
-layout is tree 10's after a second ECO round (`8_eco`, run "top ECO round 2
-on tree 10"): tree 10's tree, a global route without overflow, a detailed
-route that ended clean after five iterations, finish, the first ECO round's
-flavour swaps, and then new cells on the routed top: clock buffers in front
-of the early PCS port registers, copies of leaf buffers for clock-pin slew,
-a repeater on the reference clock's wire, delay cells for the test modes'
-hold and removal, slew repair, one more M8 and M9 strap in every gap for
-static IR, a route of the 449 changed nets and flavour swaps on the new
-wires. The round reads the slice's timing views from its last round
-(`make final-views`), and the test modes now count the AXI ports from the
-axi clock's own mean. Its whole sign-off run, drc included and recorded,
-ends SIGNOFF FAIL with 24 groups passing, routing, drc, lvs, levels,
-equiv, rtl and gatesim among them. Every item of the clocks and ir groups
-now passes (the PCS port registers within 48.5 ps of the mean at every
-corner; VSS 1.56%, VDD 1.40%): both groups failed only on their pending
-rows, which are now removed. The macros group failed on the slice's LEF,
-which the configuration took from the slice's last round and which differs
-from the one that the top was built with in its implant obstructions; the
-configuration now names the latter, and the group alone then passes (11
-of 11 items). Open: slack (functional hold at FF -8.4 ps at 4
-endpoints; hold in shift and capture mode -39.3 ps at SS at 6 endpoints
-behind `scan_in`) and electrical (34 pins over the slew limit at SS, the
-worst 460.2 ps on a clock net), both listed in `signoff/pending`.
+**Neither level is signed off as the design and its limits stand.** The
+slice's last sign-off, SIGNOFF PASS on its `9_eco` (run "slice ECO round
+3"), judged static IR at the typical corner, and the limits now judge it
+at SS. Since commit
+372a6f7 the AXI reset chain follows `axi_reset_n` alone, so a relock after
+a divider apply or a `pll_reset_n` pulse no longer drops an AXI response
+that the port holds; the testbench's `relock` run shows the fault on the
+earlier RTL and its absence now. The top's layout figures in the table are
+of tree 10 after its second ECO round (`8_eco`, run "top ECO round 2 on
+tree 10"), built with the RTL, flow and configuration of commit 482a4f9,
+before that change, so that layout still carries the fault. Its sign-off
+ended SIGNOFF FAIL with 24 groups passing and slack and electrical open
+(`signoff/pending`), and its static IR was judged at the typical corner
+(0.7 V), not at SS, where the specification sets it.
 
-Tree 10 needed three changes to the top's flow on its way: the tree stage
-gives each port that meets logic a buffer; the route stage repairs the
-nets that functional mode holds constant (the test clock multiplexer's
-select had 1,343 ps of slew) and takes out port buffers that a hold buffer
-shadows; and five PCS response port inverters east of the PLL move beside
-their registers west of it, whose nets the global router had left over
-the PLL. The global route that the detailed route took up is the stage's
-trial (two congestion rounds, the clock nets' non-default rules off): the
-full stage, with the rules on, had not ended after 18 extra iterations and
-was stopped (runs/top_clock_tree_10.rst). The top's global route now runs
-in that form by default (`ROUTE_GLOBAL_TRIAL_counter_engine`), and fails
-on overflow. The detailed route of two iterations left 4,080 markers; the
-same route with the committed cap of five ended with none (iterations 2 to
-4: 2,288, 28, 0). The RTL was frozen at commit
-7cc377e; its one change since is listed in doc/plan.rst, section RTL
-freeze.
+Both levels are being built again from an empty build folder with the
+mended RTL (run "rebuild with the AXI reset mend"). The slice's
+stages to its views ran with the flow of commit c10401e and match the
+earlier build's figures (setup at SS +1.0 ps and hold at FF -0.5 ps on
+`6_final`). Its ECO rounds had never run from an empty build: the first
+found nothing to change, and the router of the first two rounds stopped
+on scan pins of untouched flops (DRT-1231), so the second and third
+rounds now route every signal net but the clocks anew
+(`flow/lib/signal_wires.tcl`, commit 476f2cc); the slice's third round and
+its sign-off have not run on the rebuilt slice. The top was built with
+the RTL and flow of commit c10401e to its detailed route, which left 5
+markers after its cap of five iterations; its finish needs the slice's
+`9_eco` GDS, and its ECO rounds and sign-off have not run. On the rebuilt
+top's routed netlist the gate-level runs (24 of 24, `relock` among them)
+and the crossings group pass, and static IR at SS passes on its grid
+before the second round's added straps (VSS 1.54%, VDD 1.22%, VDD_PLL
+0.55% of 0.63 V). The whole build takes longer than one working session
+of this machine.
+
+The RTL was frozen at commit 7cc377e; its changes since are listed in
+doc/plan.rst, section RTL freeze.
 
 ## Targets and results
 
 Figures come from the runs of `runs/index.rst`; SRAM timing rests on a
-typical-only Liberty with a 10% derate. The slice layout was built from the
-slice RTL as it stands since commit 5226b92 and the flow of commit f97a5ad
-through its first ECO round; its second ECO round comes from commit
-ee3a895, and its third round, with the scan-enable net split, from commit
-118b344; its sign-off ran on that `9_eco` with the configuration of commit
-8c002a9, and the slice's own checks of `make final-checks` ran on it with
-the checks of the commit that adds these figures. Tree 6 of the top was
-synthesized with the RTL of commit 7cc377e and built with the flow of
-commits d5efe76 and 6cb04ac (run "top clock tree 6 and route"); its
-figures below are marked with its name. Tree 8 was built from synthesis
-through its two-iteration detailed route with the flow, SDC and scripts of
-commit 9574aca and the RTL of commit 7cc377e, on the slice views of tree 7,
-and finished and put through its ECO round with the flow of commit 67d4e52;
-the stamps of every stage matched the committed files when each ran. Its
-sign-off run used the configuration of commit 67d4e52, and the project's
-checks of `make final-checks` on it the checks of commit 97546e1. From
-commit b2cbf4b on, the tree stage's restitch differs, so tree 8's stamps
-are stale from the tree on; with tree 9's RTL they are stale from
-synthesis. Tree 9 was synthesized and placed with the RTL of commit a30eb0c
-and the flow of commit 9574aca, and clocked and routed globally with the
-flow of commit b2cbf4b (run "top clock tree 9"). Tree 10 was placed with
-the flow of commit 3932f5f on tree 9's synthesis, clocked with the flow of
-commit 07d85f5, and routed globally with the flow of commit 2aff61e, in
-the stage's trial form in a folder of its own with the same files (run
-"top clock tree 10 and route"); its detailed route of five iterations ran
-with the flow of commit 2aff61e, and its finish and ECO round with the flow
-of commit 35e186a (run "top clock tree 10, longer route and flavour
-swaps"). The stamps of every stage matched the committed files when each
-ran; the ECO round's script has since changed in one message only (see
-that run). Its sign-off run used the configuration and pending list of
-commit 8d51077, and `make final-checks` the checks of that commit, with
-the slice's `9_eco` layout, views and its sign-off repeated on the RTL of
-commit a312621. Tree 10's second ECO round ran in the same build folder:
-its clock, test and edit sessions by `make` with the flow of commit
-1ae49d4, on the first round's `7_eco` taken as it stands (`-o`), and its
-markers, extract and swap sessions by hand with `flow/lib/routed_eco.tcl`
-of the commit that adds its record, whose swap session still read the
-slice's LEF from its last round for the GDS stream (run "top ECO round 2
-on tree 10"). The round's stamp in that folder is therefore stale, and
-`make` runs the round again. Its sign-off run used the configuration and
-pending list of commit 1ae49d4, and `make final-checks` the checks of
-that commit, with flat timing and clock arrival run again with the
-checks of the commit that adds the round's record. Figures of tree 10 in
-the table below are from these runs unless marked `7_eco` or "two
-iterations". CI (`bash .ci/run`)
-passed on commit 9574aca in a clean clone with an empty build and an empty
-HOME, in 24 minutes, and on commit 3bf9ca4 (tree 9's RTL and the fixed
-restitch) in 30 minutes, beside tree 9's global route, and on commit
-3932f5f (the bare select flops) in 30 minutes, and on commit 07d85f5 (the
-port buffers) in 29 minutes (there the lock comparison had no locked files
-to read), on commit b4f2226 (the ECO round's flavour swaps, the top's
-global route in trial form by default and the routed picture) in 23
-minutes, and on commit 51d58de (the ECO round's message and the routed
-repair trial's script, neither run by CI) in 21 minutes, and on commit
-482a4f9 (the top's second ECO round, the slice's final views, which CI
-writes from the placed slice for the top's early sign-off, and the test
-SDC's axi clock) in 23 minutes; the commits after it change documents and
-the pending list only.
+typical-only Liberty with a 10% derate. Top figures marked tree 10 are of
+the layout built with commit 482a4f9 and its sign-off run (run "top ECO
+round 2 on tree 10"), with the project's checks of `make final-checks` of
+that commit; tree 8 and tree 6 figures come from their own runs.
+The slice rows are of its signed-off layout (`9_eco`, run "slice ECO
+round 3", flow of commit 118b344, sign-off configuration of commit
+8c002a9), whose RTL is unchanged; its static IR there was judged at the
+typical corner. The bench, coverage and mutant figures are of the RTL as
+it stands (twelve runs, the `relock` run among them). CI (`bash .ci/run`)
+passed on commit 351b7af in a clean clone with an empty build and an empty
+HOME in 24.5 minutes, beside the top's clock tree stage and the slice's
+first ECO round on the same machine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 updates per cycle | 2.0 (`bench_updates_per_cycle`) | top sign-off, bench group |
-| Testbench | every run passes | 15 of 15 bench items pass at the top; slice bench and 22 gate-level runs pass; top gate-level 22 of 22 on tree 10's `8_eco` and synthesized netlists (tree 8: every run on the final netlist failed, chain restitch fault) | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10), slice sign-off |
-| Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (508 lines, 251 branches) | slice and top sign-off |
-| Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice and top sign-off |
+| Testbench | every run passes | 16 of 16 bench items pass at the top, the `relock` run among them, and 14 of 14 in the slice; gate-level 24 of 24 on the rebuilt top's routed netlist (`5_route`, mended RTL) and its synthesized one; tree 10's `8_eco` 22 of 22 with the earlier bench | bench: `signoff run --only bench` at commit babc5b2; gate level: rebuild with the AXI reset mend |
+| Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (522 lines, 255 branches) | slice sign-off; top `signoff run --only coverage` at commit babc5b2 |
+| Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice sign-off; top `signoff run --only mutants` at commit babc5b2 |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
 | Slice setup at SS | 0 ps | +10.2 ps, extracted, on `9_eco` | slice ECO round 3 |
 | Slice hold at FF | 0 ps | +3.4 ps, extracted, on `9_eco` | slice ECO round 3 |
 | Slice DRC, LVS, routing | clean | drc (38 windows), lvs and routing groups pass on `9_eco` | slice ECO round 3 |
 | Slice electrical | Liberty and SDC limits | met: slew at most 288.7 ps at SS (limit 320 ps) after the scan-enable net's split into seven | slice ECO round 3 |
-| Slice static IR | 1.0% | 0.82% | slice ECO round 3 |
+| Slice static IR | 1.0% at SS | not analysed at SS on a finished slice; 0.82% at the typical corner (share of 0.7 V) on `9_eco` | slice ECO round 3 |
 | Slice cells | about 22,000 | 23,524 placed at sign-off | slice ECO round 3 |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
@@ -165,7 +112,7 @@ the pending list only.
 | Top setup at SS | 0 ps | tree 10: +2.2 ps extracted on `8_eco`, functional mode, after the second round's 87 setup swaps (+2.0 ps on `7_eco` after the first round's 1,605); shift and capture setup met | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top hold at FF | 0 ps | tree 10 `8_eco`: functional mode -8.4 ps at FF (4 endpoints, shift links into the delayed PCS response registers); shift and capture mode -39.3 ps at SS (6 endpoints behind `scan_in`), -9.3 ps at FF; core_reset_n removal and the AXI ports' output hold met (-97.1 and -217.8 ps on `7_eco`) | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top DRC, LVS, routing | clean | tree 10 `8_eco`: routing (5 of 5), lvs (7 of 7) and drc (3 of 3, on the deck's 467 of 2,332 windows) pass, as on `7_eco`; on two iterations drc 205 markers, lvs 227 shorts, routing 3,407 markers | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
-| Top static IR | 2.0% | tree 10 `8_eco`: VSS 1.56% (10.9 mV), VDD 1.40% (9.77 mV at `u_slice2`), VDD_PLL 0.45%, with one more M8 and M9 strap in every gap (`7_eco`: VSS 2.22% at `u_slice0`, VDD 1.96%); with the slice's 0.82%, 2.38% of 3% | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top static IR | 2.0% at SS | not analysed at SS on any top layout; tree 10 `8_eco` at the typical corner (shares of 0.7 V): VSS 1.56% (10.9 mV), VDD 1.40% (9.77 mV at `u_slice2`), VDD_PLL 0.45%, with one more M8 and M9 strap in every gap (`7_eco`: VSS 2.22% at `u_slice0`, VDD 1.96%); with the slice's 0.82%, 2.38% of 3% | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top equivalence | final netlist equal to the RTL | tree 10 `8_eco`: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `8_eco`, equiv and rtl groups |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 452.8 to 864.0 ps at SS, mean 771.3 ps, skew 411.3 ps (top and slices on `8_eco` and `9_eco`; on `7_eco` mean 770.1 ps, skew 411.0 ps) | `make clock-arrival` (top ECO round 2 on tree 10) |
 | clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 404.9 ps (met), flat on `8_eco` | `make clock-arrival` (top ECO round 2 on tree 10) |
@@ -291,20 +238,16 @@ the pending list only.
   LEF stays the one that the top was built with, which differs from the
   last round's in the implant layers' obstructions only. The tree-6 GDS
   holds the `9_eco` before the scan-enable split.
-- The flow's stamps: the slice's placement and later stages were changed
-  after its layout was built, so `make` rebuilds the slice from placement.
-  The committed figures come from the builds that `runs/` describes; `make
-  signoff` from an empty build was started in a clean clone of commit
-  c288d7a and stopped in the slice's detailed route (run "slice rebuild"),
-  so it has not reached either level's sign-off. A rebuild of
-  the slice alone in a clean clone (run "slice rebuild") gave a global
-  placement equal to the signed-off one byte for byte, then stopped in
-  global route with GRT-0228 in the incremental route after setup repair;
-  the repaired block is now routed globally in whole, and the rebuild's
-  global route then passed (setup at SS -14.5 ps after repair, -14.7 ps in
-  the signed-off build). Its detailed route was ended by the memory that
-  the top's detailed route beside it took, so the rebuilt slice has not
-  reached its ECO rounds or sign-off.
+- Rebuild. `make signoff` from an empty build has not reached either
+  level's sign-off. In run "rebuild with the AXI reset mend" the slice's
+  stages to its views repeated the signed-off build's figures, its ECO
+  rounds' routers stopped on untouched scan pins until every signal net was
+  routed anew, and the top reached its detailed route; the top's finish
+  waits for the slice's `9_eco`. The slice's stages from synthesis to its
+  views took 53 minutes and the top's to its detailed route 2 hours 25
+  minutes at eight threads; tree 10's second ECO round took about 2.5
+  hours and a whole sign-off run of the top about an hour, so the whole
+  build runs longer than one session of this machine.
 
 ## Building
 
