@@ -110,32 +110,8 @@ foreach {instance file expected} $spef_checks {
     }
 }
 
-# clock gates
-# The kit's clock-gate views put a condition on the enables on the gates'
-# clock arcs, and OpenSTA then passes no edge through a gate whose enable a
-# mode holds at 1: the AXI divider gate in both test modes, which left the
-# axi clock with no latency up to the gate and showed hold misses of over
-# 500 ps that are not there, and every FIFO gate in shift mode. Each view
-# that has the condition is read from a copy without it, as sign-off reads
-# it.
-proc gate_view {file} {
-    if {[file extension $file] ne ".lib"} {
-        return $file
-    }
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    if {![regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]} {
-        return $file
-    }
-    file mkdir $::out/lib
-    set copy $::out/lib/[file tail $file]
-    set stream [open $copy.[pid] w]
-    puts -nonewline $stream $text
-    close $stream
-    file rename -force $copy.[pid] $copy
-    return $copy
-}
+# clock gates, read as sign-off reads them (flow/lib/gate_views.tcl)
+source flow/lib/gate_views.tcl
 
 # liberty of one corner
 # The kit's suppression file is written for openroad, so its one message is
@@ -143,7 +119,7 @@ proc gate_view {file} {
 suppress_msg 1212
 logged liberty {
     foreach file [concat [cell_libs $corner $vts] $libraries] {
-        read_liberty [gate_view $file]
+        read_liberty [gate_view $file $::out/lib]
     }
 }
 

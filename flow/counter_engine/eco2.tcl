@@ -268,34 +268,19 @@ if {$phase eq "test"} {
     # round while it misses at either corner. Output ports are left: their
     # misses are the SDC's to mend.
     #
-    # Paths of the axi clock are left out as well. test_mode holds the
-    # divider gate's enable at 1, and the kit's view then passes no edge
-    # through the gate in OpenSTA (its arcs carry a condition on the
-    # enable), so the axi clock reaches this session with no latency up to
-    # the gate and its paths show misses of several hundred ps that are not
-    # there. Sign-off reads the view without the condition and times them;
-    # on tree 10 it found none in the test modes but those at the AXI ports.
+    # The session reads the clock-gate views without their enable condition
+    # (flow/lib/gate_views.tcl), so that the axi clock has its latency up to
+    # the divider gate, which test_mode holds open, and the registers behind
+    # the FIFO gates are clocked in shift mode.
     set delay_masters {HB1xp67_ASAP7_75t_R 13.0 HB2xp67_ASAP7_75t_R 20.0 HB3xp67_ASAP7_75t_R 27.0 HB4xp67_ASAP7_75t_R 35.0}
-    set skipped_clocks {axi_clk axi_clk_out}
     set delay_cells {}
     for {set round 1} {$round <= 6} {incr round} {
         set pins {}
-        set axi_ends 0
         foreach corner $corners {
             foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                     -slack_max [expr {$eco2_hold_margin * 1e-12}] -corner $corner] {
                 set iterm [sta::sta_to_db_pin [$end pin]]
                 if {$iterm eq "NULL"} {
-                    continue
-                }
-                set axi 0
-                foreach clock [list [get_property $end startpoint_clock] [get_property $end endpoint_clock]] {
-                    if {$clock ni {"" NULL} && [get_name $clock] in $skipped_clocks} {
-                        set axi 1
-                    }
-                }
-                if {$axi} {
-                    incr axi_ends
                     continue
                 }
                 set need [expr {$eco2_hold_margin - [$end slack] * 1e12}]
@@ -320,7 +305,7 @@ if {$phase eq "test"} {
             set cell [insert_delay $iterm $chosen eco2_hold_[llength $delay_cells]]
             lappend delay_cells [$cell getName]
         }
-        utl::info FLW 321 "eco2: test hold round $round, [dict size $pins] pins under $eco2_hold_margin ps, a delay cell before each; $axi_ends ends of axi clock paths left"
+        utl::info FLW 321 "eco2: test hold round $round, [dict size $pins] pins under $eco2_hold_margin ps, a delay cell before each"
     }
     set stream [open $out/8_eco_delays.txt w]
     puts $stream $delay_cells

@@ -20,6 +20,10 @@
 # started the next and waited for it held 3.5 GB while the detailed route
 # took 41.5 GB, beside another such session.
 source flow/lib/final_views.tcl
+# the clock-gate views as sign-off reads them, so that the test session sees
+# the registers behind the FIFO gates in shift mode
+source flow/lib/gate_views.tcl
+read_liberty_gate_views build/$::env(BLOCK)/lib
 source flow/lib/common.tcl
 source flow/lib/macro_gds.tcl
 source flow/lib/via_fix.tcl
