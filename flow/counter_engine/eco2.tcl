@@ -109,6 +109,64 @@ proc pcs_registers {} {
     return $registers
 }
 
+# Hold by delay cells: each pin whose hold or removal slack is under
+# eco2_hold_margin at either corner gets a delay cell in front of it, the
+# smallest that covers its miss (HB1 to HB4), and another in the next round
+# while it misses, up to ROUNDS rounds. With GUARD set, a pin is left where
+# the cell's delay would take its setup slack under eco2_setup_margin. The
+# cells are named PREFIX_N; the list of their names is returned.
+proc hold_delay_rounds {prefix label rounds guard} {
+    global corners eco2_hold_margin eco2_setup_margin
+    set delay_masters {HB1xp67_ASAP7_75t_R 13.0 HB2xp67_ASAP7_75t_R 20.0 HB3xp67_ASAP7_75t_R 27.0 HB4xp67_ASAP7_75t_R 35.0}
+    set cells {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins {}
+        foreach corner $corners {
+            foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max [expr {$eco2_hold_margin * 1e-12}] -corner $corner] {
+                set iterm [sta::sta_to_db_pin [$end pin]]
+                if {$iterm eq "NULL"} {
+                    continue
+                }
+                set need [expr {$eco2_hold_margin - [$end slack] * 1e12}]
+                set name [$iterm getName]
+                if {![dict exists $pins $name] || [lindex [dict get $pins $name] 1] < $need} {
+                    dict set pins $name [list $iterm $need [$end pin]]
+                }
+            }
+        }
+        set inserted 0
+        set left 0
+        dict for {name entry} $pins {
+            lassign $entry iterm need pin
+            set chosen HB4xp67_ASAP7_75t_R
+            set chosen_delay 35.0
+            foreach {master delay} $delay_masters {
+                if {$delay >= $need} {
+                    set chosen $master
+                    set chosen_delay $delay
+                    break
+                }
+            }
+            if {$guard} {
+                set setup [get_property $pin slack_max]
+                if {![string is double -strict $setup] || $setup - $chosen_delay < $eco2_setup_margin} {
+                    incr left
+                    continue
+                }
+            }
+            set cell [insert_delay $iterm $chosen ${prefix}_[llength $cells]]
+            lappend cells [$cell getName]
+            incr inserted
+        }
+        utl::info FLW 321 "eco2: $label hold round $round, [dict size $pins] pins under $eco2_hold_margin ps, $inserted delay cells, $left pins left for setup"
+        if {!$inserted} {
+            break
+        }
+    }
+    return $cells
+}
+
 # a clock buffer on a net of its own in front of some loads of a clock net,
 # at their centre
 proc insert_clock_buffer {iterms master name} {
@@ -272,41 +330,7 @@ if {$phase eq "test"} {
     # (flow/lib/gate_views.tcl), so that the axi clock has its latency up to
     # the divider gate, which test_mode holds open, and the registers behind
     # the FIFO gates are clocked in shift mode.
-    set delay_masters {HB1xp67_ASAP7_75t_R 13.0 HB2xp67_ASAP7_75t_R 20.0 HB3xp67_ASAP7_75t_R 27.0 HB4xp67_ASAP7_75t_R 35.0}
-    set delay_cells {}
-    for {set round 1} {$round <= 6} {incr round} {
-        set pins {}
-        foreach corner $corners {
-            foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                    -slack_max [expr {$eco2_hold_margin * 1e-12}] -corner $corner] {
-                set iterm [sta::sta_to_db_pin [$end pin]]
-                if {$iterm eq "NULL"} {
-                    continue
-                }
-                set need [expr {$eco2_hold_margin - [$end slack] * 1e12}]
-                set name [$iterm getName]
-                if {![dict exists $pins $name] || [lindex [dict get $pins $name] 1] < $need} {
-                    dict set pins $name [list $iterm $need]
-                }
-            }
-        }
-        if {![dict size $pins]} {
-            break
-        }
-        dict for {name entry} $pins {
-            lassign $entry iterm need
-            set chosen HB4xp67_ASAP7_75t_R
-            foreach {master delay} $delay_masters {
-                if {$delay >= $need} {
-                    set chosen $master
-                    break
-                }
-            }
-            set cell [insert_delay $iterm $chosen eco2_hold_[llength $delay_cells]]
-            lappend delay_cells [$cell getName]
-        }
-        utl::info FLW 321 "eco2: test hold round $round, [dict size $pins] pins under $eco2_hold_margin ps, a delay cell before each"
-    }
+    set delay_cells [hold_delay_rounds eco2_hold test 6 0]
     set stream [open $out/8_eco_delays.txt w]
     puts $stream $delay_cells
     close $stream
@@ -346,6 +370,13 @@ if {$phase eq "edit"} {
         }
     }
     utl::info FLW 322 "eco2: [llength $delay_cells] delay cells before [llength $loads] pins, $taken taken out for setup"
+
+    # Functional hold. On tree 10 the swap session left hold at FF at -8.4 ps
+    # on 4 shift links into the PCS response registers, whose clock the
+    # port clock buffers above delay, and flavour swaps cannot add that much.
+    # Those pins get delay cells here as in the test session, where setup
+    # allows them.
+    set function_cells [hold_delay_rounds eco2_function_hold function 3 1]
 
     # Slew at SS on the extracted wires. The first round's swaps left 227
     # pins over the 320 ps limit, mostly inputs on long nets whose drivers
