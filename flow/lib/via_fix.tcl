@@ -96,6 +96,7 @@ proc fix_grid_cuts {cuts_file {layer V1} {limit_nm 30}} {
     set reduced [dict create]
     set fixed 0
     set removed_cuts 0
+    set emptied 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
@@ -125,8 +126,14 @@ proc fix_grid_cuts {cuts_file {layer V1} {limit_nm 30}} {
                     incr index
                 }
                 if {![llength $drop]} continue
+                # A via whose every cut comes too close loses them all: the
+                # rail then takes its supply from the stacks at the other
+                # straps. The slice's third round, which routes every signal
+                # net again, put a router cut beside the one cut that an
+                # earlier round had left of a stack.
                 if {[llength $drop] == $index} {
-                    utl::error FLW 151 "grid via [$via getName] at $vx $vy: every $layer cut is too close to another"
+                    utl::warn FLW 151 "grid via [$via getName] at $vx $vy: every $layer cut is too close to another, all taken out"
+                    incr emptied
                 }
                 set name "[$via getName]_without_[join $drop _]"
                 if {![dict exists $reduced $name]} {
@@ -158,6 +165,6 @@ proc fix_grid_cuts {cuts_file {layer V1} {limit_nm 30}} {
             }
         }
     }
-    utl::info FLW 152 "grid $layer: $removed_cuts cuts taken out of $fixed vias, against $cell_count cell cuts and $wire_count router cuts"
+    utl::info FLW 152 "grid $layer: $removed_cuts cuts taken out of $fixed vias ($emptied of them left without a cut), against $cell_count cell cuts and $wire_count router cuts"
     return $fixed
 }
