@@ -126,14 +126,18 @@ proc fix_grid_cuts {cuts_file {layer V1} {limit_nm 30}} {
                     incr index
                 }
                 if {![llength $drop]} continue
-                # A via whose every cut comes too close loses them all: the
+                # A via whose every cut comes too close is taken out whole,
+                # since the router reads no via without a cut (DRT-0100): the
                 # rail then takes its supply from the stacks at the other
                 # straps. The slice's third round, which routes every signal
                 # net again, put a router cut beside the one cut that an
                 # earlier round had left of a stack.
                 if {[llength $drop] == $index} {
-                    utl::warn FLW 151 "grid via [$via getName] at $vx $vy: every $layer cut is too close to another, all taken out"
+                    utl::warn FLW 151 "grid via [$via getName] at $vx $vy: every $layer cut is too close to another, the via taken out"
+                    odb::dbSBox_destroy $sbox
                     incr emptied
+                    incr removed_cuts $index
+                    continue
                 }
                 set name "[$via getName]_without_[join $drop _]"
                 if {![dict exists $reduced $name]} {
@@ -165,6 +169,6 @@ proc fix_grid_cuts {cuts_file {layer V1} {limit_nm 30}} {
             }
         }
     }
-    utl::info FLW 152 "grid $layer: $removed_cuts cuts taken out of $fixed vias ($emptied of them left without a cut), against $cell_count cell cuts and $wire_count router cuts"
+    utl::info FLW 152 "grid $layer: $removed_cuts cuts taken out, $fixed vias rebuilt without some of theirs and $emptied taken out whole, against $cell_count cell cuts and $wire_count router cuts"
     return $fixed
 }
