@@ -331,6 +331,26 @@ Liberty with a 10% derate and is an estimate.
      - 5 routing markers after five iterations
      - 56,038
      - 70.2%
+   * - second rebuild with the AXI reset mend
+     - counter_slice
+     - ``9_eco`` and sign-off (SIGNOFF OPEN: slack, electrical)
+     - -0.026 (sign-off, extracted)
+     - -0.026
+     - +17.9 / -6.5 (``9_eco``, extracted)
+     - 0
+     - 0 routing markers; drc, lvs and routing groups pass
+     - 23,438 (global route)
+     - 94.3%
+   * - second rebuild with the AXI reset mend
+     - counter_engine
+     - first ECO round (``7_eco``); second round killed for memory in its detailed route
+     - -5.6 (``7_eco``, extracted)
+     - -5.6
+     - +2.9 / -23.0 (``7_eco``, extracted)
+     - 200 and 4 tiles at and over their tracks
+     - 3 routing markers after five iterations
+     - 56,028 (global route)
+     - 70.2%
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -369,3 +389,4 @@ Records
    slice_rebuild
    top_eco2
    rebuild_axi_reset
+   rebuild_axi_reset_2

@@ -37,39 +37,38 @@ the top's own wires and power grid on M2 (blue), M3 (green), M4 (yellow),
 M5 (orange), M6 (red) and M7 (purple) over the slices' outlines in grey; the
 slices' insides and the standard cells are not drawn.
 
-**Neither level is signed off as the design and its limits stand.** The
-slice's last sign-off, SIGNOFF PASS on its `9_eco` (run "slice ECO round
-3"), judged static IR at the typical corner, and the limits now judge it
-at SS. Since commit
-372a6f7 the AXI reset chain follows `axi_reset_n` alone, so a relock after
-a divider apply or a `pll_reset_n` pulse no longer drops an AXI response
-that the port holds; the testbench's `relock` run shows the fault on the
-earlier RTL and its absence now. The top's layout figures in the table are
-of tree 10 after its second ECO round (`8_eco`, run "top ECO round 2 on
-tree 10"), built with the RTL, flow and configuration of commit 482a4f9,
-before that change, so that layout still carries the fault. Its sign-off
-ended SIGNOFF FAIL with 24 groups passing and slack and electrical open
-(`signoff/pending`), and its static IR was judged at the typical corner
-(0.7 V), not at SS, where the specification sets it.
+**Neither level is signed off as the design and its limits stand.** Since
+commit 372a6f7 the AXI reset chain follows `axi_reset_n` alone, so a
+relock after a divider apply or a `pll_reset_n` pulse no longer drops an
+AXI response that the port holds; the testbench's `relock` run shows the
+fault on the earlier RTL and its absence now.
 
-Both levels are being built again from an empty build folder with the
-mended RTL (run "rebuild with the AXI reset mend"). The slice's
-stages to its views ran with the flow of commit c10401e and match the
-earlier build's figures (setup at SS +1.0 ps and hold at FF -0.5 ps on
-`6_final`). Its ECO rounds had never run from an empty build: the first
-found nothing to change, and the router of the first two rounds stopped
-on scan pins of untouched flops (DRT-1231), so the second and third
-rounds now route every signal net but the clocks anew
-(`flow/lib/signal_wires.tcl`, commit 476f2cc); the slice's third round and
-its sign-off have not run on the rebuilt slice. The top was built with
-the RTL and flow of commit c10401e to its detailed route, which left 5
-markers after its cap of five iterations; its finish needs the slice's
-`9_eco` GDS, and its ECO rounds and sign-off have not run. On the rebuilt
-top's routed netlist the gate-level runs (24 of 24, `relock` among them)
-and the crossings group pass, and static IR at SS passes on its grid
-before the second round's added straps (VSS 1.54%, VDD 1.22%, VDD_PLL
-0.55% of 0.63 V). The whole build takes longer than one working session
-of this machine.
+The slice was rebuilt from an empty build folder with the current flow
+(run "second rebuild with the AXI reset mend", flow of commit 9a91b87).
+Its sign-off on that `9_eco` ends SIGNOFF OPEN: 26 groups pass, static
+IR at SS among them (VDD 0.83%, VSS 0.82% of 0.63 V, limit 1.0%), and two
+are open on their pending rows: hold at FF misses by 6.5 ps at two SRAM
+write-data pins and setup at SS by 0.026 ps at one endpoint, and 4 scan
+input pins slew up to 349.1 ps against 320 ps. The slice's ECO
+rounds now route every signal net anew (the router had lost the access
+of untouched scan pins), and that route moved the slice's last picoseconds
+from the earlier signed-off build (SIGNOFF PASS on its `9_eco`, run "slice
+ECO round 3", static IR then judged at the typical corner).
+
+The top was rebuilt with the mended RTL through its first ECO round
+(`7_eco`; setup at SS -5.6 ps, hold at FF -23.0 ps on its own timer);
+its second round's detailed route was killed for memory (49.0 GB on ten
+threads), so it has no `8_eco` and no sign-off on the mended RTL. On the routed
+netlist of the previous rebuild (run "rebuild with the AXI reset mend") the
+gate-level runs (24 of 24, `relock` among them) and the crossings group
+pass, and static IR at SS passes on the grid before the second round's
+added straps (VSS 1.54%, VDD 1.22%, VDD_PLL 0.55% of 0.63 V). The top's
+layout figures in the table are of tree 10 after its second ECO round
+(`8_eco`, run "top ECO round 2 on tree 10"), built with the RTL, flow and
+configuration of commit 482a4f9, before the AXI reset mend, so that layout
+still carries the fault; its sign-off ended SIGNOFF FAIL with slack and
+electrical open, and its static IR was judged at the typical corner.
+The whole build takes longer than one working session of this machine.
 
 The RTL was frozen at commit 7cc377e; its changes since are listed in
 doc/plan.rst, section RTL freeze.
@@ -81,14 +80,13 @@ typical-only Liberty with a 10% derate. Top figures marked tree 10 are of
 the layout built with commit 482a4f9 and its sign-off run (run "top ECO
 round 2 on tree 10"), with the project's checks of `make final-checks` of
 that commit; tree 8 and tree 6 figures come from their own runs.
-The slice rows are of its signed-off layout (`9_eco`, run "slice ECO
-round 3", flow of commit 118b344, sign-off configuration of commit
-8c002a9), whose RTL is unchanged; its static IR there was judged at the
-typical corner. The bench, coverage and mutant figures are of the RTL as
+The slice rows give the rebuilt `9_eco` (run "second rebuild with the AXI
+reset mend", flow of commit 9a91b87, sign-off configuration as committed)
+and, where they differ, the earlier signed-off `9_eco` (run "slice ECO
+round 3", flow of commit 118b344); the slice's RTL is the same in both. The bench, coverage and mutant figures are of the RTL as
 it stands (twelve runs, the `relock` run among them). CI (`bash .ci/run`)
-passed on commit 351b7af in a clean clone with an empty build and an empty
-HOME in 24.5 minutes, beside the top's clock tree stage and the slice's
-first ECO round on the same machine.
+passed on commit 9a91b87 in a clean clone with an empty build and an empty
+HOME in 19.9 minutes, beside the slice's sign-off run on the same machine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,12 +95,12 @@ first ECO round on the same machine.
 | Coverage | 90% lines and branches | slice 100% / 100% (160 lines, 56 branches); top 100% / 100% (522 lines, 255 branches) | slice sign-off; top `signoff run --only coverage` at commit babc5b2 |
 | Mutants | 26 of 30, 14 of 20 | slice 27 of 30, 17 of 20; top 27 of 30, 18 of 20; survivors in `doc/verification.rst` | slice sign-off; top `signoff run --only mutants` at commit babc5b2 |
 | Uncontended latency | 16 cycles | 14 cycles | operations run |
-| Slice setup at SS | 0 ps | +10.2 ps, extracted, on `9_eco` | slice ECO round 3 |
-| Slice hold at FF | 0 ps | +3.4 ps, extracted, on `9_eco` | slice ECO round 3 |
-| Slice DRC, LVS, routing | clean | drc (38 windows), lvs and routing groups pass on `9_eco` | slice ECO round 3 |
-| Slice electrical | Liberty and SDC limits | met: slew at most 288.7 ps at SS (limit 320 ps) after the scan-enable net's split into seven | slice ECO round 3 |
-| Slice static IR | 1.0% at SS | not analysed at SS on a finished slice; 0.82% at the typical corner (share of 0.7 V) on `9_eco` | slice ECO round 3 |
-| Slice cells | about 22,000 | 23,524 placed at sign-off | slice ECO round 3 |
+| Slice setup at SS | 0 ps | rebuilt `9_eco`: -0.026 ps at one endpoint (miss); earlier signed-off `9_eco`: +10.2 ps, extracted | second rebuild with the AXI reset mend; slice ECO round 3 |
+| Slice hold at FF | 0 ps | rebuilt `9_eco`: -6.5 ps at 2 SRAM write-data pins (miss); earlier signed-off `9_eco`: +3.4 ps, extracted | second rebuild with the AXI reset mend; slice ECO round 3 |
+| Slice DRC, LVS, routing | clean | drc (38 windows), lvs and routing groups pass on the rebuilt `9_eco` and on the earlier one | second rebuild with the AXI reset mend; slice ECO round 3 |
+| Slice electrical | Liberty and SDC limits | rebuilt `9_eco`: 4 scan input pins over the 320 ps slew limit at SS, up to 349.1 ps (miss); earlier `9_eco`: at most 288.7 ps | second rebuild with the AXI reset mend; slice ECO round 3 |
+| Slice static IR | 1.0% at SS | rebuilt `9_eco` at SS: VDD 0.83% (5.25 mV), VSS 0.82% (5.16 mV) of 0.63 V | second rebuild with the AXI reset mend |
+| Slice cells | about 22,000 | 23,545 placed at sign-off on the rebuilt `9_eco` (23,524 on the earlier one) | second rebuild with the AXI reset mend |
 | Slice insertion | its own, measured routed | 311.3 ps at SS (289.0 to 331.4 ps) | slice clock tree 2 |
 | Slice starting utilization | 52% | 51.9% | slice floorplan |
 | Top placed setup at SS | within about 5% of the period (-48 ps) | tree 9: +1.0 ps, with SLVT 0.5%; tree 10: +2.1 ps, SLVT 0.8% (tree 8: -99.7 ps, merge lane 1) | top clock tree 9 |
@@ -112,7 +110,7 @@ first ECO round on the same machine.
 | Top setup at SS | 0 ps | tree 10: +2.2 ps extracted on `8_eco`, functional mode, after the second round's 87 setup swaps (+2.0 ps on `7_eco` after the first round's 1,605); shift and capture setup met | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top hold at FF | 0 ps | tree 10 `8_eco`: functional mode -8.4 ps at FF (4 endpoints, shift links into the delayed PCS response registers); shift and capture mode -39.3 ps at SS (6 endpoints behind `scan_in`), -9.3 ps at FF; core_reset_n removal and the AXI ports' output hold met (-97.1 and -217.8 ps on `7_eco`) | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top DRC, LVS, routing | clean | tree 10 `8_eco`: routing (5 of 5), lvs (7 of 7) and drc (3 of 3, on the deck's 467 of 2,332 windows) pass, as on `7_eco`; on two iterations drc 205 markers, lvs 227 shorts, routing 3,407 markers | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
-| Top static IR | 2.0% at SS | not analysed at SS on any top layout; tree 10 `8_eco` at the typical corner (shares of 0.7 V): VSS 1.56% (10.9 mV), VDD 1.40% (9.77 mV at `u_slice2`), VDD_PLL 0.45%, with one more M8 and M9 strap in every gap (`7_eco`: VSS 2.22% at `u_slice0`, VDD 1.96%); with the slice's 0.82%, 2.38% of 3% | top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
+| Top static IR | 2.0% at SS | at SS on the rebuilt top's `5_route` (run "rebuild with the AXI reset mend", grid before the second round's added straps): VSS 1.54% (9.73 mV), VDD 1.22% (7.67 mV), VDD_PLL 0.55% of 0.63 V; with the rebuilt slice's own drop, at most 2.36% (VSS) of the 3% in all; tree 10 `8_eco` at the typical corner (shares of 0.7 V): VSS 1.56% (10.9 mV), VDD 1.40% (9.77 mV at `u_slice2`), VDD_PLL 0.45%, with one more M8 and M9 strap in every gap (`7_eco`: VSS 2.22% at `u_slice0`, VDD 1.96%); with the slice's 0.82%, 2.38% of 3% | rebuild with the AXI reset mend; top sign-off on tree 10's `8_eco` (top ECO round 2 on tree 10) |
 | Top equivalence | final netlist equal to the RTL | tree 10 `8_eco`: equal to the synthesized netlist and to the RTL (tree 8: 23 registers and 8 slice inputs differed, chain restitch fault) | top sign-off on tree 10's `8_eco`, equiv and rtl groups |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | tree 10: 452.8 to 864.0 ps at SS, mean 771.3 ps, skew 411.3 ps (top and slices on `8_eco` and `9_eco`; on `7_eco` mean 770.1 ps, skew 411.0 ps) | `make clock-arrival` (top ECO round 2 on tree 10) |
 | clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | tree 10: 163.7 ps (miss), 404.9 ps (met), flat on `8_eco` | `make clock-arrival` (top ECO round 2 on tree 10) |
@@ -179,10 +177,13 @@ first ECO round on the same machine.
   output hold. Open: functional hold at FF -8.4 ps at 4 shift links into
   the PCS response registers, whose clock the round delays, and hold in
   shift and capture mode -39.3 ps at SS at 6 FIFO entries behind
-  `scan_in`. The round's own shift-mode timing did not see the FIFO
-  entries: the kit's clock-gate views pass no edge in OpenSTA through a
-  gate whose enable a mode holds at 1, and sign-off and the flat script
-  read them without that condition. Flat, with the slices' wires,
+  `scan_in`. That round's own shift-mode timing did not see the FIFO
+  entries, since the kit's clock-gate views pass no edge in OpenSTA through
+  a gate whose enable a mode holds at 1. The round now reads the views
+  without that condition, as sign-off and the flat script do, and puts
+  delay cells in front of functional hold misses too; on the rebuilt top
+  its test session put 400 delay cells at 329 pins, and no finished top
+  has been signed off with it yet. Flat, with the slices' wires,
   functional hold misses by 33.2 ps at FF on paths out of the slices, which
   sign-off on the slices' views does not see.
 - Top electrical (tree 10). 34 pins slew over 320 ps at SS on `8_eco` (227
@@ -238,16 +239,15 @@ first ECO round on the same machine.
   LEF stays the one that the top was built with, which differs from the
   last round's in the implant layers' obstructions only. The tree-6 GDS
   holds the `9_eco` before the scan-enable split.
-- Rebuild. `make signoff` from an empty build has not reached either
-  level's sign-off. In run "rebuild with the AXI reset mend" the slice's
-  stages to its views repeated the signed-off build's figures, its ECO
-  rounds' routers stopped on untouched scan pins until every signal net was
-  routed anew, and the top reached its detailed route; the top's finish
-  waits for the slice's `9_eco`. The slice's stages from synthesis to its
-  views took 53 minutes and the top's to its detailed route 2 hours 25
-  minutes at eight threads; tree 10's second ECO round took about 2.5
-  hours and a whole sign-off run of the top about an hour, so the whole
-  build runs longer than one session of this machine.
+- Rebuild. `make signoff` from an empty build has not reached the top's
+  sign-off within one session. In run "second rebuild with the AXI reset
+  mend" the slice took 45 minutes to its views and 2 hours for its ECO
+  rounds at six threads (each routes every signal net anew), and the top 2
+  hours 10 minutes to its first ECO round at eight; the top's second round
+  took about 2.5 hours on tree 10 and a whole sign-off run of the top about
+  an hour. The slice's third round stopped once on a grid via whose every
+  V1 cut came too close to the new route; the repair now takes such a via
+  out whole.
 
 ## Building
 
