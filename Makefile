@@ -226,10 +226,11 @@ ifeq ($(BLOCK),counter_engine)
 	$(call eco2_phase,clock)
 	$(call eco2_phase,test)
 	$(call eco2_phase,edit)
+	$(call eco2_phase,route)
 	$(call eco2_phase,markers)
 	$(call eco2_phase,extract)
 	$(call eco2_phase,swap)
-	@cat $(foreach phase,clock test edit markers extract swap,$(OUT)/eco2_$(phase).log) > $@
+	@cat $(foreach phase,clock test edit route markers extract swap,$(OUT)/eco2_$(phase).log) > $@
 else
 	$(call run,$(OPENROAD) $(eco2_script_$(BLOCK)),$(OUT)/eco2.log.new)
 	@mv $(OUT)/eco2.log.new $@

@@ -10,15 +10,20 @@
 #   clock   the hook's changes to the clock tree in functional mode, into
 #           8_eco_clock.odb
 #   test    the hook's repairs in test mode, into 8_eco_test.odb
-#   edit    the hook's repairs in functional mode, legalization and the route,
-#           into 8_eco_routed.odb, or into 8_eco_unfinished.odb where the
-#           route leaves markers
+#   edit    the hook's repairs in functional mode and legalization, with
+#           the wires of the nets to route again taken out, into
+#           8_eco_edited.odb
+#   route   the global and detailed route, into 8_eco_routed.odb, or into
+#           8_eco_unfinished.odb where the route leaves markers
 #   markers the nets of those markers routed again, into 8_eco_routed.odb
 #   extract the wires of 8_eco_routed, into 8_eco.spef
 #   swap    the flavour swaps and the outputs of the stage
 # Each runs in a process of its own, one after the other: a session that
 # started the next and waited for it held 3.5 GB while the detailed route
-# took 41.5 GB, beside another such session.
+# took 41.5 GB, beside another such session. The route has a session of its
+# own without timing: with the edit session's timing and wires loaded, the
+# detailed route on the top took 38 GB at ten threads and was killed at
+# 49 GB in its fourth iteration.
 source flow/lib/final_views.tcl
 # the clock-gate views as sign-off reads them, so that the test session sees
 # the registers behind the FIFO gates in shift mode
@@ -130,7 +135,7 @@ if {$phase eq "test"} {
 }
 
 if {$phase eq "edit"} {
-    file delete $out/8_eco_unfinished.odb $out/8_eco_routed.odb
+    file delete $out/8_eco_edited.odb
     load_stage 8_eco_test
     setup_repair
     read_timing constraints/$::env(BLOCK)_$main_mode.sdc $out/7_eco.spef
@@ -255,7 +260,14 @@ if {$phase eq "edit"} {
         }
     }
     utl::info FLW 311 "eco2: [llength $changed_boxes] new or changed cells, $rerouted nets to route again, $neighbours of them beside such a cell"
+    write_db $out/8_eco_edited.odb
+    exit
+}
 
+if {$phase eq "route"} {
+    file delete $out/8_eco_unfinished.odb $out/8_eco_routed.odb
+    load_stage 8_eco_edited
+    setup_repair
     # A whole global route: the incremental one takes up only nets that it
     # routed before, and left split nets without guides on the slice
     # (runs/slice_eco3.rst). The detailed route keeps the wires of every net

@@ -263,7 +263,7 @@ models need Rumur (`apt-get install rumur`).
 | `make slice-eco3`, `make BLOCK=counter_engine groute` | a level through a stage, databases in `build/BLOCK/` (`groute` stops after global route with `5_1_grt.odb`, `route` goes on to the detailed route; `ROUTE_TRIAL_counter_engine=1` routes the top as a trial (its global route alone runs in trial form by default, `ROUTE_GLOBAL_TRIAL_counter_engine=1`, and fails on overflow), `ROUTE_GLOBAL_REPAIR_counter_engine=1` and `ROUTE_GLOBAL_HOLD_counter_engine=1` repair setup and hold on its global routes, `ROUTE_DETAIL_ITERATIONS_counter_engine=N` caps the detailed route, `make BLOCK=counter_engine ROUTE_MORE_ITERATIONS_counter_engine=N route-more` runs N more iterations on the routed database (no gain on tree 8, so off), `ECO3_SPLIT=1` splits the slice's nets over the slew limit in its third ECO round, and `ECO3_RESUME=1` with the round run by `openroad -no_init -exit flow/lib/eco3.tcl` goes on from its saved route) |
 | `BLOCK=counter_engine TRIAL=name TRIAL_DENSITY=0.45 TRIAL_PAD=1 TRIAL_REGIONS=1 openroad -no_init -exit flow/lib/placement_trial.tcl` | a placement trial on the power-grid database, judged at global route (congestion map in `build/BLOCK/trial_name/`) |
 | `BLOCK=counter_engine THREADS=8 openroad -no_init -exit flow/lib/routed_repair_trial.tcl` | a trial of slew repair with new buffers on the routed top's `7_eco`, routed again into `7_trial.odb` (not a flow stage) |
-| `make final-views`, `make BLOCK=counter_engine eco2` | the slice's timing views from its last round (`build/counter_slice/final`), and the top's second ECO round on its routed `7_eco` into `8_eco` (sessions clock, test, edit, markers, extract and swap of `flow/lib/routed_eco.tcl`, each in a process of its own) |
+| `make final-views`, `make BLOCK=counter_engine eco2` | the slice's timing views from its last round (`build/counter_slice/final`), and the top's second ECO round on its routed `7_eco` into `8_eco` (sessions clock, test, edit, route, markers, extract and swap of `flow/lib/routed_eco.tcl`, each in a process of its own) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
 | `make test-checks`, `make test-checks-scan-shift`, `make test-checks-scan-inputs`, `make test-checks-flat`, `make case-scan_reorder_first_tail` | the project's own checks, each on its bad inputs (the last one the tree stage's restitch check, on the placed top) |
 | `make final-checks` | the project's own checks on the final layouts |
