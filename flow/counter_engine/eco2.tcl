@@ -109,6 +109,23 @@ proc pcs_registers {} {
     return $registers
 }
 
+# the input of the buffer that drives a scan output port, or NULL for any
+# other port
+proc scan_output_feed {port} {
+    if {![string match scan_out* $port]} {
+        return NULL
+    }
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return NULL
+    }
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    return [$driver findITerm A]
+}
+
 # Hold by delay cells: each pin whose hold or removal slack is under
 # eco2_hold_margin at either corner gets a delay cell in front of it, the
 # smallest that covers its miss (HB1 to HB4), and another in the next round
@@ -125,6 +142,9 @@ proc hold_delay_rounds {prefix label rounds guard} {
             foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                     -slack_max [expr {$eco2_hold_margin * 1e-12}] -corner $corner] {
                 set iterm [sta::sta_to_db_pin [$end pin]]
+                if {$iterm eq "NULL"} {
+                    set iterm [scan_output_feed [get_full_name [$end pin]]]
+                }
                 if {$iterm eq "NULL"} {
                     continue
                 }
@@ -323,14 +343,19 @@ if {$phase eq "test"} {
     # misses of their own on the paths into the PCS registers. Flavour swaps
     # cannot add that much, so each such pin gets a delay cell in front of
     # it, the smallest that covers its miss at FF, and another in the next
-    # round while it misses at either corner. Output ports are left: their
-    # misses are the SDC's to mend.
+    # round while it misses at either corner. Output ports are left, their
+    # misses being the SDC's to mend, but for the scan outputs: a chain may
+    # end on a register of the axi clock's short branch, some 525 ps ahead of
+    # the test clock's mean at SS, and on the rebuilt top scan_out[148] then
+    # missed output hold by 388.8 ps at SS (s_axi_rdata[20] at the chain's
+    # end). The delay cells go in front of the port's buffer, one a round
+    # for up to twelve rounds.
     #
     # The session reads the clock-gate views without their enable condition
     # (flow/lib/gate_views.tcl), so that the axi clock has its latency up to
     # the divider gate, which test_mode holds open, and the registers behind
     # the FIFO gates are clocked in shift mode.
-    set delay_cells [hold_delay_rounds eco2_hold test 6 0]
+    set delay_cells [hold_delay_rounds eco2_hold test 12 0]
     set stream [open $out/8_eco_delays.txt w]
     puts $stream $delay_cells
     close $stream
