@@ -268,7 +268,11 @@ case-flat_slice_clock_open:
 	CASE_INPUT=$(FLAT_ENGINE_NETLIST) CASE_OUTPUT=$(CASES)/flat_slice_clock_open.v $(CHECK_OPENROAD) tests/cases/flat_slice_clock_open.tcl
 	$(call caught,flat_slice_clock_open,FLAT_ENGINE_NETLIST=$(CASES)/flat_slice_clock_open.v $(call flat_case,flat_slice_clock_open) scripts/flat_timing timing,CHECK FAIL flat SS func parasitics: .*u_slice6 not connected to net)
 
+# The placement's estimated SPEF leaves 577 loaded nets unannotated in the
+# flat design on the rebuilt top (the PLL's clock pin the first), which stops
+# the script at its parasitics item; the case lifts that item's limit, so
+# that it reaches the insertion item that it is for.
 case-flat_placed_top:
 	@mkdir -p $(CASES)
 	CASE_INPUT=build/counter_engine/3_place.odb CASE_OUTPUT=$(CASES)/flat_placed_top.v $(CHECK_OPENROAD) tests/cases/flat_placed_top.tcl
-	$(call caught,flat_placed_top,FLAT_ENGINE_NETLIST=$(CASES)/flat_placed_top.v FLAT_ENGINE_SPEF=$(CASES)/flat_placed_top.spef $(call flat_case,flat_placed_top) scripts/flat_timing arrival,CHECK FAIL clock arrival SS func insertion at every sink)
+	$(call caught,flat_placed_top,FLAT_UNANNOTATED_LIMIT=100000 FLAT_ENGINE_NETLIST=$(CASES)/flat_placed_top.v FLAT_ENGINE_SPEF=$(CASES)/flat_placed_top.spef $(call flat_case,flat_placed_top) scripts/flat_timing arrival,CHECK FAIL clock arrival SS func insertion at every sink)
