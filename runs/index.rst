@@ -351,6 +351,16 @@ Liberty with a 10% derate and is an estimate.
      - 3 routing markers after five iterations
      - 56,028 (global route)
      - 70.2%
+   * - top's second ECO round on the rebuilt top
+     - counter_engine
+     - second ECO round's route session; the router stops in its guides-tiles pass at 81 markers, no ``8_eco``
+     - -24.3 (round's start, extracted ``7_eco`` wires)
+     - -89.8
+     - +4.1 / 0.0 in shift mode; 7.4 / 0.0 functional (round's start)
+     -
+     - 81 routing markers after three iterations, then the router's error
+     - 242,604 with fill and taps (round's start)
+     - 93.7% with fill
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -390,3 +400,4 @@ Records
    top_eco2
    rebuild_axi_reset
    rebuild_axi_reset_2
+   top_eco2_rebuilt

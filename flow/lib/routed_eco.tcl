@@ -271,16 +271,19 @@ if {$phase eq "route"} {
     # A whole global route: the incremental one takes up only nets that it
     # routed before, and left split nets without guides on the slice
     # (runs/slice_eco3.rst). The detailed route keeps the wires of every net
-    # that still has them. The router's last iteration works in tiles drawn
-    # from the guides; on the rebuilt top it stopped there with a length
-    # error (vector<bool>::_M_fill_insert) at 81 markers, as the fourth of
-    # four, and in the same place had taken 49 GB at ten threads before. The
-    # cap is set high, so that the route ends where it meets no marker,
-    # ahead of that iteration.
-    set eco2_route_iterations 20
+    # that still has them. Once few markers are left, from the fourth
+    # iteration on, the router works in tiles drawn from the guides, and on
+    # the rebuilt top it stopped there with a length error
+    # (vector<bool>::_M_fill_insert) at 81 markers, whatever the cap (4, 20
+    # and 3 were tried); in the same place it had taken 49 GB at ten threads
+    # before. That route is open. The markers of every iteration are written
+    # (eco2_drc.rpt-N.rpt), so that the last ones stand when the router
+    # stops.
+    set eco2_route_iterations 4
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2.rpt -allow_congestion
-    detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $eco2_route_iterations
+    detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $eco2_route_iterations \
+        -drc_report_iter_step 1
     set markers [count_markers $reports/eco2_drc.rpt]
     utl::info FLW 312 "eco2: detailed route left $markers markers"
     if {$markers} {
@@ -314,7 +317,7 @@ if {$phase eq "markers"} {
     utl::info FLW 320 "eco2: [llength $nets] nets of the markers to route again ([join $nets {, }])"
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2_markers.rpt -allow_congestion
-    detailed_route -output_drc $reports/eco2_markers_drc.rpt -verbose 1 -droute_end_iter 20
+    detailed_route -output_drc $reports/eco2_markers_drc.rpt -verbose 1 -droute_end_iter 4 -drc_report_iter_step 1
     set markers [count_markers $reports/eco2_markers_drc.rpt]
     utl::info FLW 312 "eco2: detailed route of the markers' nets left $markers markers"
     if {$markers} {

@@ -56,9 +56,13 @@ from the earlier signed-off build (SIGNOFF PASS on its `9_eco`, run "slice
 ECO round 3", static IR then judged at the typical corner).
 
 The top was rebuilt with the mended RTL through its first ECO round
-(`7_eco`; setup at SS -5.6 ps, hold at FF -23.0 ps on its own timer);
-its second round's detailed route was killed for memory (49.0 GB on ten
-threads), so it has no `8_eco` and no sign-off on the mended RTL. On the routed
+(`7_eco`; setup at SS -5.6 ps, hold at FF -23.0 ps on its own timer).
+Its second round (run "top's second ECO round on the rebuilt top") ends
+its first three sessions, but its detailed route stops in the router: after
+three iterations (6,708, 171 and 81 markers) the router's pass in tiles
+drawn from the guides ends with a length error, whatever the cap on
+iterations, and keeps nothing. The top therefore has no `8_eco` and no
+sign-off on the mended RTL. On the routed
 netlist of the previous rebuild (run "rebuild with the AXI reset mend") the
 gate-level runs (24 of 24, `relock` among them) and the crossings group
 pass, and static IR at SS passes on the grid before the second round's
@@ -85,8 +89,10 @@ reset mend", flow of commit 9a91b87, sign-off configuration as committed)
 and, where they differ, the earlier signed-off `9_eco` (run "slice ECO
 round 3", flow of commit 118b344); the slice's RTL is the same in both. The bench, coverage and mutant figures are of the RTL as
 it stands (twelve runs, the `relock` run among them). CI (`bash .ci/run`)
-passed on commit 9a91b87 in a clean clone with an empty build and an empty
-HOME in 19.9 minutes, beside the slice's sign-off run on the same machine.
+passed on commit 89d0ecd in a clean clone with an empty build and an empty
+HOME in 19.3 minutes, beside the top's route session on the same machine;
+later commits change only the top's second ECO round, which CI does not
+run, and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -181,9 +187,11 @@ HOME in 19.9 minutes, beside the slice's sign-off run on the same machine.
   entries, since the kit's clock-gate views pass no edge in OpenSTA through
   a gate whose enable a mode holds at 1. The round now reads the views
   without that condition, as sign-off and the flat script do, and puts
-  delay cells in front of functional hold misses too; on the rebuilt top
-  its test session put 400 delay cells at 329 pins, and no finished top
-  has been signed off with it yet. Flat, with the slices' wires,
+  delay cells in front of functional hold misses too, and in front of a
+  scan output's buffer where the port misses hold in shift mode; on the
+  rebuilt top its test session put 406 delay cells at 330 pins (six at
+  `scan_out[148]`, whose chain ends on an AXI register, 388.8 ps short
+  at SS), and no finished top has been signed off with it yet. Flat, with the slices' wires,
   functional hold misses by 33.2 ps at FF on paths out of the slices, which
   sign-off on the slices' views does not see.
 - Top electrical (tree 10). 34 pins slew over 320 ps at SS on `8_eco` (227
@@ -247,7 +255,14 @@ HOME in 19.9 minutes, beside the slice's sign-off run on the same machine.
   took about 2.5 hours on tree 10 and a whole sign-off run of the top about
   an hour. The slice's third round stopped once on a grid via whose every
   V1 cut came too close to the new route; the repair now takes such a via
-  out whole.
+  out whole. On the rebuilt top the second round's detailed route, now in
+  a session of its own (38.4 GB at most on eight threads), stops in the
+  router's pass in tiles drawn from the guides with a length error
+  (`vector<bool>::_M_fill_insert`) after its third iteration, in three
+  runs with caps of 4, 20 and 3 iterations (run "top's second ECO round
+  on the rebuilt top"); the previous run's kill for memory came in the
+  same pass. The route's markers of every iteration are now written, and
+  no way round that pass has been found.
 
 ## Building
 
