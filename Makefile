@@ -213,7 +213,7 @@ $(OUT)/eco.log: $(OUT)/eco.hash
 eco2_script_counter_slice := $(LIB)/eco2.tcl
 eco2_script_counter_engine := $(LIB)/routed_eco.tcl
 eco2_inputs_counter_slice := $(LIB)/eco2.tcl $(LIB)/via_fix.tcl $(LIB)/signal_wires.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py
-eco2_inputs_counter_engine := $(LIB)/routed_eco.tcl $(LIB)/gate_views.tcl $(LIB)/flavour_swaps.tcl $(LIB)/final_views.tcl $(LIB)/via_fix.tcl \
+eco2_inputs_counter_engine := $(LIB)/routed_eco.tcl $(LIB)/delay_cells.tcl $(LIB)/gate_views.tcl $(LIB)/flavour_swaps.tcl $(LIB)/final_views.tcl $(LIB)/via_fix.tcl \
 	$(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(wildcard $(FINAL_VIEWS)) flow/counter_engine/upper_grid.tcl $(OUT)/7_eco.spef
 eco2_needs_counter_engine := build/counter_slice/final/counter_slice.lef
 $(OUT)/eco2.hash: $(OUT)/eco.log $(eco2_needs_$(BLOCK)) FORCE
@@ -249,7 +249,7 @@ $(OUT)/eco3.settings: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(OUT)/eco3.hash: $(OUT)/eco2.log $(OUT)/eco3.settings FORCE
-	$(call stamp,$(LIB)/eco3.tcl $(LIB)/via_fix.tcl $(LIB)/signal_wires.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
+	$(call stamp,$(LIB)/eco3.tcl $(LIB)/delay_cells.tcl $(LIB)/flavour_swaps.tcl $(LIB)/via_fix.tcl $(LIB)/signal_wires.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
 
 $(OUT)/eco3.log: $(OUT)/eco3.hash
 	$(call run,env ECO3_SPLIT=$(ECO3_SPLIT) $(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)

@@ -2,22 +2,6 @@ set eco2_hold_margin 3.0
 set eco2_setup_margin 5.0
 set block [ord::get_db_block]
 
-# a delay cell on its own net in front of a load pin, beside the pin
-proc insert_delay {iterm master name} {
-    set block [ord::get_db_block]
-    set net [$iterm getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    lassign [$iterm getAvgXY] found x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    $iterm connect $new_net
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $new_net
-    return $cell
-}
-
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -1,8 +1,11 @@
 # third round of repairs, on the second round's routed database and its
-# extracted wires: the nets behind slew misses are split by new buffers, and
-# hold misses are mended by flavour swaps, a cell taking the same cell in a
-# slower threshold flavour, whose layout differs only in its implant. The
-# result is stage 9_eco, with its netlist, GDS and extracted wires.
+# extracted wires: the nets behind slew misses are split by new buffers,
+# pins near the slew limit on smaller nets get a buffer beside their driver,
+# and pins near a hold miss a delay cell; every signal net is then routed
+# again and extracted. On the new wires setup and hold are mended by
+# flavour swaps, a cell taking the same cell in another threshold flavour,
+# whose layout differs only in its implant. The result is stage 9_eco, with
+# its netlist, GDS and extracted wires.
 #
 # Hold: the cells of a data path that
 # misses hold at the fast corner by less than the margin become slower, from
@@ -11,6 +14,7 @@
 source flow/lib/common.tcl
 source flow/lib/via_fix.tcl
 source flow/lib/signal_wires.tcl
+source flow/lib/delay_cells.tcl
 # ECO3_RESUME=1 starts from the detailed route that a run saved before it
 # stopped, 9_eco_detailed, and goes on with the grid cut repair.
 # ECO3_RESUME=routed starts from the routed and extracted 9_eco_routed and
@@ -51,7 +55,7 @@ if {!$routed} {
 } else {
     read_constraints constraints/$::env(BLOCK)_$main_mode.sdc
     set split_buffers [lmap inst [$block getInsts] {
-        if {![string match split_se_* [$inst getName]]} continue
+        if {![string match split_* [$inst getName]]} continue
         $inst getName
     }]
 }
@@ -117,7 +121,11 @@ if {!$routed} {
     set slew_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $::slew_log]]
     set split_nets {}
     foreach pin $slew_pins {
-        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set sta_pin [get_pins -quiet $pin]
+        if {![llength $sta_pin]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $sta_pin]
         if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
             continue
         }
@@ -142,7 +150,7 @@ if {!$routed} {
     if {$resume} {
         set split_nets {}
         foreach inst [$block getInsts] {
-            if {[string match split_se_* [$inst getName]]} {
+            if {[string match split_* [$inst getName]]} {
                 lappend split_buffers [$inst getName]
             }
         }
@@ -198,6 +206,111 @@ if {!$routed} {
         }
     }
     utl::info FLW 154 "eco3: [llength $split_buffers] buffers split the nets"
+
+    # The route of every signal net below moves slews and hold by several
+    # picoseconds: on the rebuilt slice of run "second rebuild with the AXI
+    # reset mend" four scan input pins under the limit here reached 349.1 ps
+    # at sign-off, and two SRAM write-data pins missed hold at FF by 6.5 ps
+    # behind cells of the slowest flavour, which swaps cannot mend. So pins
+    # over eco3_slew_fraction of their limit on nets too small to split get
+    # a buffer beside their driver where setup at the pin keeps
+    # eco3_drive_setup, and pins whose hold slack is under
+    # eco3_delay_margin at either corner, with the scan enable free, get a
+    # delay cell in front of them where setup at SS keeps eco3_setup_margin
+    # after its delay.
+    set eco3_slew_fraction 0.85
+    set eco3_delay_margin 8.0
+    set eco3_drive_setup 25.0
+    set drive_buffers {}
+    set delay_cells {}
+    if {!$resume} {
+        set slew_limit 320.0
+        set_max_transition [expr {$eco3_slew_fraction * $slew_limit}] [current_design]
+        free_scan_enable
+        tee -variable ::near_slew_log {report_check_types -max_slew -violators}
+        set_max_transition $slew_limit [current_design]
+        set near_pins [lsort -unique [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $::near_slew_log]]
+        set near_loads [dict create]
+        foreach pin $near_pins {
+            set sta_pin [get_pins -quiet $pin]
+            if {![llength $sta_pin]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $sta_pin]
+            if {$iterm eq "NULL" || [$iterm isOutputSignal] || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [lsearch -exact $split_nets $net] >= 0} {
+                continue
+            }
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            set setup [get_property $sta_pin slack_max]
+            if {$tied || ![string is double -strict $setup] || $setup < $eco3_drive_setup} {
+                continue
+            }
+            dict lappend near_loads [$net getName] $iterm
+        }
+        dict for {net_name iterms} $near_loads {
+            set cell [insert_driver_buffer $iterms $split_buffer split_drive_[llength $drive_buffers]]
+            if {$cell ne "NULL"} {
+                lappend drive_buffers [$cell getName]
+                lappend split_nets [$block findNet [$cell getName]_net] [[lindex $iterms 0] getNet]
+            }
+        }
+        utl::info FLW 163 "eco3: [llength $near_pins] pins over [expr {$eco3_slew_fraction * $slew_limit}] ps, [llength $drive_buffers] buffers beside the drivers of [dict size $near_loads] nets too small to split"
+
+        set delay_masters {HB1xp67_ASAP7_75t_R 13.0 HB2xp67_ASAP7_75t_R 20.0 HB3xp67_ASAP7_75t_R 27.0 HB4xp67_ASAP7_75t_R 35.0}
+        set hold_pins [dict create]
+        foreach corner $corners {
+            foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max [expr {$eco3_delay_margin * 1e-12}] -corner $corner] {
+                set iterm [sta::sta_to_db_pin [$end pin]]
+                if {$iterm eq "NULL"} {
+                    continue
+                }
+                set need [expr {$eco3_delay_margin - [$end slack] * 1e12}]
+                set name [$iterm getName]
+                if {![dict exists $hold_pins $name] || [lindex [dict get $hold_pins $name] 1] < $need} {
+                    dict set hold_pins $name [list $iterm $need [$end pin]]
+                }
+            }
+        }
+        set guarded 0
+        set plans {}
+        dict for {name entry} $hold_pins {
+            lassign $entry iterm need pin
+            set chosen HB4xp67_ASAP7_75t_R
+            set chosen_delay 35.0
+            foreach {master delay} $delay_masters {
+                if {$delay >= $need} {
+                    set chosen $master
+                    set chosen_delay $delay
+                    break
+                }
+            }
+            set setup [get_property $pin slack_max]
+            if {![string is double -strict $setup] || $setup - $chosen_delay < $eco3_setup_margin} {
+                incr guarded
+                continue
+            }
+            lappend plans [list $iterm $chosen]
+        }
+        foreach plan $plans {
+            lassign $plan iterm chosen
+            set cell [insert_delay $iterm $chosen split_hold_[llength $delay_cells]]
+            lappend delay_cells [$cell getName]
+            lappend split_nets [$block findNet [$cell getName]_net]
+        }
+        set_case_analysis 0 [get_ports $scan_enable_port]
+        utl::info FLW 164 "eco3: [dict size $hold_pins] pins under $eco3_delay_margin ps of hold, [llength $delay_cells] delay cells, $guarded left for setup"
+        lappend split_buffers {*}$drive_buffers {*}$delay_cells
+    }
 
     if {[llength $split_buffers] && !$resume} {
         source $platform/setRC.tcl
@@ -294,7 +407,7 @@ if {!$routed} {
     }
     if {$resume} {
         foreach inst [$block getInsts] {
-            if {[string match split_se_* [$inst getName]]} {
+            if {[string match split_* [$inst getName]]} {
                 set net [[$inst findITerm Y] getNet]
                 if {[$net getWire] eq "NULL"} {
                     lappend open_nets $net
@@ -369,6 +482,11 @@ proc setup_through {pin} {
     }
     return $worst
 }
+# setup at SS first: every cell of a path under the margin one flavour
+# faster, as in the top's rounds (flow/lib/flavour_swaps.tcl)
+source flow/lib/flavour_swaps.tcl
+set setup_swaps [setup_swap_rounds eco3 $slow_corner 4]
+utl::info FLW 165 "eco3: [llength $setup_swaps] setup swaps"
 set hold_swaps {}
 free_scan_enable
 for {set round 1} {$round <= 6} {incr round} {

@@ -33,6 +33,7 @@ source flow/lib/common.tcl
 source flow/lib/macro_gds.tcl
 source flow/lib/via_fix.tcl
 source flow/lib/flavour_swaps.tcl
+source flow/lib/delay_cells.tcl
 set phase $::env(ECO2_PHASE)
 set block_hook flow/$::env(BLOCK)/eco2.tcl
 
