@@ -213,7 +213,7 @@ $(OUT)/eco.log: $(OUT)/eco.hash
 eco2_script_counter_slice := $(LIB)/eco2.tcl
 eco2_script_counter_engine := $(LIB)/routed_eco.tcl
 eco2_inputs_counter_slice := $(LIB)/eco2.tcl $(LIB)/via_fix.tcl $(LIB)/signal_wires.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py
-eco2_inputs_counter_engine := $(LIB)/routed_eco.tcl $(LIB)/delay_cells.tcl $(LIB)/gate_views.tcl $(LIB)/flavour_swaps.tcl $(LIB)/final_views.tcl $(LIB)/via_fix.tcl \
+eco2_inputs_counter_engine := $(LIB)/routed_eco.tcl $(LIB)/delay_cells.tcl $(LIB)/signal_wires.tcl $(LIB)/gate_views.tcl $(LIB)/flavour_swaps.tcl $(LIB)/final_views.tcl $(LIB)/via_fix.tcl \
 	$(LIB)/cell_cuts.py $(LIB)/stream.py $(MACRO_GDS) $(wildcard $(FINAL_VIEWS)) flow/counter_engine/upper_grid.tcl $(OUT)/7_eco.spef
 eco2_needs_counter_engine := build/counter_slice/final/counter_slice.lef
 $(OUT)/eco2.hash: $(OUT)/eco.log $(eco2_needs_$(BLOCK)) FORCE

@@ -13,9 +13,11 @@
 #   edit    the hook's repairs in functional mode and legalization, with
 #           the wires of the nets to route again taken out, into
 #           8_eco_edited.odb
-#   route   the global and detailed route, into 8_eco_routed.odb, or into
-#           8_eco_unfinished.odb where the route leaves markers
-#   markers the nets of those markers routed again, into 8_eco_routed.odb
+#   route   the global and detailed route of every signal net but the
+#           clocks, into 8_eco_routed.odb, or into 8_eco_unfinished.odb
+#           where the route leaves markers
+#   markers the nets of those markers routed again, one iteration at a
+#           time, into 8_eco_routed.odb
 #   extract the wires of 8_eco_routed, into 8_eco.spef
 #   swap    the flavour swaps and the outputs of the stage
 # Each runs in a process of its own, one after the other: a session that
@@ -34,6 +36,7 @@ source flow/lib/macro_gds.tcl
 source flow/lib/via_fix.tcl
 source flow/lib/flavour_swaps.tcl
 source flow/lib/delay_cells.tcl
+source flow/lib/signal_wires.tcl
 set phase $::env(ECO2_PHASE)
 set block_hook flow/$::env(BLOCK)/eco2.tcl
 
@@ -74,6 +77,35 @@ proc count_markers {report} {
     set text [read $stream]
     close $stream
     return [llength [regexp -all -inline -line {^violation type} $text]]
+}
+
+# The router's own run of iterations turns, once no more than 100 markers
+# are left, to passes in tiles drawn from the guides or around stubborn
+# markers, for every iteration whose rip-up mode is neither 1 nor 3 (read
+# from the router's code: FlexDR::searchRepair); on the rebuilt top the
+# guides pass stopped with a length error (vector<bool>::_M_fill_insert)
+# in four runs (runs/top_eco2_rebuilt.rst). stepped_route runs the router
+# one search-and-repair iteration at a time (detailed_route
+# -single_step_dr), each with the settings of its step (size, offset, maze
+# iterations, costs of route shapes, markers and fixed shapes, decay,
+# rip-up mode and whether it follows the guides), until no marker is left
+# or the steps run out. Returns the markers left.
+proc stepped_route {report steps} {
+    detailed_route -single_step_dr -output_drc $report -verbose 1
+    set count 0
+    set markers -1
+    foreach step $steps {
+        set start [clock seconds]
+        drt::detailed_route_step_drt {*}$step
+        set markers [drt::detailed_route_num_drvs]
+        incr count
+        utl::info FLW 322 "eco2: route step $count ($step), $markers markers, [expr {[clock seconds] - $start}] s"
+        if {!$markers} {
+            break
+        }
+    }
+    drt::step_end
+    return $markers
 }
 
 proc setup_repair {} {
@@ -269,18 +301,18 @@ if {$phase eq "route"} {
     file delete $out/8_eco_unfinished.odb $out/8_eco_routed.odb
     load_stage 8_eco_edited
     setup_repair
-    # A whole global route: the incremental one takes up only nets that it
-    # routed before, and left split nets without guides on the slice
-    # (runs/slice_eco3.rst). The detailed route keeps the wires of every net
-    # that still has them. Once few markers are left, from the fourth
-    # iteration on, the router works in tiles drawn from the guides, and on
-    # the rebuilt top it stopped there with a length error
-    # (vector<bool>::_M_fill_insert) at 81 markers, whatever the cap (4, 20
-    # and 3 were tried); in the same place it had taken 49 GB at ten threads
-    # before. That route is open. The markers of every iteration are written
-    # (eco2_drc.rpt-N.rpt), so that the last ones stand when the router
-    # stops.
-    set eco2_route_iterations 4
+    # Every signal net but the clocks loses its wires and is routed anew
+    # on a whole global route, as in the slice's rounds: with the wires of
+    # untouched nets kept, the router's guides pass stopped on the rebuilt
+    # top with a length error after three iterations (6,708, 171 and 81
+    # markers) in four runs, whatever the cap (runs/top_eco2_rebuilt.rst),
+    # where the top's own route from empty nets had gone through that pass.
+    # The incremental global route takes up only nets that it routed
+    # before, and left split nets without guides on the slice
+    # (runs/slice_eco3.rst). The cap is that of the route stage; the
+    # markers of every iteration are written (eco2_drc.rpt-N.rpt).
+    set eco2_route_iterations 5
+    remove_signal_wires
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2.rpt -allow_congestion
     detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1 -droute_end_iter $eco2_route_iterations \
@@ -318,8 +350,14 @@ if {$phase eq "markers"} {
     utl::info FLW 320 "eco2: [llength $nets] nets of the markers to route again ([join $nets {, }])"
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2_markers.rpt -allow_congestion
-    detailed_route -output_drc $reports/eco2_markers_drc.rpt -verbose 1 -droute_end_iter 4 -drc_report_iter_step 1
-    set markers [count_markers $reports/eco2_markers_drc.rpt]
+    # the nets without wires first (rip-up mode 3), then every net of each
+    # tile (mode 1), over the whole block; neither mode enters the tile passes
+    set markers [stepped_route $reports/eco2_markers_drc.rpt {
+        {7 0 3 8 0 8 0.95 3 1}
+        {7 -2 3 8 8 8 0.95 1 1}
+        {7 -5 3 8 8 8 0.95 1 1}
+        {7 -1 3 8 8 8 0.95 1 1}
+    }]
     utl::info FLW 312 "eco2: detailed route of the markers' nets left $markers markers"
     if {$markers} {
         utl::error FLW 313 "eco2: the detailed route left $markers markers"
