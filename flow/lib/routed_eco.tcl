@@ -351,12 +351,16 @@ if {$phase eq "markers"} {
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2_markers.rpt -allow_congestion
     # the nets without wires first (rip-up mode 3), then every net of each
-    # tile (mode 1), over the whole block; neither mode enters the tile passes
+    # tile (mode 1) with the cost of markers and without the guides, over
+    # the whole block; neither mode enters the tile passes. On a small
+    # block (the flow scripts' gcd) with 21 nets' wires taken out, these
+    # steps left 13, 8 and 0 markers, where mode-1 steps that follow the
+    # guides without a marker cost left 2 after five steps.
     set markers [stepped_route $reports/eco2_markers_drc.rpt {
         {7 0 3 8 0 8 0.95 3 1}
-        {7 -2 3 8 8 8 0.95 1 1}
-        {7 -5 3 8 8 8 0.95 1 1}
-        {7 -1 3 8 8 8 0.95 1 1}
+        {7 -2 8 8 32 8 0.95 1 0}
+        {7 -5 8 8 32 8 0.95 1 0}
+        {7 -1 8 8 32 8 0.95 1 0}
     }]
     utl::info FLW 312 "eco2: detailed route of the markers' nets left $markers markers"
     if {$markers} {
