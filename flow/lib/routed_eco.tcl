@@ -337,6 +337,14 @@ if {$phase eq "markers"} {
     }
     load_stage 8_eco_unfinished
     setup_repair
+    # ECO2_MARKERS_KEEP=1 finishes the route as it stands, its markers left
+    # for sign-off's routing and drc groups to judge, where the steps below
+    # would not end within the time at hand (each goes over the whole top)
+    if {[info exists ::env(ECO2_MARKERS_KEEP)] && $::env(ECO2_MARKERS_KEEP)} {
+        utl::warn FLW 323 "eco2: ECO2_MARKERS_KEEP=1, the route's [count_markers $reports/eco2_drc.rpt] markers are kept"
+        finish_route
+        exit
+    }
     set stream [open $reports/eco2_drc.rpt]
     set nets [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
     close $stream
