@@ -220,11 +220,10 @@ $(OUT)/eco2.hash: $(OUT)/eco.log $(eco2_needs_$(BLOCK)) FORCE
 	$(call stamp,$(eco2_inputs_$(BLOCK)) $(COMMON) $(SDC) $(wildcard flow/$(BLOCK)/eco2.tcl) $(OUT)/7_eco.odb)
 
 # the top's round runs its sessions one after the other (flow/lib/routed_eco.tcl).
-# ECO2_MARKERS_KEEP=1 (the default) finishes the route with the markers that
-# the route session left, for sign-off's routing and drc groups to judge: on
-# the rebuilt top the markers session's steps over the whole top took the
-# route session's 4 markers to 40, 595, 111 and 139 (runs/rebuild_3.rst).
-ECO2_MARKERS_KEEP ?= 1
+# ECO2_MARKERS_KEEP=1 finishes the route with the markers that the route
+# session left, for sign-off's routing and drc groups to judge, in place of
+# the markers session's own route of their nets.
+ECO2_MARKERS_KEEP ?= 0
 eco2_phase = $(call run,env ECO2_PHASE=$(1) ECO2_MARKERS_KEEP=$(ECO2_MARKERS_KEEP) $(OPENROAD) $(eco2_script_$(BLOCK)),$(OUT)/eco2_$(1).log)
 $(OUT)/eco2.log: $(OUT)/eco2.hash
 ifeq ($(BLOCK),counter_engine)

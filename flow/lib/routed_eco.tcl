@@ -338,37 +338,48 @@ if {$phase eq "markers"} {
     load_stage 8_eco_unfinished
     setup_repair
     # ECO2_MARKERS_KEEP=1 finishes the route as it stands, its markers left
-    # for sign-off's routing and drc groups to judge, where the steps below
-    # would not end within the time at hand (each goes over the whole top)
+    # for sign-off's routing and drc groups to judge
     if {[info exists ::env(ECO2_MARKERS_KEEP)] && $::env(ECO2_MARKERS_KEEP)} {
         utl::warn FLW 323 "eco2: ECO2_MARKERS_KEEP=1, the route's [count_markers $reports/eco2_drc.rpt] markers are kept"
         finish_route
         exit
     }
+    # The signal nets of the markers lose their wires; clock and supply
+    # nets keep theirs, and the repair steps may move a clock net's wire
+    # where it meets a marker.
     set stream [open $reports/eco2_drc.rpt]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
     close $stream
     set block [ord::get_db_block]
-    foreach name $nets {
+    set nets {}
+    foreach name $names {
         set net [$block findNet [string range $name 4 end]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        lappend nets [$net getName]
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 320 "eco2: [llength $nets] nets of the markers to route again ([join $nets {, }])"
+    utl::info FLW 320 "eco2: [llength $nets] signal nets of the markers to route again ([join $nets {, }])"
     set_global_routing_layer_adjustment $routing_layers $layer_adjustment
     global_route -congestion_report_file $reports/congestion_eco2_markers.rpt -allow_congestion
-    # the nets without wires first (rip-up mode 3), then every net of each
-    # tile (mode 1) with the cost of markers and without the guides, over
-    # the whole block; neither mode enters the tile passes. On a small
-    # block (the flow scripts' gcd) with 21 nets' wires taken out, these
-    # steps left 13, 8 and 0 markers, where mode-1 steps that follow the
-    # guides without a marker cost left 2 after five steps.
+    # The nets without wires first (rip-up mode 3, on the guides), then
+    # repair steps in the tiles of the markers only (mode 0) with a rising
+    # cost of markers. On the third rebuild's top these took the route
+    # session's 4 markers to 16, 2, 2 and 0 (29 minutes at eight threads,
+    # 22 of them in the first step); steps that rip up every net of each
+    # tile (mode 1) over the whole top had taken 40 markers to 595, 111 and
+    # 139 (runs/rebuild_3.rst).
     set markers [stepped_route $reports/eco2_markers_drc.rpt {
         {7 0 3 8 0 8 0.95 3 1}
-        {7 -2 8 8 32 8 0.95 1 0}
-        {7 -5 8 8 32 8 0.95 1 0}
-        {7 -1 8 8 32 8 0.95 1 0}
+        {7 -2 8 8 32 8 0.95 0 0}
+        {7 -5 8 8 32 8 0.95 0 0}
+        {7 -1 8 8 32 8 0.95 0 0}
+        {7 -3 8 8 64 8 0.95 0 0}
+        {7 -4 8 8 64 8 0.95 0 0}
+        {7 -6 8 8 128 8 0.95 0 0}
     }]
     utl::info FLW 312 "eco2: detailed route of the markers' nets left $markers markers"
     if {$markers} {
