@@ -39,10 +39,8 @@ copy. ``scan_enable`` is left out at both levels. A level's mean is the mean
 arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
-The figures below come from ``make clock-arrival`` on tree 10's ``8_eco``
-with the slices' ``9_eco`` (run "top ECO round 2 on tree 10"; the figures
-of ``7_eco``, before the round's clock buffers in front of the early PCS
-registers, in brackets).
+The figures below come from ``make clock-arrival`` on the top's
+``8_eco`` with the slices' ``9_eco`` (run "third rebuild").
 
 .. list-table::
    :header-rows: 1
@@ -55,55 +53,54 @@ registers, in brackets).
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - 452.8 to 864.0 ps, mean 771.3 ps (54,437 sinks, all outside)
-       (446.9 to 857.9 ps, mean 770.1 ps)
+     - 433.0 to 850.4 ps, mean 769.3 ps (54,437 sinks, all outside)
      - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - 411.3 ps (411.0 ps)
+     - 417.4 ps
      - miss
    * - ``clk_out`` port
      - SS
      - 120 ps +/- 10 ps
-     - 163.7 ps (163.7 ps)
+     - 159.8 ps
      - miss
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - 404.9 ps (399.1 ps)
+     - 385.8 ps
      - met
    * - port registers of the top
      - SS
      - within 40 ps of the top's mean
-     - 102.8 ps (612 registers) (102.4 ps)
+     - 108.6 ps (610 registers)
      - miss
    * - port registers of the slices
      - SS
      - within 40 ps of the copy's mean
-     - 20.8 ps (3,176 registers) (20.8 ps)
+     - 17.6 ps (3,176 registers)
      - met
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - 64.3 ps (64.1 ps)
+     - 65.9 ps
      - miss
    * - port registers of the slices
      - FF
      - within 40 ps of the copy's mean
-     - 15.5 ps (15.5 ps)
+     - 13.6 ps
      - met
 
-Sign-off finds the top's 496 PCS port registers within 48.5 ps of the
-core clock's mean at every corner on ``8_eco``. The flat figure above
-counts the scan ports' registers too (612 in all), and its worst is a
-chain's end in the request buffer, ``u_request_buffer.bank0_entries[583]``,
-102.8 ps before the mean.
+Sign-off finds the top's 496 PCS port registers within 20.3 ps of the
+core clock's mean at SS on ``8_eco``. The flat figure above counts the
+scan ports' registers too (610 in all), and its worst is a chain's end in
+the request buffer, ``u_request_buffer.bank0_entries[25]``, 108.6 ps
+before the mean (801.6 ps at the top's core_clk registers).
 
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet
-sit at 595 ps, and ``clk_out`` leaves 43.7 ps later than its 120 ps;
-``axi_clk_out``, 4.9 ps later than its 400 ps, lies within its window.
+sit at 595 ps, and ``clk_out`` leaves 39.8 ps later than its 120 ps;
+``axi_clk_out``, 14.2 ps earlier than its 400 ps, lies within its window.
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest

@@ -361,6 +361,26 @@ Liberty with a 10% derate and is an estimate.
      - 81 routing markers after three iterations, then the router's error
      - 242,604 with fill and taps (round's start)
      - 93.7% with fill
+   * - third rebuild
+     - counter_slice
+     - ``9_eco``, SIGNOFF PASS
+     - +1.7 (extracted)
+     - 0.0
+     - +13.8 / +2.8 (extracted)
+     - 24 and 4 tiles at and over their tracks
+     - 0 routing markers; drc, lvs and routing groups pass
+     - 23,561 (sign-off)
+     - 54.8%
+   * - third rebuild
+     - counter_engine
+     - ``8_eco``, SIGNOFF OPEN (slack, electrical)
+     - -2.5 (extracted)
+     - -2.5
+     - +15.4 / -1.2 functional; -15.1 / -7.9 in shift mode (extracted)
+     - 200 and 4 tiles at and over their tracks, no overflow
+     - 0 routing markers after the markers session; drc, lvs and routing groups pass
+     - 56,588 (sign-off)
+     - 70.3%
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -401,3 +421,4 @@ Records
    rebuild_axi_reset
    rebuild_axi_reset_2
    top_eco2_rebuilt
+   rebuild_3

@@ -3,19 +3,19 @@ counter_engine,bench_cycles,5870
 counter_engine,bench_updates_per_cycle,2
 counter_engine,bench_window_end_ns,5909.4
 counter_engine,bench_window_start_ns,1544.4
-counter_engine,cell_area_um2,10515.8
+counter_engine,cell_area_um2,10672.9
 counter_engine,core_area_um2,221985
 counter_engine,die_area_um2,228445
-counter_engine,excepted_endpoints,768
+counter_engine,excepted_endpoints,720
 counter_engine,exceptions,18
-counter_engine,hold_slack_ns,-0.039334
+counter_engine,hold_slack_ns,-0.015106
 counter_engine,max_delays_ns,0.969697
 counter_engine,period_ns,6.4
-counter_engine,power_mw,333.209
-counter_engine,setup_slack_ns,0.00222
-counter_engine,synth_cells,33668
+counter_engine,power_mw,328.55
+counter_engine,setup_slack_ns,-0.002483
+counter_engine,synth_cells,33650
 counter_engine,timed_endpoints,78263
-counter_engine,wire_length_um,1.6525e+06
+counter_engine,wire_length_um,1.69808e+06
 counter_slice,bench_cycles,5870
 counter_slice,bench_updates_per_cycle,2
 counter_slice,bench_window_end_ns,5909.4
