@@ -93,7 +93,7 @@ ECO round, which CI does not run, the pending list and documents.
 | Slice cells | about 22,000 | 23,561 placed at sign-off | third rebuild, slice sign-off |
 | Slice insertion | its own, measured routed | core_clk 311.1 ps at SS; port registers within 17.8 ps of the mean | third rebuild, slice sign-off |
 | Slice starting utilization | 52% | 51.9% | `make check-floorplan` on `9_eco` |
-| Top placed setup at SS | within about 5% of the period (-48 ps) | +1.5 ps | third rebuild (as in run "second rebuild with the AXI reset mend") |
+| Top placed setup at SS | within about 5% of the period (-48 ps) | +1.5 ps | third rebuild |
 | Top global route | no overflow | no overflow in the route stage's trial; 200 tiles of the congestion map at their tracks and 4 over | third rebuild |
 | Top detailed route | clean | route stage: 3 markers after its cap of five iterations (27,172, 4,406, 2,832, 53, 3); second ECO round's route of every signal net: 4 markers after five, 0 after its markers session | third rebuild |
 | Top timing on global routes | 0 ps | setup at SS -76.9 ps, hold at FF -79.2 ps | third rebuild |
@@ -117,8 +117,8 @@ ECO round, which CI does not run, the pending list and documents.
 
 ## Open items
 
-Each is listed in `signoff/pending` with its figures; all figures are of
-run "third rebuild".
+Figures are of run "third rebuild". The first five items, and the
+rebuild's length, are rows of `signoff/pending`.
 
 - Top timing. Functional setup misses by 2.5 ps at SS at one endpoint of
   the merge (`u_response_merge.select1[8]` to `merge_lane1[85]`), and
