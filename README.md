@@ -74,9 +74,8 @@ a741023, sign-off configuration as committed): the slice's `9_eco` and
 the top's `8_eco`, each judged by a whole `signoff run`, and `make
 final-checks` on them. The bench, coverage and mutant figures are of the
 RTL as it stands (twelve runs, the `relock` run among them). CI (`bash
-.ci/run`) passed on commit 8385d3b in a clean clone with an empty build
-and an empty HOME in 19.9 minutes; later commits change the top's second
-ECO round, which CI does not run, the pending list and documents.
+.ci/run`) passed on commit 7f6b7c0 in a clean clone with an empty build
+and an empty HOME in 19.3 minutes; later commits change the README only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -133,9 +132,14 @@ rebuild's length, are rows of `signoff/pending`.
   inputs of repeaters on the bay's long wires (the worst `wire17985/A`,
   537.9 ps), the scan output gates (`scan_out_gate_24/A`, 526.7 ps), the
   reference clock's root buffer (468.9 ps, behind the round's repeater on
-  its input wire) and two FIFO clock-gate enables (322.6 ps). The round's
-  slew repair runs before its route; after the route only flavour swaps
-  follow (58 swaps, 36 pins left).
+  its input wire) and two FIFO clock-gate enables (322.6 ps). The worst
+  nets are long: from driver to sink, 216 um from a BUFx16f to
+  `wire17985`, 180 um from a BUFx2 to `wire11258`, 175 um from slice 1's
+  scan output to its gate, and 292 um from the repeater by the reference
+  clock's pin to the root buffer at the west end (Manhattan distances
+  between the cells' origins on `8_eco`). The round's slew repair runs
+  before its route; after the route only flavour swaps follow (58 swaps,
+  36 pins left).
 - Top tree. Flat, the sinks arrive at SS between 433.0 and 850.4 ps
   (mean 769.3 ps, skew 417.4 ps) against 595 +/- 50 ps and a skew of 100
   ps; `clk_out` leaves at 159.8 ps against 120 +/- 10 ps. The FIFOs'
