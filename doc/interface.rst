@@ -445,11 +445,13 @@ synchronization. ``lock_lost`` is set when lock falls after it has been
 high, and is cleared only by ``pll_reset_n``. ``apply_busy`` is high from a
 write of 1 to PLL_APPLY until the load has been acknowledged from the
 reference clock domain. The request and the acknowledge each cross two
-synchronizers there and back, so ``apply_busy`` falls at most 8 ref_clk
-cycles and 7 axi_clk edges after the B response of the write (65 ns with
-dividers 5 and 33). A pair that makes the PLL relock stops axi_clk on the
-way, and the axi_clk edges count once it runs again. ``overflow`` is set
-by a request without a credit and is cleared by a core reset.
+synchronizers there and back, so with the pair already in use ``apply_busy``
+falls at most 8 ref_clk cycles and 7 axi_clk edges after the B response of
+the write (65 ns with dividers 5 and 33). With a pair that makes the PLL
+relock, axi_clk stops on the way, and ``apply_busy`` falls at most 8
+ref_clk cycles and 7 axi_clk edges after the clocks start again.
+``overflow`` is set by a request without a credit and is cleared by a core
+reset.
 
 Divider apply. A write of 1 to PLL_APPLY while ``apply_busy`` is low copies
 PLL_DIVIDER into holding registers that no reset clears, and starts a
@@ -457,7 +459,12 @@ request to the reference clock domain. There the pair is loaded into the
 divider registers that drive the PLL, and the load is acknowledged. A write
 of 1 while ``apply_busy`` is high is ignored. A write to PLL_DIVIDER during
 the apply does not change the pair being applied. New dividers make the PLL
-relock, and software applies them only while PCS traffic is stopped.
+relock, and software applies them only while PCS traffic is stopped. An
+apply whose PLL_APPLY write was executed (``s_axi_bvalid`` raised) before
+``pll_reset_n`` fell is dropped: the PLL locks with 5 and 33 and stays
+there, and ``apply_busy`` falls at most 8 ref_clk cycles and 7 axi_clk
+edges after the clocks start again. A write of 1 executed after the start
+is a new apply.
 
 Resets
 ------
@@ -504,8 +511,10 @@ AXI domain is in reset ``s_axi_awready``, ``s_axi_wready``,
 core domain is in reset ``pcs_ready`` is low.
 
 Only ``axi_reset_n`` resets the AXI domain, as it resets the AXI master, so
-it must be asserted at power-on. It may rise before the clocks start. The
-AXI domain then leaves reset after axi_clk has started.
+it must be asserted at power-on. It must stay low for at least 16 axi_clk
+cycles after axi_clk starts: the AXI registers reset synchronously, so
+until the domain reset acts at the second edge the AXI outputs hold the
+state that they powered up in.
 
 Loss of lock. When the PLL drops lock, the lock gate stops core_clk and
 axi_clk, the core domain is held in reset, and ``lock_lost`` is set. When

@@ -190,10 +190,11 @@ counters at the end against the model, and ends with a summary line and
    * - ``pll``
      - Power-up with ``core_reset_n`` high and random AXI and PCS inputs,
        in which ``axi_reset_n`` rises with ``pll_reset_n``, before the
-       clocks start. Lock at 5 and 33 with the period measured, an apply of
-       10/66, loss of lock in mid-traffic through ``pll_force_unlock``
-       (clocks stopped low, the core domain restarted, ``lock_lost`` set,
-       dividers and AXI registers kept), ``pll_reset_n`` of 20 and of 10
+       clocks start, earlier than Interface, Resets allows (the AXI outputs
+       are judged from the eighth ``clk_out`` edge). Lock at 5 and 33 with
+       the period measured, an apply of 10/66, loss of lock in mid-traffic
+       through ``pll_force_unlock`` (clocks stopped low, the core domain
+       restarted, ``lock_lost`` set, dividers and AXI registers kept), ``pll_reset_n`` of 20 and of 10
        cycles in mid-traffic with ``PLL_DIVIDER`` kept, all three resets
        together at their minimum lengths, and ``pll_reset_n`` landing in
        each of nine reference cycles of an apply. The ``PLL_APPLY`` write
@@ -370,9 +371,11 @@ Not checked
   OKAY, or zero with SLVERR, and requires that the read completes.
 - How soon after ``axi_reset_n`` falls the AXI outputs must be low. The
   bench allows three edges.
-- Whether an apply that ``pll_reset_n`` cuts is dropped or loaded after the
-  reset is not given by the specification. The bench accepts either, and
-  requires a second relock with ``lock_lost`` set for a load.
+- That an apply whose ``PLL_APPLY`` write was executed before
+  ``pll_reset_n`` fell is dropped (Interface, Divider apply). For each of
+  its nine cuts the ``pll`` run accepts a drop, or a load after the reset
+  with a second relock and ``lock_lost`` set, and does not tell whether the
+  write was executed before the cut or after the clocks started.
 - Bits outside the named fields of ``CONTROL``, ``STATUS``,
   ``PLL_DIVIDER``, ``PLL_APPLY`` and ``PLL_ACTIVE`` are masked.
 - The full-table stall of the hazard table, which cannot occur at 8 to 24

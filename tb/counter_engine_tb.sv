@@ -2466,9 +2466,11 @@ module counter_engine_tb;
     after_pll_reset("after all resets together", DIVIDER_RESET);
 
     // pll reset in each reference cycle of the divider apply
-    // The PLL_APPLY write completes across the reset. The specification does
-    // not say whether the apply is then dropped or loaded after the reset,
-    // with a second relock, so either is accepted.
+    // The PLL_APPLY write completes across the reset. An apply whose write
+    // was executed before the cut is dropped, and one executed after the
+    // clocks start is loaded with a second relock (Interface, Divider apply).
+    // The run does not tell which of the two the write was, so either
+    // outcome is accepted.
     loaded = 0;
     dropped = 0;
     for (int offset = 0; offset <= 8; offset++) begin
