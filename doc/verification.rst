@@ -328,8 +328,8 @@ simulation time that Verilator reports for the run.
      - pass
      - 8,480
      - 0.39 s
-     - lock 34 reference cycles after ``pll_reset_n`` rises, 1 of 9 applies
-       cut by ``pll_reset_n`` loaded after it
+     - lock 34 reference cycles after ``pll_reset_n`` rises, 1 of the 9
+       ``PLL_APPLY`` writes across a ``pll_reset_n`` pulse loaded after it
    * - ``relock``
      - pass
      - 5,139
