@@ -74,8 +74,8 @@ a741023, sign-off configuration as committed): the slice's `9_eco` and
 the top's `8_eco`, each judged by a whole `signoff run`, and `make
 final-checks` on them. The bench, coverage and mutant figures are of the
 RTL as it stands (twelve runs, the `relock` run among them). CI (`bash
-.ci/run`) passed on commit 7f6b7c0 in a clean clone with an empty build
-and an empty HOME in 19.3 minutes; later commits change the README only.
+.ci/run`) passed on commit 08053de in a clean clone with an empty build
+and an empty HOME in 17.9 minutes; the later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
