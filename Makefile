@@ -241,8 +241,11 @@ else
 endif
 
 # a third round on the second one's database and extracted wires, into
-# 9_eco.odb, .gds, .v and .spef: nets over the slew limit split by new
-# buffers, and hold mended by threshold flavour swaps (flow/lib/eco3.tcl)
+# 9_eco.odb, .gds, .v and .spef. The slice's splits the nets over the slew
+# limit by new buffers and mends hold by delay cells and threshold flavour
+# swaps (flow/lib/eco3.tcl); the top's adds, removes and moves cells after
+# its second round's route, routes only the nets that they change, and swaps
+# flavours on the new wires (flow/lib/routed_repair.tcl).
 # ECO3_SPLIT=1 splits the nets over the slew limit and routes them again
 # after a whole global route (flow/lib/eco3.tcl); ECO3_SPLIT=0 leaves them.
 # The setting is kept in a file of its own that changes only with it.
@@ -252,12 +255,48 @@ $(OUT)/eco3.settings: FORCE
 	@echo "ECO3_SPLIT=$(ECO3_SPLIT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+eco3_inputs_counter_slice := $(LIB)/eco3.tcl $(LIB)/delay_cells.tcl $(LIB)/flavour_swaps.tcl $(LIB)/via_fix.tcl $(LIB)/signal_wires.tcl \
+	$(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef
+eco3_inputs_counter_engine := $(LIB)/routed_repair.tcl $(LIB)/routed_procs.tcl $(LIB)/delay_cells.tcl $(LIB)/gate_views.tcl \
+	$(LIB)/flavour_swaps.tcl $(LIB)/final_views.tcl $(LIB)/port_registers.tcl $(LIB)/via_fix.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py \
+	$(MACRO_GDS) $(wildcard $(FINAL_VIEWS)) $(COMMON) $(SDC) flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/eco3.tcl \
+	$(OUT)/8_eco.odb $(OUT)/8_eco.spef
 $(OUT)/eco3.hash: $(OUT)/eco2.log $(OUT)/eco3.settings FORCE
-	$(call stamp,$(LIB)/eco3.tcl $(LIB)/delay_cells.tcl $(LIB)/flavour_swaps.tcl $(LIB)/via_fix.tcl $(LIB)/signal_wires.tcl $(LIB)/cell_cuts.py $(LIB)/stream.py $(COMMON) $(FLOW_SDC) flow/$(BLOCK)/clock.tcl $(OUT)/eco3.settings $(OUT)/8_eco.odb $(OUT)/8_eco.spef)
+	$(call stamp,$(eco3_inputs_$(BLOCK)))
 
+ifeq ($(BLOCK),counter_engine)
+# The top's third round (flow/lib/routed_repair.tcl) runs its sessions one
+# after the other: a survey of each mode at each corner, one corner a
+# session as sign-off times them (four at a time), the clock session at SS
+# alone, the hold sessions one mode and one corner each, the edit session
+# at SS alone, then route, extract and swap.
+eco3_phase = $(call run,env ECO3_PHASE=$(1) $(2) $(OPENROAD) $(LIB)/routed_repair.tcl,$(OUT)/eco3_$(3).log)
+eco3_survey = env ECO3_PHASE=survey ECO3_MODE=$(1) CORNER=$(2) THREADS=2 $(OPENROAD) $(LIB)/routed_repair.tcl \
+	> $(OUT)/eco3_survey_$(1)_$(2).log 2>&1
+$(OUT)/eco3.log: $(OUT)/eco3.hash
+	@echo "$(BLOCK): eco3 surveys"
+	@rm -f $(OUT)/eco3_survey_*.log $(OUT)/9_eco_survey_*.txt; \
+	$(call eco3_survey,func,SS) & $(call eco3_survey,func,FF) & $(call eco3_survey,shift,SS) & \
+		$(call eco3_survey,shift,FF) & wait; \
+	$(call eco3_survey,capture,SS) & $(call eco3_survey,capture,FF) & wait; \
+	for log in $(OUT)/eco3_survey_*.log; do grep -q "FLW-0350" $$log || { tail -n 20 $$log; exit 1; }; done
+	$(call eco3_phase,clock,CORNER=SS,clock)
+	$(call eco3_phase,test,ECO3_MODE=func CORNER=FF,test_func_FF)
+	$(call eco3_phase,test,ECO3_MODE=shift CORNER=SS,test_shift_SS)
+	$(call eco3_phase,test,ECO3_MODE=shift CORNER=FF,test_shift_FF)
+	$(call eco3_phase,test,ECO3_MODE=capture CORNER=SS,test_capture_SS)
+	$(call eco3_phase,test,ECO3_MODE=capture CORNER=FF,test_capture_FF)
+	$(call eco3_phase,edit,CORNER=SS,edit)
+	$(call eco3_phase,route,,route)
+	$(call eco3_phase,extract,,extract)
+	$(call eco3_phase,swap,,swap)
+	@cat $(foreach phase,survey_func_SS clock test_func_FF test_shift_SS test_shift_FF test_capture_SS test_capture_FF \
+		edit route extract swap,$(OUT)/eco3_$(phase).log) > $@
+else
 $(OUT)/eco3.log: $(OUT)/eco3.hash
 	$(call run,env ECO3_SPLIT=$(ECO3_SPLIT) $(OPENROAD) $(LIB)/eco3.tcl,$(OUT)/eco3.log.new)
 	@mv $(OUT)/eco3.log.new $@
+endif
 
 # Views for the level above, one session a corner, from the stage that the
 # block's setup names: the placed block until it is routed, then the final one.
@@ -324,6 +363,7 @@ signoff-build:
 	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) eco
 	$(MAKE) THREADS=$(SIGNOFF_JOBS) final-views
 	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) eco2
+	$(MAKE) BLOCK=counter_engine THREADS=$(SIGNOFF_JOBS) eco3
 
 signoff-checks: signoff-slice signoff-engine final-checks
 

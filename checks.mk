@@ -140,7 +140,7 @@ case-engine_cell_near_pll:
 
 # scan shift simulation on the final netlists
 SLICE_NETLIST ?= build/counter_slice/6_final.v
-ENGINE_NETLIST ?= build/counter_engine/8_eco.v
+ENGINE_NETLIST ?= build/counter_engine/9_eco.v
 SCAN_SHIFT := scripts/scan_shift.py --threads $(THREADS)
 counter_slice_shift_netlists = $(SLICE_NETLIST)
 counter_engine_shift_netlists = $(ENGINE_NETLIST) $(SLICE_NETLIST)
@@ -204,9 +204,10 @@ case-scan_inputs_enable_inverted:
 # the project's checks on the final layouts, for make signoff; the slice is
 # judged after its three ECO rounds, and the top reads the finished slice's views
 FINAL_SLICE := 9_eco
-# the top after its second ECO round (new cells, a route of their nets and
+# the top after its third ECO round (cells added, removed and moved after
+# its second round's route, a route of the nets that they change and
 # flavour swaps on the new wires)
-FINAL_ENGINE := 8_eco
+FINAL_ENGINE := 9_eco
 .PHONY: final-checks
 final-checks:
 	$(MAKE) BLOCK=counter_slice CHECK_STAGE=$(FINAL_SLICE) check-floorplan
@@ -224,9 +225,9 @@ final-checks:
 	$(MAKE) clock-arrival
 
 # flat timing and clock arrival across both levels, on the final netlists and SPEFs
-FLAT_ENGINE_NETLIST ?= build/counter_engine/8_eco.v
+FLAT_ENGINE_NETLIST ?= build/counter_engine/9_eco.v
 FLAT_SLICE_NETLIST ?= build/counter_slice/$(FINAL_SLICE).v
-FLAT_ENGINE_SPEF ?= build/counter_engine/8_eco.spef
+FLAT_ENGINE_SPEF ?= build/counter_engine/$(FINAL_ENGINE).spef
 FLAT_SLICE_SPEF ?= build/counter_slice/$(FINAL_SLICE).spef
 export FLAT_ENGINE_NETLIST FLAT_SLICE_NETLIST FLAT_ENGINE_SPEF FLAT_SLICE_SPEF
 

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/counter_engine/synth.v"
-odb = "build/counter_engine/8_eco.odb"
-gds = "build/counter_engine/8_eco.gds"
+odb = "build/counter_engine/9_eco.odb"
+gds = "build/counter_engine/9_eco.gds"
 
 [[mode]]
 name = "func"
