@@ -189,12 +189,14 @@ if {$phase eq "survey"} {
     utl::info FLW 350 "eco3: survey of $mode at $corner written"
 }
 
-# the surveys of every mode and corner, as a dict keyed by mode and corner
+# the surveys of every mode and corner, as a dict keyed by mode and
+# corner; the session may have one corner loaded (CORNER), the surveys are
+# of all of them
 proc read_surveys {} {
-    global out corners
+    global out all_corners
     set surveys [dict create]
     foreach mode {func shift capture} {
-        foreach corner $corners {
+        foreach corner $all_corners {
             set file $out/9_eco_survey_${mode}_$corner.txt
             if {![file exists $file]} {
                 utl::error FLW 351 "eco3: no survey $file"
