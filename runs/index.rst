@@ -381,6 +381,16 @@ Liberty with a 10% derate and is an estimate.
      - 0 routing markers after the markers session; drc, lvs and routing groups pass
      - 56,588 (sign-off)
      - 70.3%
+   * - top third ECO round, first run
+     - counter_engine
+     - ``9_eco`` route session, not ended
+     - -2.5 (edit session, before the route)
+     -
+     -
+     -
+     - 3,821 markers after the route's first step
+     - 55,927 (edit session)
+     -
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -422,3 +432,4 @@ Records
    rebuild_axi_reset_2
    top_eco2_rebuilt
    rebuild_3
+   top_eco3

@@ -62,6 +62,17 @@ holds (run "third rebuild", flow of commits 84881e9 to a741023).
 The whole build takes longer than one working session of this machine;
 the run's stages and times are in its record (runs/rebuild_3.rst).
 
+The top's third ECO round (`make BLOCK=counter_engine eco3`, commits
+f976294 and later) follows the second round's route with cells that the
+route's figures call for, and writes `9_eco`, which
+`signoff/counter_engine.toml` and `make final-checks` now read. Its first
+run on the third rebuild's `8_eco` (runs/top_eco3.rst) has not ended: its
+route of the changed nets was still repairing markers when the working
+session stopped, so no `9_eco` exists and no sign-off has judged one. The
+top's figures in this README and in `signoff/pending` are those of
+`8_eco`, judged with the sign-off configuration of commit 14608b6, which
+read `8_eco`.
+
 The RTL was frozen at commit 7cc377e; its changes since are listed in
 doc/plan.rst, section RTL freeze.
 
@@ -118,6 +129,19 @@ and an empty HOME in 17.9 minutes; the later commits change documents only.
 
 Figures are of run "third rebuild". The first five items, and the
 rebuild's length, are rows of `signoff/pending`.
+
+- Top third ECO round. Its first run (runs/top_eco3.rst) decided, on the
+  surveys of `8_eco` one mode and one corner a session: 304 clock buffers
+  on the latest FIFO leaves one flavour faster (skew between sinks 404.9
+  ps in the session, against 417.4), clock buffers at the two earliest
+  port registers (within 90.0 ps of the mean, against 108.6), a repeater
+  on the reference clock's root net, 27 delay cells for the functional,
+  shift and capture hold misses, 86 hold buffers taken out and 636 chained
+  pairs of them made one delay cell each, three cells sized for setup and
+  31 repeaters on long nets over the slew limit: 55,927 placed cells,
+  against 56,588 on `8_eco`. These are the session's own figures before
+  the route; the route of the 1,069 changed nets had not ended when the
+  working session stopped.
 
 - Top timing. Functional setup misses by 2.5 ps at SS at one endpoint of
   the merge (`u_response_merge.select1[8]` to `merge_lane1[85]`), and
@@ -199,6 +223,7 @@ models need Rumur (`apt-get install rumur`).
 | `BLOCK=counter_engine TRIAL=name TRIAL_DENSITY=0.45 TRIAL_PAD=1 TRIAL_REGIONS=1 openroad -no_init -exit flow/lib/placement_trial.tcl` | a placement trial on the power-grid database, judged at global route (congestion map in `build/BLOCK/trial_name/`) |
 | `BLOCK=counter_engine THREADS=8 openroad -no_init -exit flow/lib/routed_repair_trial.tcl` | a trial of slew repair with new buffers on the routed top's `7_eco`, routed again into `7_trial.odb` (not a flow stage) |
 | `make final-views`, `make BLOCK=counter_engine eco2` | the slice's timing views from its last round (`build/counter_slice/final`), and the top's second ECO round on its routed `7_eco` into `8_eco` (sessions clock, test, edit, route, markers, extract and swap of `flow/lib/routed_eco.tcl`, each in a process of its own; `ECO2_MARKERS_KEEP=1` leaves the route session's markers for sign-off to judge in place of the markers session's route of their nets) |
+| `make BLOCK=counter_engine eco3` | the top's third ECO round on its routed `8_eco` into `9_eco`, which sign-off and `make final-checks` read (`flow/lib/routed_repair.tcl` with `flow/counter_engine/eco3.tcl`: surveys of each mode at each corner, one corner a session; clock, hold, edit, route, extract and swap sessions, each in a process of its own) |
 | `make model` | the Murphi models of the messages and the slice pipeline |
 | `make test-checks`, `make test-checks-scan-shift`, `make test-checks-scan-inputs`, `make test-checks-flat`, `make case-scan_reorder_first_tail` | the project's own checks, each on its bad inputs (the last one the tree stage's restitch check, on the placed top) |
 | `make final-checks` | the project's own checks on the final layouts |
