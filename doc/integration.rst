@@ -40,7 +40,8 @@ arrival at its own registers on the same clock, SRAM clock pins left out,
 and each slice copy has a mean of its own.
 
 The figures below come from ``make clock-arrival`` on the top's
-``8_eco`` with the slices' ``9_eco`` (run "third rebuild").
+``9_eco`` with the slices' ``9_eco`` (run "top third ECO round, first
+run", on run "third rebuild").
 
 .. list-table::
    :header-rows: 1
@@ -53,27 +54,27 @@ The figures below come from ``make clock-arrival`` on the top's
    * - insertion at every sink
      - SS
      - 595 ps +/- 50 ps
-     - 433.0 to 850.4 ps, mean 769.3 ps (54,437 sinks, all outside)
+     - 433.1 to 838.0 ps, mean 768.9 ps (54,437 sinks, all outside)
      - miss
    * - skew between sinks (latest less earliest)
      - SS
      - at most 100 ps
-     - 417.4 ps
+     - 404.9 ps
      - miss
    * - ``clk_out`` port
      - SS
      - 120 ps +/- 10 ps
-     - 159.8 ps
+     - 159.7 ps
      - miss
    * - ``axi_clk_out`` port
      - SS
      - 400 ps +/- 25 ps
-     - 385.8 ps
+     - 385.9 ps
      - met
    * - port registers of the top
      - SS
      - within 40 ps of the top's mean
-     - 108.6 ps (610 registers)
+     - 91.0 ps (610 registers)
      - miss
    * - port registers of the slices
      - SS
@@ -83,7 +84,7 @@ The figures below come from ``make clock-arrival`` on the top's
    * - port registers of the top
      - FF
      - within 40 ps of the top's mean
-     - 65.9 ps
+     - 55.1 ps
      - miss
    * - port registers of the slices
      - FF
@@ -91,11 +92,14 @@ The figures below come from ``make clock-arrival`` on the top's
      - 13.6 ps
      - met
 
-Sign-off finds the top's 496 PCS port registers within 20.3 ps of the
-core clock's mean at SS on ``8_eco``. The flat figure above counts the
-scan ports' registers too (610 in all), and its worst is a chain's end in
-the request buffer, ``u_request_buffer.bank0_entries[25]``, 108.6 ps
-before the mean (801.6 ps at the top's core_clk registers).
+Sign-off found the top's 496 PCS port registers within 20.3 ps of the
+core clock's mean at SS on ``8_eco``; its clocks group has not run on
+``9_eco``. The flat figure above counts the scan ports' registers too
+(610 in all), and its worst is a chain's end in the request buffer,
+``u_request_buffer.bank1_entries[432]``, 91.0 ps before the mean (800.1
+ps at the top's core_clk registers); the third ECO round gave the two
+earlier ones, 108.6 and 103.9 ps before the mean on ``8_eco``, a clock
+buffer each.
 
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet

@@ -103,20 +103,148 @@ A first edit session read only the SS surveys, since the session had one
 corner loaded, and took out 900 hold buffers on SS figures alone; the
 surveys are now read for both corners whatever the session loads.
 
-Route
------
+Route, extraction and swaps
+---------------------------
 
 The route session keeps every wire but those of the 1,069 changed nets
 and routes one search-and-repair iteration at a time, as the second
-round's markers session does. Its first step, which routes the nets
-without wires, took 872 s and left 3,821 markers (the second round's
-markers session, with 4 nets, left 16); the second step, repair in the
-markers' tiles only, stood at 2,052 markers at 40% after 13 minutes, at
-38.7 GB on eight threads.
+round's markers session does:
 
-The session had not ended when this working session had to stop, so the
-run has no ``9_eco``: no extraction, flavour swaps, sign-off or flat
-checks of it exist, and the figures of the top in the README and in
-``signoff/pending`` stay those of ``8_eco``. The edited database
-(``9_eco_edited.odb``) is in the build folder; the route, extract and swap
-sessions are the ones to run next.
+::
+
+   route step 1 (7 0 3 8 0 8 0.95 3 1), 3821 markers, 872 s
+   route step 2 (7 -2 8 8 32 8 0.95 0 0), 20 markers, 1928 s
+   route step 3 (7 -5 8 8 32 8 0.95 0 0), 0 markers, 16 s
+   eco3: detailed route of the changed nets left 0 markers
+   eco3: [INFO ANT-0002] Found 0 net violations.
+   grid V1: 359 cuts taken out, 176 vias rebuilt without some of theirs and 0 taken out whole, against 177713 cell cuts and 157746 router cuts
+
+The session took about 52 minutes on eight threads, 38.7 GB at most; the
+extraction took under a minute. The swap session (about 4 minutes, then
+the GDS):
+
+::
+
+   eco3_routed: SS setup worst -166.7 ps, total -7810.5 ps; hold worst 14.5 ps, total 0.0 ps
+   eco3_routed: FF setup worst 194.1 ps, total 0.0 ps; hold worst -0.5 ps, total -2.0 ps
+   eco3: setup round 1, 111 endpoints under 3.0 ps at SS (worst -166.7 ps), 552 of 553 cells made faster
+   eco3: setup round 2, 4 endpoints under 3.0 ps at SS (worst -14.2 ps), 20 of 20 cells made faster
+   eco3: 572 setup swaps
+   eco3: 1 slew swaps, 6 pins over their limit after them
+   eco3: 7 hold swaps
+   eco3: cells 242315, sequential 11877, SLVT 5285 (2.2%)
+   eco3: SS setup worst 2.3 ps, total 0.0 ps; hold worst 14.5 ps, total 0.0 ps
+   eco3: FF setup worst 194.1 ps, total 0.0 ps; hold worst -0.4 ps, total -0.4 ps
+   eco3: 55927 placed cells without fill, decaps, taps and macros
+
+The six slew pins on the session's timer at SS: ``clkbuf_top_1012/A``
+(418.5 ps, the root's branch to the AXI divider gate, left as above),
+``wire18106/Y`` (381.6 ps), ``eco2_hold_27/A`` (352.3 ps),
+``eco3_pair_delay_556/Y`` (332.1 ps) and two FIFO clock-gate enables
+(322.7 and 322.3 ps). The setup misses after the route (-166.7 ps at 111
+endpoints) were not read path by path; the first setup round's 552 swaps
+closed them on the session's timer. Which edit they come from is not
+known.
+
+Sign-off groups and flat checks on ``9_eco``
+--------------------------------------------
+
+``signoff run signoff/counter_engine.toml --only slack,electrical -j 8
+--out build/signoff/eco3_timing`` (about 16 minutes; the pending rows
+still gave ``8_eco``'s text in this run):
+
+::
+
+   OPEN  electrical   10 of 19 items passed
+         fail slew/func/SS: 6 pins over; worst clkbuf_top_1012/A 0.4185 ns (at most 0.32), wire18106/Y 0.3816 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst clkbuf_top_1012/A 0.4152 ns (at most 0.32)
+         fail slew/func/FF: 1 pins over; worst clkbuf_top_1012/A 0.4165 ns (at most 0.32)
+   OPEN  slack        60 of 63 items passed
+         fail hold/func/FF: -0.000397 ns (at least 0), u_dispatcher.dispatch_lane0[46]$_DFF_P_/QN to slice_req_lane0[46]$_DFF_P_/D; 2 of 25726 endpoints miss
+         fail hold/shift/FF and hold/capture/FF: the same two endpoints
+   figures: period_ns=6.4 setup_slack_ns=0.002622 hold_slack_ns=-0.000397
+   SIGNOFF PARTIAL counter_engine (not signed off): 0 passed; open: slack, electrical
+
+The other groups were not run: routing, lvs, drc, ir, clocks, equiv and
+the rest have not judged ``9_eco``.
+
+``make clock-arrival`` and ``make flat-timing`` on ``9_eco`` with the
+slices' ``9_eco``, and ``make check-slvt``:
+
+::
+
+   CHECK FAIL clock arrival SS func insertion at every sink: 433.1 to 838.0 ps, mean 768.9 ps (54437 sinks, 54437 outside), target 545 to 645 ps
+   CHECK FAIL clock arrival SS func skew between sinks: 404.9 ps, target at most 100 ps
+   CHECK FAIL clock arrival SS func clk_out port: 159.7 ps, target 110 to 130 ps
+   CHECK PASS clock arrival SS func axi_clk_out port: 385.9 ps, target 375 to 425 ps
+   CHECK FAIL clock arrival SS func port registers of the top: 91.0 ps from the top's mean (610 registers), target within 40 ps of the mean
+   CHECK FAIL clock arrival FF func port registers of the top: 55.1 ps from the top's mean (610 registers), target within 40 ps of the mean
+   CHECK PASS flat SS func setup: WNS 1.7 ps, TNS 0.0 ps, 0 endpoints violating; into the slices 64.4 ps, out of them 50.1 ps
+   CHECK PASS flat SS func hold: WNS 13.8 ps, TNS 0.0 ps, 0 endpoints violating; into the slices 60.5 ps, out of them 45.8 ps
+   CHECK FAIL flat SS shift hold: WNS -9.6 ps, TNS -19.0 ps, 3 endpoints violating; into the slices 18.5 ps, out of them 45.8 ps
+   CHECK PASS flat FF func setup: WNS 156.4 ps, TNS 0.0 ps, 0 endpoints violating; into the slices 303.1 ps, out of them 463.6 ps
+   CHECK FAIL flat FF func hold: WNS -24.5 ps, TNS -752.4 ps, 181 endpoints violating; into the slices 17.4 ps, out of them -24.5 ps
+   CHECK FAIL flat FF shift hold: WNS -36.9 ps, TNS -3306.7 ps, 213 endpoints violating; into the slices -5.0 ps, out of them -24.5 ps
+   CHECK PASS counter_engine SLVT: 1838 of 55927 cells (3.3%, at most 25%)
+   CHECK PASS all levels (8 x counter_slice and counter_engine) SLVT: 4886 of 244415 cells (2.0%, at most 25%)
+
+Capture mode gives the shift-mode figures; setup passes in all six flat
+sessions.
+
+Against the figures of tree 10's ``8_eco`` before the AXI reset mend and
+the third rebuild's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree 10
+     - Third rebuild, ``8_eco``
+     - This run, ``9_eco``
+   * - functional setup at SS, sign-off
+     - +2.2 ps
+     - -2.5 ps
+     - +2.6 ps
+   * - functional setup at SS, flat
+     - +2.2 ps
+     - -2.5 ps
+     - +1.7 ps
+   * - pins over 320 ps, SS / TT / FF
+     - 34 / 24 / 18, worst 460.2 ps
+     - 36 / 27 / 25, worst 537.9 ps
+     - 6 / 1 / 1, worst 418.5 ps
+   * - skew between sinks, flat, SS
+     - 411.3 ps
+     - 417.4 ps
+     - 404.9 ps
+   * - the top's port registers from its mean, flat, SS / FF
+     - 102.8 / 64.3 ps
+     - 108.6 / 65.9 ps
+     - 91.0 / 55.1 ps
+   * - top placed cells
+     - 56,322
+     - 56,588
+     - 55,927
+   * - all placed cells
+     - 244,514
+     - 245,076
+     - 244,415
+   * - hold at FF, sign-off, functional / shift
+     -
+     - -1.2 / -7.9 ps
+     - -0.4 / -0.4 ps
+   * - shift hold at SS, sign-off
+     -
+     - -15.1 ps
+     - met
+   * - flat hold, func SS / func FF / shift SS / shift FF
+     -
+     - -6.6 / -26.0 / -50.4 / -48.2 ps
+     - +13.8 / -24.5 / -9.6 / -36.9 ps
+   * - insertion mean, clk_out, axi_clk_out, flat
+     -
+     - 769.3, 159.8, 385.8 ps
+     - 768.9, 159.7, 385.9 ps
+
+Static IR, routing, lvs and drc on ``9_eco`` are not known; the round's
+new cells sit on the grid of ``8_eco``, which it does not change.

@@ -31,7 +31,8 @@ off; the router, which does, ends with no overflow.
 
 ![Routed counter_engine](doc/images/engine_routed.png)
 
-The third picture is the finished top of run "third rebuild" (`8_eco`),
+The third picture is the finished top of run "top third ECO round, first
+run" (`9_eco`),
 drawn from its GDS by `flow/lib/layout_picture.py`: the top's own wires
 and power grid on M2 (blue), M3 (green), M4 (yellow), M5 (orange), M6
 (red) and M7 (purple) over the slices' outlines in grey; the slices'
@@ -47,7 +48,9 @@ holds (run "third rebuild", flow of commits 84881e9 to a741023).
   SIGNOFF PASS (28 groups): setup at SS +1.7 ps, hold at FF +2.8 ps,
   worst slew 315.9 ps against 320 ps, static IR at SS 0.83% of 0.63 V
   (limit 1.0%), drc, lvs and routing clean, mutants 27 of 30 and 17 of 20.
-- Top: `signoff run signoff/counter_engine.toml` on its `8_eco` ends
+- Top, before its third ECO round: `signoff run
+  signoff/counter_engine.toml` (configuration of commit 14608b6) on its
+  `8_eco` ends
   SIGNOFF OPEN (27 groups pass). Routing, lvs and drc pass; static IR at SS
   passes (VSS 1.83%, VDD 1.71%, VDD_PLL 0.55% of 0.63 V, limit 2.0%; with
   the slice's own 0.83%, 2.66% of the 3% in all); the clocks group
@@ -63,15 +66,26 @@ The whole build takes longer than one working session of this machine;
 the run's stages and times are in its record (runs/rebuild_3.rst).
 
 The top's third ECO round (`make BLOCK=counter_engine eco3`, commits
-f976294 and later) follows the second round's route with cells that the
-route's figures call for, and writes `9_eco`, which
-`signoff/counter_engine.toml` and `make final-checks` now read. Its first
-run on the third rebuild's `8_eco` (runs/top_eco3.rst) has not ended: its
-route of the changed nets was still repairing markers when the working
-session stopped, so no `9_eco` exists and no sign-off has judged one. The
-top's figures in this README and in `signoff/pending` are those of
-`8_eco`, judged with the sign-off configuration of commit 14608b6, which
-read `8_eco`.
+f976294 and 235a78f) follows the second round's route with the cells that
+the routed figures call for, routes only the nets that they change, and
+writes `9_eco`, which `signoff/counter_engine.toml` and `make
+final-checks` read. Its first run, on the third rebuild's `8_eco`
+(runs/top_eco3.rst), gave:
+
+- `signoff run signoff/counter_engine.toml --only slack,electrical` on
+  `9_eco` (commit d0a9a56's configuration): setup met in every mode and
+  corner (+2.6 ps at SS); hold -0.4 ps at FF at 2 endpoints; 6 pins over
+  the slew limit at SS, 1 at TT and FF, the worst 418.5 ps. Both groups
+  stay open on their pending rows. **The other groups of the top's
+  sign-off, routing, lvs, drc, ir, clocks and equiv among them, have not
+  run on `9_eco`**; their figures below are of `8_eco`.
+- `make clock-arrival` and `make flat-timing` on `9_eco`: skew 404.9 ps,
+  mean 768.9 ps, port registers of the top within 91.0 ps (SS) and 55.1
+  ps (FF), `clk_out` 159.7 ps, `axi_clk_out` 385.9 ps; flat setup met in
+  every session, functional hold +13.8 ps at SS and -24.5 ps at FF (out
+  of the slices), shift hold -9.6 ps at SS and -36.9 ps at FF.
+- `make check-slvt`: 55,927 placed cells at the top (3.3% SLVT), 244,415
+  at all levels.
 
 The RTL was frozen at commit 7cc377e; its changes since are listed in
 doc/plan.rst, section RTL freeze.
@@ -81,12 +95,16 @@ doc/plan.rst, section RTL freeze.
 Figures come from the runs of `runs/index.rst`; SRAM timing rests on a
 typical-only Liberty with a 10% derate. Layout and sign-off figures are of
 run "third rebuild" (RTL of commit c10401e, flow of commits 84881e9 to
-a741023, sign-off configuration as committed): the slice's `9_eco` and
-the top's `8_eco`, each judged by a whole `signoff run`, and `make
-final-checks` on them. The bench, coverage and mutant figures are of the
-RTL as it stands (twelve runs, the `relock` run among them). CI (`bash
-.ci/run`) passed on commit 08053de in a clean clone with an empty build
-and an empty HOME in 17.9 minutes; the later commits change documents only.
+a741023): the slice's `9_eco` and the top's `8_eco`, each judged by a
+whole `signoff run`, and `make final-checks` on them; rows that name the
+top third ECO round are of its `9_eco` (flow of commits f976294 and
+235a78f), judged by the slack and electrical groups of `signoff run`
+alone, `make clock-arrival`, `make flat-timing` and `make check-slvt`.
+The bench, coverage and mutant figures are of the RTL as it stands
+(twelve runs, the `relock` run among them). CI (`bash .ci/run`) passed on
+commit 08053de in a clean clone with an empty build and an empty HOME in
+17.9 minutes; it has not run on the later commits, which add the top's
+third ECO round to the Makefile and change documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -107,17 +125,18 @@ and an empty HOME in 17.9 minutes; the later commits change documents only.
 | Top global route | no overflow | no overflow in the route stage's trial; 200 tiles of the congestion map at their tracks and 4 over | third rebuild |
 | Top detailed route | clean | route stage: 3 markers after its cap of five iterations (27,172, 4,406, 2,832, 53, 3); second ECO round's route of every signal net: 4 markers after five, 0 after its markers session | third rebuild |
 | Top timing on global routes | 0 ps | setup at SS -76.9 ps, hold at FF -79.2 ps | third rebuild |
-| Top setup at SS | 0 ps | -2.5 ps at one endpoint (`u_response_merge.select1[8]` to `merge_lane1[85]`), functional mode, extracted `8_eco` (miss); shift and capture setup met | third rebuild, top sign-off |
-| Top hold at FF | 0 ps | functional -1.2 ps at FF (5 endpoints), +15.4 ps at SS; shift and capture -15.1 ps at SS (4 endpoints behind `scan_in`) and -7.9 ps at FF (12) (miss) | third rebuild, top sign-off |
-| Top DRC, LVS, routing | clean | drc (on the deck's 467 of 2,332 windows), lvs and routing groups pass | third rebuild, top sign-off |
-| Top static IR | 2.0% at SS | VSS 1.83% (11.5 mV at `u_slice0`), VDD 1.71% (10.7 mV at `u_slice2`), VDD_PLL 0.55% of 0.63 V; with the slice's own 0.83%, 2.66% of 3% | third rebuild, top sign-off |
-| Top equivalence | final netlist equal to the RTL | equiv and rtl groups pass on `8_eco` | third rebuild, top sign-off |
-| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 433.0 to 850.4 ps at SS, mean 769.3 ps, skew 417.4 ps (miss) | `make clock-arrival`, third rebuild |
-| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 159.8 ps (miss), 385.8 ps (met), flat | `make clock-arrival`, third rebuild |
-| Port registers | within 40 ps of the mean | sign-off's 496 PCS port registers within 20.3 ps of their mean at SS, 13.4 ps at TT, 11.9 ps at FF; flat, the top's 610 port registers, the scan ports' included, 108.6 ps (SS) and 65.9 ps (FF) from the top's mean (miss); the slices' 17.6 ps (SS), 13.6 ps (FF) | top sign-off, `make clock-arrival`, third rebuild |
-| Flat timing | every mode and corner met | all 6 sessions fail: functional setup at SS -2.5 ps (1 endpoint), functional hold -6.6 ps at SS and -26.0 ps at FF (209 endpoints, on paths out of the slices), shift and capture hold -50.4 ps at SS and -48.2 ps at FF (390 endpoints) | `make flat-timing`, third rebuild |
-| Top cells | about 18,000, ceiling 36,000 | 56,588 placed at sign-off, without fill and taps (miss) | third rebuild, top sign-off |
-| SLVT share | at most 25% | slice 1.6%, top 2.7% (1,508 of 56,588), all levels 1.9% | `make check-slvt`, third rebuild |
+| Top setup at SS | 0 ps | +2.6 ps, every mode, extracted `9_eco` (on `8_eco` -2.5 ps) | top third ECO round, sign-off slack group |
+| Top hold at FF | 0 ps | -0.4 ps at FF at 2 endpoints (`u_dispatcher.dispatch_lane0[46]` to `slice_req_lane0[46]`) in every mode, met at SS, `9_eco` (miss; on `8_eco` -1.2 ps functional, -15.1 ps at SS and -7.9 ps at FF in shift and capture mode) | top third ECO round, sign-off slack group |
+| Top electrical | Liberty and SDC limits | 6 pins over 320 ps at SS, 1 at TT and FF, worst 418.5 ps (`clkbuf_top_1012/A`), `9_eco` (miss; on `8_eco` 36, worst 537.9 ps) | top third ECO round, sign-off electrical group |
+| Top DRC, LVS, routing | clean | on `8_eco`: drc (on the deck's 467 of 2,332 windows), lvs and routing groups pass; not run on `9_eco` (its route left 0 markers on the router's own check) | third rebuild, top sign-off |
+| Top static IR | 2.0% at SS | on `8_eco`: VSS 1.83% (11.5 mV at `u_slice0`), VDD 1.71% (10.7 mV at `u_slice2`), VDD_PLL 0.55% of 0.63 V; with the slice's own 0.83%, 2.66% of 3%; not run on `9_eco` | third rebuild, top sign-off |
+| Top equivalence | final netlist equal to the RTL | equiv and rtl groups pass on `8_eco`; not run on `9_eco` | third rebuild, top sign-off |
+| Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 433.1 to 838.0 ps at SS, mean 768.9 ps, skew 404.9 ps (miss) | `make clock-arrival` on `9_eco`, top third ECO round |
+| clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 159.7 ps (miss), 385.9 ps (met), flat | `make clock-arrival` on `9_eco`, top third ECO round |
+| Port registers | within 40 ps of the mean | sign-off's 496 PCS port registers within 20.3 ps of their mean at SS on `8_eco` (clocks group not run on `9_eco`); flat on `9_eco`, the top's 610 port registers, the scan ports' included, 91.0 ps (SS) and 55.1 ps (FF) from the top's mean (miss); the slices' 17.6 ps (SS), 13.6 ps (FF) | top sign-off of the third rebuild, `make clock-arrival` on `9_eco` |
+| Flat timing | every mode and corner met | setup met in all 6 sessions (functional at SS +1.7 ps); functional hold +13.8 ps at SS, -24.5 ps at FF (181 endpoints, on paths out of the slices); shift and capture hold -9.6 ps at SS (3 endpoints) and -36.9 ps at FF (213) (miss) | `make flat-timing` on `9_eco`, top third ECO round |
+| Top cells | about 18,000, ceiling 36,000 | 55,927 placed on `9_eco`, without fill, decaps and taps (miss); 244,415 at all levels | `make check-slvt` on `9_eco`, top third ECO round |
+| SLVT share | at most 25% | slice 1.6%, top 3.3% (1,838 of 55,927), all levels 2.0% | `make check-slvt` on `9_eco`, top third ECO round |
 | Scan chains | at most 300 flops | slice: 18 chains, longest 297; top: 184 chains with the slices', longest 297 | `make check-scan`, third rebuild |
 | Scan shift | every chain shifts | slice 18 of 18 (5,331 flops, 602 cycles); top 184 of 184 with the slices' `9_eco` (54,362 flops, 602 cycles) | `make check-scan-shift`, third rebuild |
 | Scan inputs in functional mode | false setup paths proved | 184 scan_in bits at the top and 18 in the slice reach only SI pins | `make check-scan-inputs`, third rebuild |
@@ -127,60 +146,40 @@ and an empty HOME in 17.9 minutes; the later commits change documents only.
 
 ## Open items
 
-Figures are of run "third rebuild". The first five items, and the
+Figures are of run "top third ECO round, first run" on `9_eco` where they
+name it, otherwise of run "third rebuild". The first five items, and the
 rebuild's length, are rows of `signoff/pending`.
 
-- Top third ECO round. Its first run (runs/top_eco3.rst) decided, on the
-  surveys of `8_eco` one mode and one corner a session: 304 clock buffers
-  on the latest FIFO leaves one flavour faster (skew between sinks 404.9
-  ps in the session, against 417.4), clock buffers at the two earliest
-  port registers (within 90.0 ps of the mean, against 108.6), a repeater
-  on the reference clock's root net, 27 delay cells for the functional,
-  shift and capture hold misses, 86 hold buffers taken out and 636 chained
-  pairs of them made one delay cell each, three cells sized for setup and
-  31 repeaters on long nets over the slew limit: 55,927 placed cells,
-  against 56,588 on `8_eco`. These are the session's own figures before
-  the route; the route of the 1,069 changed nets had not ended when the
-  working session stopped.
-
-- Top timing. Functional setup misses by 2.5 ps at SS at one endpoint of
-  the merge (`u_response_merge.select1[8]` to `merge_lane1[85]`), and
-  functional hold by 1.2 ps at FF at 5 endpoints (links from the slices'
-  request registers into the dispatcher). In shift and capture mode hold
-  misses by 15.1 ps at SS at 4 FIFO entries behind `scan_in` and by 7.9
-  ps at FF at 12 endpoints. The second ECO round repairs shift-mode hold
-  with delay cells before it routes every signal net anew; the new wires
-  moved these endpoints, and its last session can only swap flavours,
-  which ran out at these endpoints (5 left under 3 ps at FF).
-- Top electrical. 36 pins slew over 320 ps at SS (27 at TT, 25 at FF):
-  inputs of repeaters on the bay's long wires (the worst `wire17985/A`,
-  537.9 ps), the scan output gates (`scan_out_gate_24/A`, 526.7 ps), the
-  reference clock's root buffer (468.9 ps, behind the round's repeater on
-  its input wire) and two FIFO clock-gate enables (322.6 ps). The worst
-  nets are long: from driver to sink, 216 um from a BUFx16f to
-  `wire17985`, 180 um from a BUFx2 to `wire11258`, 175 um from slice 1's
-  scan output to its gate, and 292 um from the repeater by the reference
-  clock's pin to the root buffer at the west end (Manhattan distances
-  between the cells' origins on `8_eco`). The round's slew repair runs
-  before its route; after the route only flavour swaps follow (58 swaps,
-  36 pins left).
-- Top tree. Flat, the sinks arrive at SS between 433.0 and 850.4 ps
-  (mean 769.3 ps, skew 417.4 ps) against 595 +/- 50 ps and a skew of 100
-  ps; `clk_out` leaves at 159.8 ps against 120 +/- 10 ps. The FIFOs'
+- Top sign-off on `9_eco`. Only its slack and electrical groups have run;
+  routing, lvs, drc, ir, clocks, equiv, gatesim and the other groups
+  have not judged `9_eco`, and make final-checks' floorplan, scan, reset,
+  bumps, scan shift and scan input checks have not run on it. The
+  round's route left 0 markers and no antenna violation on the router's
+  own checks.
+- Top timing. Hold misses by 0.4 ps at FF at 2 endpoints in every mode
+  (`u_dispatcher.dispatch_lane0[46]` to `slice_req_lane0[46]`), which the
+  round's last hold swaps left; setup is met.
+- Top electrical. 6 pins slew over 320 ps at SS (1 at TT and FF): the
+  root's branch to the AXI divider gate (`clkbuf_top_1012/A`, 418.5 ps),
+  which the round leaves, since a repeater there takes the branch off the
+  core tree's root net; `wire18106/Y` (381.6 ps), a delay cell's input and
+  output and two FIFO clock-gate enables (322.7 ps).
+- Top tree. Flat, the sinks arrive at SS between 433.1 and 838.0 ps
+  (mean 768.9 ps, skew 404.9 ps) against 595 +/- 50 ps and a skew of 100
+  ps; `clk_out` leaves at 159.7 ps against 120 +/- 10 ps. The FIFOs'
   gated branches reach across the lower bay and set the depth, and the
   slices are padded to the top's mean so that the interface between them
-  holds. Sign-off's 496 PCS port registers lie within 20.3 ps of their
-  mean; the project's flat measure, which counts the scan ports'
-  registers too (610), puts them up to 108.6 ps from the top's mean, the
-  worst a chain's end in the request buffer.
-- Flat timing. With the slices' wires, functional hold misses by 26.0 ps
-  at FF at 209 endpoints on paths out of the slices, which sign-off on the
-  slices' timing views does not see, and shift hold by 50.4 ps at SS and
-  48.2 ps at FF (390 endpoints).
-- Top cells. 56,588 cells at sign-off against the specification's
-  ceiling of 36,000 for the top: the FIFO storage, the repeaters on the
-  lower bay's long wires and the hold buffers and delay cells of the tree
-  stage and the second ECO round.
+  holds. The project's flat measure of the top's port registers, which
+  counts the scan ports' registers too (610), puts them up to 91.0 ps from
+  the top's mean, the worst a chain's end in the request buffer.
+- Flat timing. With the slices' wires, functional hold misses by 24.5 ps
+  at FF at 181 endpoints on paths out of the slices, which sign-off on the
+  slices' timing views does not see, and shift hold by 9.6 ps at SS and
+  36.9 ps at FF (213 endpoints).
+- Top cells. 55,927 cells on `9_eco` against the specification's ceiling
+  of 36,000 for the top: the FIFO storage, the repeaters on the lower
+  bay's long wires and the hold buffers and delay cells of the tree stage
+  and the ECO rounds.
 - Lower bay. The response FIFOs (7,488 of the top's 11,877 sequential cells)
   and the merge's two 64-way selects fill the lower bay between slices 5
   and 6, which stays the top's slowest part to route (the route stage's
