@@ -383,13 +383,13 @@ Liberty with a 10% derate and is an estimate.
      - 70.3%
    * - top third ECO round, first run
      - counter_engine
-     - ``9_eco`` route session, not ended
-     - -2.5 (edit session, before the route)
+     - ``9_eco``, slack and electrical groups open (-0.4 ps hold at FF, 6 slew pins), other groups not run
+     - +2.6 (extracted)
+     - 0.0
+     - +14.5 / -0.4 in every mode (extracted)
      -
-     -
-     -
-     - 3,821 markers after the route's first step
-     - 55,927 (edit session)
+     - 0 routing markers on the router's own check
+     - 55,927 (``make check-slvt``)
      -
 
 Utilization of the top counts cells, taps and macros over the core. Top

@@ -123,7 +123,7 @@ third ECO round to the Makefile and change documents.
 | Slice starting utilization | 52% | 51.9% | `make check-floorplan` on `9_eco` |
 | Top placed setup at SS | within about 5% of the period (-48 ps) | +1.5 ps | third rebuild |
 | Top global route | no overflow | no overflow in the route stage's trial; 200 tiles of the congestion map at their tracks and 4 over | third rebuild |
-| Top detailed route | clean | route stage: 3 markers after its cap of five iterations (27,172, 4,406, 2,832, 53, 3); second ECO round's route of every signal net: 4 markers after five, 0 after its markers session | third rebuild |
+| Top detailed route | clean | route stage: 3 markers after its cap of five iterations (27,172, 4,406, 2,832, 53, 3); second ECO round's route of every signal net: 4 markers after five, 0 after its markers session; third ECO round's route of its 1,069 changed nets: 3,821, 20 and 0 markers in three steps | third rebuild, top third ECO round |
 | Top timing on global routes | 0 ps | setup at SS -76.9 ps, hold at FF -79.2 ps | third rebuild |
 | Top setup at SS | 0 ps | +2.6 ps, every mode, extracted `9_eco` (on `8_eco` -2.5 ps) | top third ECO round, sign-off slack group |
 | Top hold at FF | 0 ps | -0.4 ps at FF at 2 endpoints (`u_dispatcher.dispatch_lane0[46]` to `slice_req_lane0[46]`) in every mode, met at SS, `9_eco` (miss; on `8_eco` -1.2 ps functional, -15.1 ps at SS and -7.9 ps at FF in shift and capture mode) | top third ECO round, sign-off slack group |
