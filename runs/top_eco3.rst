@@ -165,8 +165,11 @@ still gave ``8_eco``'s text in this run):
    figures: period_ns=6.4 setup_slack_ns=0.002622 hold_slack_ns=-0.000397
    SIGNOFF PARTIAL counter_engine (not signed off): 0 passed; open: slack, electrical
 
-The other groups were not run: routing, lvs, drc, ir, clocks, equiv and
-the rest have not judged ``9_eco``.
+``signoff run signoff/counter_engine.toml --only
+equiv,rtl,gatesim,structure,size -j 8 --out build/signoff/eco3_netlist``
+(about 4 minutes): all five pass (gatesim 24 of 24, equiv 6 of 6, rtl 6
+of 6). The other groups were not run: routing, lvs, drc, ir, clocks,
+crossings, placement and the rest have not judged ``9_eco``.
 
 ``make clock-arrival`` and ``make flat-timing`` on ``9_eco`` with the
 slices' ``9_eco``, and ``make check-slvt``:

@@ -76,9 +76,11 @@ final-checks` read. Its first run, on the third rebuild's `8_eco`
   `9_eco` (commit d0a9a56's configuration): setup met in every mode and
   corner (+2.6 ps at SS); hold -0.4 ps at FF at 2 endpoints; 6 pins over
   the slew limit at SS, 1 at TT and FF, the worst 418.5 ps. Both groups
-  stay open on their pending rows. **The other groups of the top's
-  sign-off, routing, lvs, drc, ir, clocks and equiv among them, have not
-  run on `9_eco`**; their figures below are of `8_eco`.
+  stay open on their pending rows. With `--only
+  equiv,rtl,gatesim,structure,size`, those five groups pass on `9_eco`
+  (gatesim 24 of 24). **The other groups of the top's sign-off, routing,
+  lvs, drc, ir and clocks among them, have not run on `9_eco`**; their
+  figures below are of `8_eco`.
 - `make clock-arrival` and `make flat-timing` on `9_eco`: skew 404.9 ps,
   mean 768.9 ps, port registers of the top within 91.0 ps (SS) and 55.1
   ps (FF), `clk_out` 159.7 ps, `axi_clk_out` 385.9 ps; flat setup met in
@@ -130,7 +132,7 @@ third ECO round to the Makefile and change documents.
 | Top electrical | Liberty and SDC limits | 6 pins over 320 ps at SS, 1 at TT and FF, worst 418.5 ps (`clkbuf_top_1012/A`), `9_eco` (miss; on `8_eco` 36, worst 537.9 ps) | top third ECO round, sign-off electrical group |
 | Top DRC, LVS, routing | clean | on `8_eco`: drc (on the deck's 467 of 2,332 windows), lvs and routing groups pass; not run on `9_eco` (its route left 0 markers on the router's own check) | third rebuild, top sign-off |
 | Top static IR | 2.0% at SS | on `8_eco`: VSS 1.83% (11.5 mV at `u_slice0`), VDD 1.71% (10.7 mV at `u_slice2`), VDD_PLL 0.55% of 0.63 V; with the slice's own 0.83%, 2.66% of 3%; not run on `9_eco` | third rebuild, top sign-off |
-| Top equivalence | final netlist equal to the RTL | equiv and rtl groups pass on `8_eco`; not run on `9_eco` | third rebuild, top sign-off |
+| Top equivalence | final netlist equal to the RTL | equiv and rtl groups pass on `9_eco` (and on `8_eco`) | top third ECO round, sign-off equiv and rtl groups |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 433.1 to 838.0 ps at SS, mean 768.9 ps, skew 404.9 ps (miss) | `make clock-arrival` on `9_eco`, top third ECO round |
 | clk_out, axi_clk_out | 120 +/- 10 ps, 400 +/- 25 ps | 159.7 ps (miss), 385.9 ps (met), flat | `make clock-arrival` on `9_eco`, top third ECO round |
 | Port registers | within 40 ps of the mean | sign-off's 496 PCS port registers within 20.3 ps of their mean at SS on `8_eco` (clocks group not run on `9_eco`); flat on `9_eco`, the top's 610 port registers, the scan ports' included, 91.0 ps (SS) and 55.1 ps (FF) from the top's mean (miss); the slices' 17.6 ps (SS), 13.6 ps (FF) | top sign-off of the third rebuild, `make clock-arrival` on `9_eco` |
@@ -150,9 +152,10 @@ Figures are of run "top third ECO round, first run" on `9_eco` where they
 name it, otherwise of run "third rebuild". The first five items, and the
 rebuild's length, are rows of `signoff/pending`.
 
-- Top sign-off on `9_eco`. Only its slack and electrical groups have run;
-  routing, lvs, drc, ir, clocks, equiv, gatesim and the other groups
-  have not judged `9_eco`, and make final-checks' floorplan, scan, reset,
+- Top sign-off on `9_eco`. Only its slack, electrical, equiv, rtl,
+  gatesim, structure and size groups have run; routing, lvs, drc, ir,
+  clocks, crossings, placement and the other groups have not judged
+  `9_eco`, and make final-checks' floorplan, scan, reset,
   bumps, scan shift and scan input checks have not run on it. The
   round's route left 0 markers and no antenna violation on the router's
   own checks.
@@ -203,7 +206,10 @@ rebuild's length, are rows of `signoff/pending`.
   the slice to its views in about an hour and its three ECO rounds in 2
   hours at six threads; the top to its first ECO round in about 2 hours
   10 minutes at eight, its second round in about 1 hour 45 minutes (the
-  route of every signal net 56 minutes, 38.2 GB at most); sign-off 15
+  route of every signal net 56 minutes, 38.2 GB at most), and its third
+  round (run "top third ECO round, first run") in about 1 hour 15
+  minutes (surveys 2 minutes, clock and hold sessions 12, edit 4, the
+  route of the changed nets 52 at 38.7 GB, swaps and GDS 5); sign-off 15
   minutes for the slice at four jobs and 68 minutes for the top at ten;
   `make final-checks` about 25 minutes.
 
