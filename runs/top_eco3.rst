@@ -168,8 +168,9 @@ still gave ``8_eco``'s text in this run):
 ``signoff run signoff/counter_engine.toml --only
 equiv,rtl,gatesim,structure,size -j 8 --out build/signoff/eco3_netlist``
 (about 4 minutes): all five pass (gatesim 24 of 24, equiv 6 of 6, rtl 6
-of 6). The other groups were not run: routing, lvs, drc, ir, clocks,
-crossings, placement and the rest have not judged ``9_eco``.
+of 6). ``--only placement,lvs --out build/signoff/eco3_layout`` (about
+9 minutes): both pass. The other groups were not run: routing, drc, ir,
+clocks, crossings and the rest have not judged ``9_eco``.
 
 ``make clock-arrival`` and ``make flat-timing`` on ``9_eco`` with the
 slices' ``9_eco``, and ``make check-slvt``:
@@ -249,5 +250,5 @@ the third rebuild's:
      - 769.3, 159.8, 385.8 ps
      - 768.9, 159.7, 385.9 ps
 
-Static IR, routing, lvs and drc on ``9_eco`` are not known; the round's
+Static IR, routing and drc on ``9_eco`` are not known; the round's
 new cells sit on the grid of ``8_eco``, which it does not change.

@@ -77,10 +77,10 @@ final-checks` read. Its first run, on the third rebuild's `8_eco`
   corner (+2.6 ps at SS); hold -0.4 ps at FF at 2 endpoints; 6 pins over
   the slew limit at SS, 1 at TT and FF, the worst 418.5 ps. Both groups
   stay open on their pending rows. With `--only
-  equiv,rtl,gatesim,structure,size`, those five groups pass on `9_eco`
-  (gatesim 24 of 24). **The other groups of the top's sign-off, routing,
-  lvs, drc, ir and clocks among them, have not run on `9_eco`**; their
-  figures below are of `8_eco`.
+  equiv,rtl,gatesim,structure,size` and `--only placement,lvs`, those
+  seven groups pass on `9_eco` (gatesim 24 of 24). **The other groups of
+  the top's sign-off, routing, drc, ir and clocks among them, have not run
+  on `9_eco`**; their figures below are of `8_eco`.
 - `make clock-arrival` and `make flat-timing` on `9_eco`: skew 404.9 ps,
   mean 768.9 ps, port registers of the top within 91.0 ps (SS) and 55.1
   ps (FF), `clk_out` 159.7 ps, `axi_clk_out` 385.9 ps; flat setup met in
@@ -130,7 +130,7 @@ third ECO round to the Makefile and change documents.
 | Top setup at SS | 0 ps | +2.6 ps, every mode, extracted `9_eco` (on `8_eco` -2.5 ps) | top third ECO round, sign-off slack group |
 | Top hold at FF | 0 ps | -0.4 ps at FF at 2 endpoints (`u_dispatcher.dispatch_lane0[46]` to `slice_req_lane0[46]`) in every mode, met at SS, `9_eco` (miss; on `8_eco` -1.2 ps functional, -15.1 ps at SS and -7.9 ps at FF in shift and capture mode) | top third ECO round, sign-off slack group |
 | Top electrical | Liberty and SDC limits | 6 pins over 320 ps at SS, 1 at TT and FF, worst 418.5 ps (`clkbuf_top_1012/A`), `9_eco` (miss; on `8_eco` 36, worst 537.9 ps) | top third ECO round, sign-off electrical group |
-| Top DRC, LVS, routing | clean | on `8_eco`: drc (on the deck's 467 of 2,332 windows), lvs and routing groups pass; not run on `9_eco` (its route left 0 markers on the router's own check) | third rebuild, top sign-off |
+| Top DRC, LVS, routing | clean | lvs group passes on `9_eco`; drc and routing groups not run on it (its route left 0 markers on the router's own check); on `8_eco` drc (on the deck's 467 of 2,332 windows), lvs and routing pass | top third ECO round and third rebuild, top sign-off |
 | Top static IR | 2.0% at SS | on `8_eco`: VSS 1.83% (11.5 mV at `u_slice0`), VDD 1.71% (10.7 mV at `u_slice2`), VDD_PLL 0.55% of 0.63 V; with the slice's own 0.83%, 2.66% of 3%; not run on `9_eco` | third rebuild, top sign-off |
 | Top equivalence | final netlist equal to the RTL | equiv and rtl groups pass on `9_eco` (and on `8_eco`) | top third ECO round, sign-off equiv and rtl groups |
 | Clock tree, flat | 595 ps +/- 50 ps at sinks, skew at most 100 ps | 433.1 to 838.0 ps at SS, mean 768.9 ps, skew 404.9 ps (miss) | `make clock-arrival` on `9_eco`, top third ECO round |
@@ -153,8 +153,8 @@ name it, otherwise of run "third rebuild". The first five items, and the
 rebuild's length, are rows of `signoff/pending`.
 
 - Top sign-off on `9_eco`. Only its slack, electrical, equiv, rtl,
-  gatesim, structure and size groups have run; routing, lvs, drc, ir,
-  clocks, crossings, placement and the other groups have not judged
+  gatesim, structure, size, placement and lvs groups have run; routing,
+  drc, ir, clocks, crossings and the other groups have not judged
   `9_eco`, and make final-checks' floorplan, scan, reset,
   bumps, scan shift and scan input checks have not run on it. The
   round's route left 0 markers and no antenna violation on the router's
