@@ -103,8 +103,8 @@ buffer each.
 
 The owners of the PCS and of the AXI master size their trees to these
 arrivals only once the misses are closed: the engine's registers do not yet
-sit at 595 ps, and ``clk_out`` leaves 39.8 ps later than its 120 ps;
-``axi_clk_out``, 14.2 ps earlier than its 400 ps, lies within its window.
+sit at 595 ps, ``clk_out`` leaves later than its window and
+``axi_clk_out`` lies within it (table above).
 
 The report also gives the insertion, skew and port arrivals at FF, which
 have no target there, the mean and spread of each level, and the earliest
