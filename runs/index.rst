@@ -391,6 +391,26 @@ Liberty with a 10% derate and is an estimate.
      - 0 routing markers on the router's own check
      - 55,927 (``make check-slvt``)
      -
+   * - fourth rebuild
+     - counter_slice
+     - second ECO round, unfinished
+     - +1.0 (``6_final``, extracted)
+     - 0.0
+     - +7.5 / -0.5 (``6_final``, extracted)
+     - 24 and 4 tiles at and over their tracks
+     - 0 routing markers
+     - 23,440 (global route)
+     - 54.8%
+   * - fourth rebuild
+     - counter_engine
+     - detailed route, unfinished
+     - -77.0 (global route)
+     - -1,380.0
+     - -36.0 / -79.4 (global route)
+     - 201 and 5 tiles at and over their tracks
+     - not run
+     - 56,062 (clock tree)
+     - 70.2%
 
 Utilization of the top counts cells, taps and macros over the core. Top
 placement 1 used the abstract of the placed slice. Top placement 2 used the
@@ -433,3 +453,4 @@ Records
    top_eco2_rebuilt
    rebuild_3
    top_eco3
+   rebuild_4

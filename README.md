@@ -63,7 +63,10 @@ holds (run "third rebuild", flow of commits 84881e9 to a741023).
   count stay open too (`signoff/pending`).
 
 The whole build takes longer than one working session of this machine;
-the run's stages and times are in its record (runs/rebuild_3.rst).
+the run's stages and times are in its record (runs/rebuild_3.rst). Run
+"fourth rebuild" (runs/rebuild_4.rst), started again from an empty build
+folder on the same commits, did not reach a finished layout: on its
+machine's slower cores the build and both sign-offs take about 13 hours.
 
 The top's third ECO round (`make BLOCK=counter_engine eco3`, commits
 f976294 and 235a78f) follows the second round's route with the cells that
@@ -104,9 +107,9 @@ top third ECO round are of its `9_eco` (flow of commits f976294 and
 alone, `make clock-arrival`, `make flat-timing` and `make check-slvt`.
 The bench, coverage and mutant figures are of the RTL as it stands
 (twelve runs, the `relock` run among them). CI (`bash .ci/run`) passed on
-commit 08053de in a clean clone with an empty build and an empty HOME in
-17.9 minutes; it has not run on the later commits, which add the top's
-third ECO round to the Makefile and change documents.
+commit 2be272e in a clean clone with an empty build and an empty HOME in
+29.6 minutes, beside the slice's detailed route of run "fourth rebuild";
+the later commits change documents and `signoff/pending` only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -211,7 +214,9 @@ rebuild's length, are rows of `signoff/pending`.
   minutes (surveys 2 minutes, clock and hold sessions 12, edit 4, the
   route of the changed nets 52 at 38.7 GB, swaps and GDS 5); sign-off 15
   minutes for the slice at four jobs and 68 minutes for the top at ten;
-  `make final-checks` about 25 minutes.
+  `make final-checks` about 25 minutes. Run "fourth rebuild" took about
+  twice as long on the routing stages (the slice's detailed route 6,027 s
+  against 2,890 s).
 
 ## Building
 
