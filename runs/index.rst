@@ -393,7 +393,7 @@ Liberty with a 10% derate and is an estimate.
      -
    * - fourth rebuild
      - counter_slice
-     - second ECO round, unfinished
+     - third ECO round, unfinished
      - +1.0 (``6_final``, extracted)
      - 0.0
      - +7.5 / -0.5 (``6_final``, extracted)

@@ -14,8 +14,8 @@ run "third rebuild":
   ``eco2`` and ``eco3``.
 
 The run did not reach a finished layout in its session. When it was
-recorded, the slice was in its second ECO round and the top in its
-detailed route. No figure of this run has been judged by sign-off, and
+recorded, the slice was in its third ECO round and the top in its
+detailed route (25,937 markers after the first iteration). No figure of this run has been judged by sign-off, and
 every sign-off figure of the README is still of runs "third rebuild" and
 "top third ECO round, first run".
 
@@ -41,7 +41,7 @@ tree stage.
      - 115 s
    * - slice second ECO round
      - 3,505 s
-     - over 7,200 s, unfinished when recorded
+     - 8,977 s
 
 At these rates the whole build and both sign-offs take about 13 hours,
 so a rebuild from an empty folder needs the build folder to survive

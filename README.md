@@ -107,9 +107,9 @@ top third ECO round are of its `9_eco` (flow of commits f976294 and
 alone, `make clock-arrival`, `make flat-timing` and `make check-slvt`.
 The bench, coverage and mutant figures are of the RTL as it stands
 (twelve runs, the `relock` run among them). CI (`bash .ci/run`) passed on
-commit 2be272e in a clean clone with an empty build and an empty HOME in
-29.6 minutes, beside the slice's detailed route of run "fourth rebuild";
-the later commits change documents and `signoff/pending` only.
+commit af3edb0 in a clean clone with an empty build and an empty HOME in
+27.4 minutes, beside the slice's ECO rounds and the top's detailed route
+of run "fourth rebuild"; the later commits change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
